@@ -1,0 +1,29 @@
+# Makatite-MDS build
+
+SHELL       := /bin/bash
+BUILD       := build
+THREADS     ?= 8
+PYTHON_EXE  ?= python3
+export THREADS
+
+.PHONY: all
+all: place
+
+include flow/tech.mk
+include flow/synth.mk
+include flow/pnr.mk
+
+# Continuous integration: function checks, flow to placement, early sign-off, floorplan checks
+SIGNOFF_CONFIG := signoff/makatite_mds.toml
+
+.PHONY: function early check-placed ci
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) --out $(BUILD)/signoff/early
+
+check-placed: place
+	openroad -no_init -exit scripts/check_placed.tcl
+
+ci: function early check-placed

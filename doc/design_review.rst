@@ -1,0 +1,159 @@
+Makatite-MDS design review
+==========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below was worked through as a
+concrete case, the plan was fixed, and the fix is covered by the testbench
+run, flow run or check named in the last column. Testbench runs are named by
+their plusargs (``test=NAME``) and run in CI through the sign-off bench
+check. A second round of cases (R2-1 to R2-5) was found later by reading the
+plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Clock gates whose enables are idle never pulse during reset, so from
+       an all-ones start the weights and ``rec_valid`` keep their start
+       values after reset.
+     - serious
+     - Every clock gate's enable is ORed with its domain's synchronized
+       reset. The minimum reset length counts the gate's latch.
+     - ``test=reset_all`` (minimum length from a random state, read gate
+       low), gate-level runs of the sign-off ``gatesim`` check from all ones,
+       the four-state Icarus run of ``make signoff``.
+   * - 2
+     - Gating the equalizer on the read gate freezes the samples in flight
+       when the gate falls, so the throughput figure reads below 2.0 and each
+       burst's last segment flag is lost.
+     - serious
+     - Input and read-gate registers run on the free clock. A valid bit and
+       the command markers travel with the samples, and each stage is gated
+       by its own valid.
+     - ``test=workload`` (``FIGURE samples_per_cycle`` over several
+       bursts), ``test=bands`` (a burst ending mid-segment).
+   * - 3
+     - Tracks are dilated only when a later track ends, so the last two
+       tracks of a scan never reach the list.
+     - serious
+     - The stop command closes the open track and dilates the last two
+       tracks, the final one with an empty next neighbour.
+     - ``test=bands`` (last track with an asperity, stopped and flushed).
+   * - 4
+     - A flush during a merge reads a single-port list SRAM in the cycle the
+       merge uses it, so records are duplicated or lost.
+     - serious
+     - Dilation, merge and stream run one task at a time, in stream order.
+       The order is stated in the interface specification, Command order.
+     - ``test=stream`` (flushes written throughout merges and next to track
+       ends).
+   * - 5
+     - With ``rec_ready`` held low over three track ends, or with tracks
+       shorter than dilation plus merge, no bitmap is free and flags are lost
+       or an undilated track is overwritten, uncounted.
+     - serious
+     - A track that starts with no clean bitmap is dropped and counted, runs
+       and records past the limits are counted, and the shortest sustained
+       track (4 segments) is stated.
+     - ``test=overflow`` (``rec_ready`` low across track ends, staging and
+       list overflow), ``test=workload`` (4-segment tracks, no drop).
+   * - 6
+     - Registered ready inputs make the output registers load a cycle late,
+       so records and AXI responses repeat or are lost.
+     - serious
+     - ``rec_ready``, ``s_axi_bready`` and ``s_axi_rready`` drive their output
+       register's load enable directly.
+     - ``test=stream`` (random ready patterns, every transfer counted once).
+   * - 7
+     - A truncating shift in the weight update drifts every weight down
+       about half an LSB a cycle, and the accumulator wraps.
+     - serious
+     - The update shift rounds to nearest, halves away from zero, and the
+       accumulator saturates, in the RTL and the model.
+     - ``test=adapt`` (zero-mean run with a stated bound, saturation case).
+   * - 8
+     - Gating the back end between track ends stops word writes mid-track
+       and the flush.
+     - serious
+     - Each unit is gated on its own busy state.
+     - ``test=bands`` (a flag in every word of a track), with the runs of
+       findings 3 and 5.
+   * - 9
+     - A grid fed at the ring with M6 and M7 at 30% drops about 3.6% at
+       100 mW, over the 3% limit.
+     - serious
+     - The grid is sized from a placed power estimate, with M5 straps and
+       M6 and M7 nearer their 35% ceiling.
+     - The sign-off ``ir`` check with sources on the ring, the project's
+       track-share check on M6 and M7.
+   * - 10
+     - The outline of 205 x 137 um gives 50% utilization, not 48%.
+     - minor
+     - The outline is derived from the synthesized area at RTL freeze.
+     - The utilization figure of the floorplan stage.
+   * - 11
+     - Bus repeaters were placed in channels that are blocked to placement.
+     - minor
+     - No repeaters: each first-stage register drives its wire to the
+       second stage.
+     - Placed timing of the bus paths.
+   * - 12
+     - The track end seen at the input reaches dilation before the last
+       segment's flag is written.
+     - minor
+     - The track end travels with the samples, as the tags do.
+     - ``test=bands`` (a track within one bitmap word).
+   * - 13
+     - A core reset mid-stream drops ``rec_valid`` without ``rec_last``, and an
+       empty list has no record to carry ``rec_last``.
+     - minor
+     - A START bit in each list's first record, and an empty list is one
+       marker record.
+     - ``test=reset_core`` (reset during a stream), ``test=bands`` (flush of
+       an empty list).
+   * - R2-1
+     - A flush written right after a stop streams the list before the
+       stop's two dilations and merges, so the last two tracks miss the
+       list.
+     - serious
+     - Stop and flush travel as markers in the sample pipeline and become
+       back-end tasks in stream order, so a flush waits for every dilation
+       and merge that an earlier stop started.
+     - ``test=bands`` (stop and flush written back to back).
+   * - R2-2
+     - The LMS loop can collapse to zero weights in a deep dropout and never
+       recover, and zero starting weights never start adaptation.
+     - serious
+     - Programmable starting weights (WEIGHT_INIT, tap 0 at unity after
+       reset, LOAD_WEIGHTS command), and weight updates held while the
+       envelope is below ADAPT_FLOOR.
+     - ``test=adapt`` (long deep dropout, then full amplitude, with and
+       without the floor).
+   * - R2-3
+     - With the stream stalled, a new dilation could overwrite staged runs
+       that wait for their merge.
+     - serious
+     - A dilation starts only after the previous task's merge has finished,
+       and its bitmaps stay occupied, so new tracks are dropped and counted.
+     - ``test=overflow`` (stream stalled over several track ends).
+   * - R2-4
+     - Skew between the ``core_clk`` and ``ctrl_clk`` pins is missing from the
+       synchronous timing, so hold can fail in the chip.
+     - serious
+     - The SDC adds a 30 ps pin-skew allowance to the setup and hold
+       uncertainty between the two clocks in both directions, and chip
+       integration must keep the pin skew within it.
+     - Sign-off ``slack`` check in both modes, the integration notes.
+   * - R2-5
+     - A command written during a core reset is accepted and lost.
+     - serious
+     - Commands stay pending in the control domain until the core, out of
+       reset, takes and acknowledges them.
+     - ``test=reset_core`` (each command during the reset and in the first
+       cycle after it).

@@ -1,0 +1,384 @@
+Makatite-MDS interface specification
+====================================
+
+Makatite-MDS takes two 8-bit read-channel samples every ``core_clk`` cycle,
+equalizes them, tracks their baseline and envelope, flags asperities and
+shallow dropouts for each segment, spreads every flag to its neighbours across
+tracks and segments, and keeps a sorted list of defect runs that firmware
+sends to the buffer manager with a flush command. It also carries the disk
+formatter's sector bus from its west edge to its east edge through two
+registers. This document gives what you see at the ports and registers, with
+every number that you need to verify the block.
+
+Clocks and resets
+-----------------
+
+============  ==========  =========================================================
+Clock         Period      Use
+============  ==========  =========================================================
+core_clk      1.25 ns     sample pipeline, bitmaps, back end, record stream
+ctrl_clk      2.5 ns      AXI4-Lite slave and register file
+fmt_clk       1.6667 ns   the two sector bus stages
+============  ==========  =========================================================
+
+``ctrl_clk`` is ``core_clk`` divided by two outside the block. Its rising edges
+fall on every second rising edge of ``core_clk``, and the two are timed as
+synchronous clocks. ``fmt_clk`` is asynchronous to both, and no signal
+crosses between it and them.
+
+Each clock has its own active-low reset pin. A reset pin is asynchronous, is
+synchronized into its domain by two registers, and then resets the domain
+synchronously, so the clock must run during reset.
+
+============  ===============================  ====================================================
+Reset         Minimum low time                 What it clears
+============  ===============================  ====================================================
+core_rst_n    4 ``core_clk`` cycles            the sample pipeline, weights (reloaded from WEIGHT_INIT),
+                                               tracker, classifier, bitmap ring, back end, list,
+                                               status counters, ``rec_valid``
+ctrl_rst_n    4 ``ctrl_clk`` cycles            the AXI slave, the register file (to reset values),
+                                               pending commands
+fmt_rst_n     4 ``fmt_clk`` cycles             the two bus valid bits only
+============  ===============================  ====================================================
+
+The internal reset of a domain follows its pin by two or three cycles of its
+clock. A port accepts nothing while the logic behind it is in reset:
+pairs on the read channel are not taken, ``s_axi_awready``, ``s_axi_wready``
+and ``s_axi_arready`` are low, ``s_axi_bvalid``, ``s_axi_rvalid``,
+``rec_valid`` and ``fmt_out_valid`` are low.
+
+The core keeps its own copy of every setting. A register write updates the
+register and its core copy. A control reset returns the register file to its
+reset values but leaves the core copy alone, so after a control reset alone
+the core keeps running with the settings it had, and a setting that is read
+back shows its reset value until you write it again. While the core is in
+reset, its copy is loaded from the register file, so it holds the register
+file's values when the core reset ends.
+
+A command (stop, flush, load weights) written while the core is in reset is
+held pending in the control domain and carried out after the core reset
+ends. A control reset discards pending commands that the core has not taken.
+
+Ports
+-----
+
+All ports are on the clock named in the table. Every output comes straight
+from a register. Every input goes straight into a register, except
+``rec_ready``, ``s_axi_bready`` and ``s_axi_rready``, which drive the load
+enable of their output registers.
+
+================================  ====  ========  ====  =================================================
+Port                              Dir   Width     Edge  Description
+================================  ====  ========  ====  =================================================
+core_clk, ctrl_clk, fmt_clk       in    1         S     clocks
+core_rst_n, ctrl_rst_n, fmt_rst_n in    1         S     asynchronous active-low resets
+rc_sample0                        in    8         W     earlier sample of the pair, two's complement
+rc_sample1                        in    8         W     later sample of the pair
+rc_read_gate                      in    1         W     the pair is valid
+rc_cylinder                       in    20        W     cylinder tag of the pair
+rc_head                           in    4         W     head tag
+rc_segment                        in    15        W     segment index within the track
+fmt_in_data                       in    256       W     sector bus data (``fmt_clk``)
+fmt_in_parity                     in    32        W     sector bus parity
+fmt_in_valid                      in    1         W     sector bus valid
+fmt_out_data                      out   256       E     ``fmt_in_data`` two ``fmt_clk`` cycles later
+fmt_out_parity                    out   32        E     ``fmt_in_parity`` two cycles later
+fmt_out_valid                     out   1         E     ``fmt_in_valid`` two cycles later
+rec_data                          out   64        E     defect record
+rec_last                          out   1         E     last record of a list
+rec_valid                         out   1         E     record valid
+rec_ready                         in    1         E     buffer manager takes the record
+s_axi_awaddr, s_axi_araddr        in    12        S     byte address (``ctrl_clk``)
+s_axi_awvalid, s_axi_awready      in/o  1         S     write address handshake
+s_axi_wdata                       in    32        S     write data
+s_axi_wstrb                       in    4         S     byte strobes
+s_axi_wvalid, s_axi_wready        in/o  1         S     write data handshake
+s_axi_bresp                       out   2         S     always OKAY (0)
+s_axi_bvalid, s_axi_bready        o/in  1         S     write response handshake
+s_axi_arvalid, s_axi_arready      in/o  1         S     read address handshake
+s_axi_rdata                       out   32        S     read data
+s_axi_rresp                       out   2         S     always OKAY (0)
+s_axi_rvalid, s_axi_rready        o/in  1         S     read data handshake
+scan_en                           in    1         S     scan shift enable, also the clock gates' test enable
+scan_in                           in    16        S     scan chain inputs
+scan_out                          out   16        S     scan chain outputs, low in the RTL until the chains are stitched
+================================  ====  ========  ====  =================================================
+
+Sample pipeline
+---------------
+
+A pair is taken at a rising edge of ``core_clk`` when ``rc_read_gate`` is
+high. Pairs taken are numbered m = 0, 1, 2 and so on from the core reset,
+and samples n = 2m (``rc_sample0``) and n = 2m + 1 (``rc_sample1``). Only
+taken pairs enter the equations below. Sample history before the reset is
+zero. The pipeline keeps no back-pressure: every pair taken reaches the
+classifier, and the pipeline drains when the read gate falls.
+
+Equalizer
+~~~~~~~~~
+
+The equalizer is a FIR filter of ``TAPS`` taps (12 in this block; 8 to 16
+supported) whose weights are shared by both lanes. Weight k is a 20-bit
+signed accumulator w(k), and the multiplier uses its upper 12 bits,
+wm(k) = w(k) >> 8 (arithmetic shift). For sample n with samples x(n):
+
+* y(n) = sum over k = 0 to TAPS-1 of wm(k) x(n-k), exact, 24-bit signed.
+* z(n) = y(n) >> 10 (arithmetic), saturated to the 12-bit signed range
+  -2048 to 2047. z is the equalized sample.
+
+With WEIGHT_INIT reset values (tap 0 at 2^18, the rest 0), z(n) = x(n).
+
+Slicer and error. T is SLICER_TARGET and H = T >> 1. The decision is
+d = +1 when z > H, d = -1 when z < -H, and 0 otherwise. The error is
+e = d T - z and s = sign(e), which is -1, 0 or +1.
+
+Update. For pair m, with lanes a = 0 (sample 2m) and a = 1 (sample 2m+1):
+
+* u(k) = s(2m) x(2m-k) + s(2m+1) x(2m+1-k)
+* r(k) = u(k) divided by 2^STEP, rounded to nearest with halves rounded away
+  from zero; r(k) = u(k) when STEP is 0.
+* w(k) = w(k) + r(k), saturated to -2^19 to 2^19-1.
+
+The update of pair m is made only when EQ_CONTROL.ADAPT is 1 and the
+envelope after pair m (see below) is at or above ADAPT_FLOOR. Otherwise the
+weights are held for that pair.
+
+Adaptation latency. Count rising edges of ``core_clk``, and let pair m be
+taken at edge t. The pair is filtered with the weights as they stand after
+edge t, and its update is added at edge t + 7. So the weights that filter a
+pair contain the updates of exactly the pairs taken at edge t - 7 or earlier.
+This holds whatever the read gate does, because the pipeline stages are
+clocked on the valid bit that travels with each pair, and the loop latency is
+counted in clock edges, not in pairs.
+
+The LOAD_WEIGHTS command sets every w(k) to WEIGHT_INIT[k]. Issue it with the
+read gate low and the pipeline drained (8 idle cycles), since an update in
+flight can land after the load.
+
+Baseline and envelope tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two leaky estimators are updated once per pair, from z0 = z(2m) and
+z1 = z(2m+1). The baseline B is a 20-bit signed register and the envelope E a
+19-bit unsigned register, both with 8 fraction bits and reset to 0.
+KB is TRACKER_CONTROL.BASELINE_SHIFT and KE is TRACKER_CONTROL.ENVELOPE_SHIFT.
+
+* Old baseline: b = B >> 8 (arithmetic), 12-bit signed.
+* Envelope input: g = max(abs(z0 - b), abs(z1 - b)), limited to 2047.
+* E = E + (((g << 8) - E) >> KE), with an arithmetic shift of the signed
+  difference.
+* B = B + ((((z0 + z1) << 7) - B) >> KB), with an arithmetic shift of the
+  signed difference.
+
+After the pair, the baseline level is bz = B >> 8 (12-bit signed, using the
+new B) and the envelope level is ez = E >> 8 (11-bit unsigned, using the new
+E). ez is the envelope that the adaptation hold compares with ADAPT_FLOOR.
+
+Classifier
+~~~~~~~~~~
+
+Pairs are grouped in segments by their tags. Pair m belongs to the open
+segment when its cylinder, head and segment index equal the open segment's.
+Otherwise the open segment is closed first, and pair m opens a new one. The
+new segment starts a new track when its cylinder or head differs from the
+closed one's, or when its segment index is lower. A closed segment whose
+successor starts a new track is the last segment of its track.
+
+For each pair of a segment, after the tracker has taken it:
+
+* asperity hit: abs(bz) >= ASPERITY.LEVEL;
+* low: ez < DROPOUT.LEVEL.
+
+The segment keeps a count of asperity hits and the length of the current run
+of consecutive low pairs, both 9 bits and saturating at 511. The run length
+is cleared by a pair that is not low and at the start of a segment. When a
+segment closes:
+
+* asperity = ASPERITY.COUNT is not 0 and the hit count is at least
+  ASPERITY.COUNT;
+* dropout = DROPOUT.RUN is not 0 and the run length reached DROPOUT.RUN at
+  some pair of the segment;
+* flag = asperity or dropout.
+
+A segment that is open when the read gate falls stays open, and pairs that
+carry its tags later continue it. It is closed by the next pair with other
+tags, or by the stop command.
+
+Bitmaps and tracks
+~~~~~~~~~~~~~~~~~~
+
+Each track's flags are kept in one of four 256x128 bitmap SRAMs, bit s of
+the track holding the flag of segment s. Flags of segments at or beyond
+TRACK_SEGMENTS (N) are discarded. The bitmaps are used in ring order
+(0, 1, 2, 3, 0 and so on). A track takes the next bitmap in the ring when
+its first segment closes. If that bitmap is not clean yet, the whole track
+is dropped, its segments are still counted by the classifier, and
+TRACK_DROPS is incremented. A bitmap is clean after the last dilation that
+reads it has finished and it has been cleared, which takes 256 cycles. All
+four are cleared after a core reset.
+
+A band is the sequence of tracks from a core reset or a stop to the next
+stop. Two tracks are neighbours when they are stored one after the other in
+the same band, are on the same head, and their cylinders differ by exactly
+1. A dropped track is not stored, so it is nobody's neighbour.
+
+Dilation
+~~~~~~~~
+
+Each stored track is dilated once. Its dilated flag of segment s is the OR of
+the flags of segments s-1, s and s+1 of the track itself and of its
+neighbour tracks before and after, a missing neighbour counting as empty.
+Segments below 0 and at or beyond N count as unflagged, and dilated flags
+are produced only for segments 0 to N-1.
+
+A track is dilated when the next stored track of its band closes, and the
+last stored track of a band is dilated when the band ends. So the stop
+command closes the open track and dilates the band's last two stored tracks
+in order. Dilations, merges and flushes are carried out one at a time in the
+order in which the tracks and commands reached the end of the sample
+pipeline.
+
+Runs and the defect list
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dilated flags of a track are encoded as runs, each a maximal sequence of
+flagged segments, in increasing start order. At most 128 runs of a track are
+kept; later runs of the same track are discarded and counted in RUN_DROPS.
+The kept runs are then merged into the defect list, which holds at most 256
+records sorted in increasing order of (cylinder, head, start segment). When
+two records have equal keys, the one already in the list comes first. When
+the merged list would be longer than 256, the records past the 256th are
+discarded and counted in RECORD_DROPS. A track with no run leaves the list
+as it was.
+
+Record format:
+
+========  ==========  =================================================
+Bits      Field       Meaning
+========  ==========  =================================================
+63        START       first record of a sent list
+62        EMPTY       the list was empty; all other fields are 0
+61:42     CYLINDER    track cylinder
+41:38     HEAD        track head
+37:23     SEGMENT     first segment of the run
+22:7      LENGTH      segments in the run, 1 to 32,768
+6:0       (zero)
+========  ==========  =================================================
+
+Flush and the record stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flush command sends the whole list on ``rec_*`` and then empties it. The
+first record has START set, and the last one is sent with ``rec_last`` high.
+An empty list is sent as one record with START and EMPTY set and
+``rec_last`` high. A record is transferred in a cycle in which ``rec_valid``
+and ``rec_ready`` are both high. ``rec_data`` and ``rec_last`` hold while
+``rec_valid`` is high and ``rec_ready`` low, and ``rec_valid`` stays high
+until the transfer, except when the core is reset. A core reset during a
+stream drops ``rec_valid`` at once and empties the list, so the buffer
+manager sees a list without ``rec_last``. The next list begins with START.
+
+Command order
+~~~~~~~~~~~~~
+
+The stop and flush commands enter the sample pipeline at the cycle in which
+the core takes them, after any pair taken in the same cycle, and reach the
+back end in stream order. As a result:
+
+* a flush written after a stop sends a list that contains every track that the
+  stop closed, including both final dilations, however soon after the stop it
+  is written;
+* a flush written while tracks are being scanned contains every track
+  dilated before the flush reached the back end, and no later one;
+* a flush waits for the dilation and merge in progress and for those that
+  were requested before it, and a dilation or merge requested after a flush
+  waits for the whole stream, with ``rec_ready`` low for as long as the buffer
+  manager holds it.
+
+While a stream is held up, dilations wait, bitmaps are not freed, and tracks
+that then find no clean bitmap are dropped and counted. The core takes at
+most one command of each kind at a time, and a command written while one of
+its kind is pending is merged with it.
+
+Throughput
+~~~~~~~~~~
+
+Every pair taken reaches the classifier, so SAMPLE_COUNT, read after the
+pipeline has drained, is twice the number of cycles in which
+``rc_read_gate`` was high since the core reset. With ``rec_ready`` held high,
+the block drops no track when every track is at least 4 segments (1,024
+cycles of read gate) long, also with one flush between tracks.
+
+Sector bus
+----------
+
+``fmt_out_valid`` equals ``fmt_in_valid`` two ``fmt_clk`` cycles earlier.
+Each bus stage loads its data and parity only when its incoming valid bit is
+1, so when ``fmt_out_valid`` is high, ``fmt_out_data`` and ``fmt_out_parity``
+equal the inputs two cycles earlier, and otherwise they hold the last valid
+word. A formatter reset clears the two valid bits and leaves the data.
+
+AXI4-Lite slave
+---------------
+
+The slave handles one write and one read at a time. It accepts a write when
+both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response
+is waiting, raising ``s_axi_awready`` and ``s_axi_wready`` together for one
+cycle. It accepts a read when ``s_axi_arvalid`` is high and no read data is
+waiting. The response follows in a later cycle, and its valid stays high
+until the matching ready. Both responses are always OKAY. Addresses are byte
+addresses of 32-bit registers, and the low two bits are ignored.
+
+A write and a read accepted in the same cycle are independent: when they
+meet on one register, the read returns the value before the write. Byte
+strobes select the bytes written in a setting register. Writes to a status
+register or to an unused address are ignored, and reads of an unused address
+return 0.
+
+Registers
+---------
+
+Settings are read-write and belong to the control domain. Status registers
+are read-only and belong to the core domain. While the core is in reset,
+status registers read their reset values.
+
+======  ==================  ====  ===========  =========================================================
+Offset  Name                Type  Reset        Fields
+======  ==================  ====  ===========  =========================================================
+0x000   ID                  RO    0x4D445331   block identifier
+0x004   COMMAND             W/R   0            write 1 to bit 0 STOP, bit 1 FLUSH, bit 2 LOAD_WEIGHTS;
+                                               reads the same bits as pending (not yet taken by the core)
+0x008   STATUS              RO    see text     bit 0 CORE_RESET, bit 1 TRACK_OPEN, bit 2 BACKEND_BUSY,
+                                               bit 3 STREAMING
+0x010   TRACK_SEGMENTS      RW    0x8000       [15:0] N, segments per track, 1 to 32,768
+0x014   EQ_CONTROL          RW    0x1A         [3:0] STEP, [4] ADAPT
+0x018   SLICER_TARGET       RW    64           [10:0] T
+0x01C   ADAPT_FLOOR         RW    0            [10:0] envelope floor for adaptation
+0x020   TRACKER_CONTROL     RW    0x68         [3:0] BASELINE_SHIFT, [7:4] ENVELOPE_SHIFT
+0x024   ASPERITY            RW    0x00100028   [10:0] LEVEL, [24:16] COUNT
+0x028   DROPOUT             RW    0x00200008   [10:0] LEVEL, [24:16] RUN
+0x040   WEIGHT_INIT[k]      RW    see text     0x040 + 4k, k = 0 to 15, [19:0] signed; tap 0 resets to
+                                               0x40000, the others to 0
+0x080   WEIGHT[k]           RO    WEIGHT_INIT  0x080 + 4k, live weight, sign-extended to 32 bits;
+                                               0 for k >= TAPS
+0x100   SAMPLE_COUNT        RO    0            samples that reached the classifier
+0x104   SEGMENT_COUNT       RO    0            segments closed
+0x108   ASPERITY_SEGMENTS   RO    0            segments closed with the asperity flag
+0x10C   DROPOUT_SEGMENTS    RO    0            segments closed with the dropout flag
+0x110   TRACK_COUNT         RO    0            tracks stored in a bitmap
+0x114   TRACK_DROPS         RO    0            tracks dropped for want of a clean bitmap
+0x118   RUN_DROPS           RO    0            runs discarded past 128 in a track
+0x11C   RECORD_DROPS        RO    0            records discarded past 256 in the list
+0x120   LIST_LENGTH         RO    0            records in the list, 0 to 256
+0x124   RECORDS_SENT        RO    0            records transferred on the stream, markers included
+======  ==================  ====  ===========  =========================================================
+
+Unused bits read 0. Counters are 32 bits and wrap. STATUS reads 0x1 while
+the core is in reset. TRACK_OPEN is set while the classifier holds an open
+segment, BACKEND_BUSY while a dilation, merge or stream is running or
+requested or a bitmap is being cleared, and STREAMING while a flush is
+sending. The WEIGHT registers change while pairs are taken, and are exact
+only with the pipeline drained.
+
+Values outside the stated ranges: TRACK_SEGMENTS of 0 discards every flag,
+and values above 32,768 act as 32,768.
