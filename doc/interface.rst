@@ -365,7 +365,7 @@ Offset  Name                Type  Reset        Fields
 0x104   SEGMENT_COUNT       RO    0            segments closed
 0x108   ASPERITY_SEGMENTS   RO    0            segments closed with the asperity flag
 0x10C   DROPOUT_SEGMENTS    RO    0            segments closed with the dropout flag
-0x110   TRACK_COUNT         RO    0            tracks stored in a bitmap
+0x110   TRACK_COUNT         RO    0            tracks that took a bitmap, counted when they take it
 0x114   TRACK_DROPS         RO    0            tracks dropped for want of a clean bitmap
 0x118   RUN_DROPS           RO    0            runs discarded past 128 in a track
 0x11C   RECORD_DROPS        RO    0            records discarded past 256 in the list
