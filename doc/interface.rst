@@ -373,6 +373,12 @@ Offset  Name                Type  Reset        Fields
 0x124   RECORDS_SENT        RO    0            records transferred on the stream, markers included
 ======  ==================  ====  ===========  =========================================================
 
+A setting reaches the core copy within two ``core_clk`` cycles of the write
+response, and the stages of the sample pipeline use it from then on, so a
+setting changed while pairs are in flight applies to some of them at one
+stage and not at another. Write settings with the read gate low and the
+pipeline drained (8 idle cycles) when results must be exact.
+
 Unused bits read 0. Counters are 32 bits and wrap. STATUS reads 0x1 while
 the core is in reset. TRACK_OPEN is set while the classifier holds an open
 segment, BACKEND_BUSY while a dilation, merge or stream is running or

@@ -52,9 +52,11 @@ takes ``rc_*`` every cycle. A valid bit (the registered read gate) travels
 with each pair, with its tags (cylinder, head, segment) and two command
 markers, ``stop`` and ``flush``. The markers are set for one cycle when
 ``mds_regs`` takes a command (``cmd_stop``, ``cmd_flush``) and travel beside
-the pair taken in the same cycle, meaning "after this pair". A stage loads
-when its incoming valid bit or a marker is set, and the valid and marker bits
-themselves move every cycle, so the pipeline drains when the read gate falls.
+the pair taken in the same cycle, meaning "after this pair". The valid and
+marker bits move every cycle on the free clock, and the data and tag
+registers of a stage load only when its incoming valid bit is set, so the
+pipeline drains when the read gate falls. A slot that carries only a marker
+has no meaningful tags.
 
 Equalizer stages, counted from the input register at edge 0:
 
@@ -124,3 +126,74 @@ while the core is in reset. Status read-back goes through a core-side
 multiplexer whose register the control side reads. Because ``ctrl_clk``
 rises on every second ``core_clk`` edge, these paths are timed as
 synchronous single-cycle paths of 1.25 ns and need no synchronizer.
+
+Clocks
+------
+
+==========  ==========  ===================  ==========================================
+Clock       Period      Setup / hold unc.    Drives
+==========  ==========  ===================  ==========================================
+core_clk    1.25 ns     38 / 8 ps            sample pipeline, bitmaps, back end, stream
+ctrl_clk    2.5 ns      38 / 8 ps            AXI4-Lite slave and register file
+fmt_clk     1.6667 ns   50 / 8 ps            the two sector bus stages
+==========  ==========  ===================  ==========================================
+
+``ctrl_clk`` is divided by two from the source of ``core_clk`` in the chip's
+clock controller, and its rising edges fall on every second ``core_clk``
+rising edge. The SDC declares it with ``create_clock`` and an aligned
+waveform, so paths between the two clocks are timed as synchronous. The two
+clocks reach the block on separate pins after separate chip-level branches,
+so the SDC adds a pin-skew allowance of 30 ps to the setup and hold
+uncertainty between them in both directions, and chip integration must keep
+the skew between the two pins within 30 ps. ``fmt_clk`` is asynchronous to
+both, and no signal crosses between it and them, so no clock group is
+written. Scan shift runs all three clocks at 10 ns from their own pins.
+
+The ``core_clk`` tree covers the block. The ``ctrl_clk`` tree is balanced to
+the mean insertion delay of the ``core_clk`` tree by delay at its root after
+clock tree synthesis. The ``fmt_clk`` tree is balanced between the west and
+east bus register columns. SRAM clock pins are disconnected before clock tree
+synthesis and hung on the register tree afterwards, so that no macro is
+clocked far ahead of the registers that feed it.
+
+Resets
+------
+
+Each clock has its own active-low reset pin, ``core_rst_n``, ``ctrl_rst_n``
+and ``fmt_rst_n``. Each is taken into its domain by a two-register
+synchronizer (``mds_reset_sync``) and then used as a synchronous reset. Every
+clock gate's enable is ORed with its domain's synchronized reset, so gated
+registers see the reset too. The minimum low time of each pin is 4 cycles of
+its own clock: 2 cycles pass the synchronizer with margin for an
+asynchronous edge, 1 cycle opens the clock gates' latches, and 1 cycle
+clocks the reset into every register. The core copies of the settings load
+from the register file in the same cycles, and the weights take the copies
+one cycle later.
+
+The reset pins are asynchronous to every clock. The SDC bounds each with
+``set_max_delay`` into its synchronizer's first register and removes the hold
+check there, because the synchronizer resolves the arrival time.
+
+Modes
+-----
+
+==========  ===================  ==========================
+Mode        Case analysis        Clocks
+==========  ===================  ==========================
+func        ``scan_en`` = 0      as above
+shift       ``scan_en`` = 1      all three at 10 ns
+==========  ===================  ==========================
+
+Every clock gate's test enable is driven by ``scan_en``, so every register is
+clocked in shift.
+
+Scan
+----
+
+Every register is a scan flop (SDFH, which has QN only, so the chains invert).
+Synthesis maps registers to DFFHQN, and the flow swaps each for the SDFH of
+the same drive after the floorplan. After global placement the chains are
+stitched by location. A chain stays within one clock domain, so no lockup
+latches are needed, holds at most 800 registers, and never ends on a reset
+synchronizer's first register. The 16 ``scan_in`` and ``scan_out`` ports are
+shared out over the domains in proportion to their register counts.
