@@ -1,0 +1,84 @@
+# Repair and detailed placement
+
+source [file join [file dirname [info script]] pnr_settings.tcl]
+set_thread_count $::threads
+foreach lib $::liberty(slow) {
+    read_liberty $lib
+}
+read_db [file join $::pnr_dir 3_3_scan_stitch.odb]
+
+# Read the constraints with scan_en free
+# Repair then buffers the scan enable net and sees the shift paths too.
+set ::scan_enable_free 1
+read_sdc $::sdc_file
+source $::rc_tcl
+set_dont_use $::dont_use
+
+set block [ord::get_db_block]
+
+# Legalize
+# Repair buffers inside a channel join its fence, and those that land on a
+# macro need the wider search to reach a row.
+proc legalize {block} {
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        set group [lindex [$region getGroups] 0]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+            }
+        }
+    }
+    detailed_placement -max_displacement $::max_displacement
+}
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+legalize $block
+
+# Repair again after legalization
+# Buffers moved off the macros lengthen a few nets across the macro row, so
+# a second pass repairs those.
+estimate_parasitics -placement
+repair_design
+legalize $block
+optimize_mirroring
+check_placement -verbose
+
+# Check the supply connections
+check_power_grid -net VDD -dont_require_terminals
+check_power_grid -net VSS -dont_require_terminals
+
+# Report placed timing
+# The report holds scan_en low, as the functional mode does.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+puts [format "Electrical: %d slew, %d capacitance and %d fanout violations" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+report_tns -digits 1
+report_wns -digits 1
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach delay {max min} {
+        set worst [get_property [find_timing_paths -path_delay $delay -path_group $name] slack]
+        set total 0.0
+        set failing 0
+        foreach path [find_timing_paths -path_delay $delay -path_group $name -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            set total [expr {$total + [get_property $path slack]}]
+            incr failing
+        }
+        puts [format "Timing %-8s %s: worst slack %8.1f ps, TNS %10.1f ps, %d failing endpoints" $name $delay $worst $total $failing]
+    }
+}
+report_design_area
+
+write_db [file join $::pnr_dir 3_4_detail_place.odb]
+write_def [file join $::pnr_dir 3_4_detail_place.def]

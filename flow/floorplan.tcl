@@ -1,0 +1,513 @@
+# Floorplan
+
+source [file join [file dirname [info script]] pnr_settings.tcl]
+set_thread_count $::threads
+
+# Read the netlist
+foreach lef $::lefs {
+    read_lef $lef
+}
+foreach lib $::liberty(slow) {
+    read_liberty $lib
+}
+read_verilog $::netlist
+link_design $::design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $::site] ne "NULL"} {
+        set site_object [$lib findSite $::site]
+    }
+}
+set site_width [expr {double([$site_object getWidth]) / $dbu}]
+set row_height [expr {double([$site_object getHeight]) / $dbu}]
+
+# Sum cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regsub {^DFFHQN(x[0-9])} [$master getName] {SDFH\1} twin]} {
+        set master [[ord::get_db] findMaster $twin]
+        incr flop_count
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "Area: cells %.0f um2 (%d flops as SDFH), macros %.0f um2" $cell_area $flop_count $macro_area]
+
+# Size the outline
+# The height is a multiple of 2.16 um (eight rows, 45 M4 tracks), so that
+# macros flush with the north edge keep their M4 pins on track.
+set height_grid [expr {8 * $row_height}]
+set width_grid [expr {8 * $site_width}]
+set core_area [expr {($cell_area + $macro_area) / $::utilization}]
+set core_height [expr {round(sqrt($core_area / $::aspect_ratio) / $height_grid) * $height_grid}]
+set core_width [expr {round($core_area / $core_height / $width_grid) * $width_grid}]
+set core_x0 $::core_margin
+set core_y0 $::core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $::core_margin}]
+set die_y1 [expr {$core_y1 + $::core_margin}]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+    $core_width $core_height $die_x1 $die_y1 \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan \
+    -die_area [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+    -site $::site
+source $::tracks_tcl
+
+# Find the macros
+proc find_macros {block master_name pattern} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName] -> index]} {
+            lappend found $index $inst
+        }
+    }
+    return [lsort -stride 2 -index 0 $found]
+}
+set bitmaps [find_macros $block $::bitmap_master $::bitmap_pattern]
+set lists [find_macros $block $::list_master $::list_pattern]
+set stages [find_macros $block $::stage_master $::stage_pattern]
+if {[llength $bitmaps] != 8 || [llength $lists] != 4 || [llength $stages] != 2} {
+    puts "Error: expected four bitmaps, two lists and one staging SRAM"
+    exit 1
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[$inst getBlock] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc snap_down {value origin grid} {
+    return [expr {$origin + floor(($value - $origin) / $grid + 1e-6) * $grid}]
+}
+
+set m4_pitch [expr {double([[[[ord::get_db] getTech] findLayer M4] getPitch]) / $dbu}]
+
+proc place_at {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "Macro %-30s %-2s at (%.3f, %.3f)" [$inst getName] $orient $x $y]
+}
+
+# Stack the list and staging SRAMs at the north-east
+# In R0 their pins face west, toward the merge sorter.
+set stack_x1 [expr {$core_x1 - $::bus_column_width - $::macro_halo}]
+lassign [macro_size [dict get $lists 0]] list_width list_height
+set stack_x [snap_down [expr {$stack_x1 - $list_width}] $core_x0 $site_width]
+set y [expr {$core_y1 - $list_height}]
+place_at [dict get $lists 0] $stack_x $y R0
+set y [expr {$y - $list_height}]
+place_at [dict get $lists 1] $stack_x $y R0
+set stage_height [lindex [macro_size [dict get $stages u_stage]] 1]
+set y [expr {$y - $stage_height}]
+place_at [dict get $stages u_stage] $stack_x $y R0
+
+# Line up the bitmaps against the north edge
+# B0 and B2 are mirrored so that their pins face B1 and B3 across channels
+# c0 and c1; B1 and B2 abut on their pinless edges.
+lassign [macro_size [dict get $bitmaps 0]] bitmap_width bitmap_height
+set bitmap_y [expr {$core_y1 - $bitmap_height}]
+set x [snap_down [expr {$stack_x - $::list_gap - $bitmap_width}] $core_x0 $site_width]
+set bitmap_x(3) $x
+set x [snap_down [expr {$x - $::channel_width - $bitmap_width}] $core_x0 $site_width]
+set bitmap_x(2) $x
+set x [snap_down [expr {$x - $bitmap_width}] $core_x0 $site_width]
+set bitmap_x(1) $x
+set x [snap_down [expr {$x - $::channel_width - $bitmap_width}] $core_x0 $site_width]
+set bitmap_x(0) $x
+foreach index {0 1 2 3} {
+    set orient R0
+    if {$index in $::mirrored_bitmaps} {
+        set orient MY
+    }
+    place_at [dict get $bitmaps $index] $bitmap_x($index) $bitmap_y $orient
+}
+if {$bitmap_x(0) < $core_x0 + 0.3 * $core_width} {
+    puts "Warning: the bitmap row reaches into the west third of the core"
+}
+
+# Check the macro grid
+# The macro pins are on M4, so each macro's origin also keeps the M4 pitch.
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid || $y % round($m4_pitch * $dbu)} {
+            puts "Error: [$inst getName] is off grid"
+            exit 1
+        }
+    }
+}
+
+# Insert tap cells
+# Rows are cut within the halo of each macro, and every row segment gets a
+# tap at both ends, which covers the short rows in the channels.
+tapcell \
+    -distance $::tap_distance \
+    -tapcell_master $::tap_cell \
+    -endcap_master $::tap_cell \
+    -halo_width_x $::macro_halo \
+    -halo_width_y $::macro_halo
+
+# Trace the netlist
+proc is_register {master} {
+    return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]}]
+}
+proc single_input {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    if {[llength $inputs] == 1} {
+        return [lindex $inputs 0]
+    }
+    return NULL
+}
+proc single_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc net_loads {net} {
+    set loads {}
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+    }
+    return $loads
+}
+proc register_after {net} {
+    set passed {}
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+        set loads [net_loads $net]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [lindex $loads 0]
+        if {[is_register [$inst getMaster]]} {
+            return [list $inst $passed]
+        }
+        if {[single_input $inst] eq "NULL"} {
+            break
+        }
+        lappend passed $inst
+        set net [[single_output $inst] getNet]
+    }
+    return [list NULL $passed]
+}
+proc register_before {net} {
+    set passed {}
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        if {[is_register [$driver getMaster]]} {
+            return [list $driver $passed]
+        }
+        set input [single_input $driver]
+        if {$input eq "NULL"} {
+            break
+        }
+        set passed [linsert $passed 0 $driver]
+        set net [$input getNet]
+    }
+    return [list NULL $passed]
+}
+
+# Place cells in a row
+# The cells go side by side from x in the given direction, around the tap
+# cells, in the row segment that holds the point. A DFFHQN takes the width
+# of its SDFH twin, which replaces it after the floorplan.
+proc placed_width {master} {
+    if {[regsub {^DFFHQN(x[0-9])} [$master getName] {SDFH\1} twin]} {
+        set master [[ord::get_db] findMaster $twin]
+    }
+    return [$master getWidth]
+}
+set occupied {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+proc place_cells {block insts x y direction} {
+    global occupied
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set row NULL
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $x && $x <= [$box xMax]} {
+            set row $candidate
+        }
+    }
+    if {$row eq "NULL"} {
+        return 0
+    }
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set taken [expr {[dict exists $occupied [$box yMin]] ? [dict get $occupied [$box yMin]] : {}}]
+    set cursor [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+    if {$direction < 0} {
+        set insts [lreverse $insts]
+    }
+    foreach inst $insts {
+        set width [placed_width [$inst getMaster]]
+        while 1 {
+            set left [expr {$direction < 0 ? $cursor - $width : $cursor}]
+            set clash 0
+            foreach span $taken {
+                if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+                    set clash 1
+                    set cursor [lindex $span [expr {$direction < 0 ? 0 : 1}]]
+                }
+            }
+            if {!$clash} {
+                break
+            }
+        }
+        if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+            return 0
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left [$box yMin]
+        $inst setPlacementStatus FIRM
+        lappend taken [list $left [expr {$left + $width}]]
+        set cursor [expr {$direction < 0 ? $left : $left + $width}]
+    }
+    dict set occupied [$box yMin] $taken
+    return 1
+}
+
+# Place the bus pins
+# Bit i of fmt_in and of fmt_out share one M4 track, so that each bit
+# crosses the block as one straight wire, and the bits spread evenly over
+# the height of the bitmap row.
+proc bus_ports {block prefix} {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        set name [string map {\\ {}} [$bterm getName]]
+        if {[regexp "^${prefix}(\[a-z\]+)(\\\[(\[0-9\]+)\\\])?\$" $name -> base -> bit]} {
+            lappend ports [list $base [expr {$bit eq "" ? 0 : $bit}] $bterm]
+        }
+    }
+    set bterms {}
+    foreach port [lsort -index 0 [lsort -integer -index 1 $ports]] {
+        lappend bterms [lindex $port 2]
+    }
+    return $bterms
+}
+set bus_inputs [bus_ports $block fmt_in_]
+set bus_outputs [bus_ports $block fmt_out_]
+set row_y0 [expr {$core_y0 + ceil(($bitmap_y - $core_y0) / $row_height - 1e-6) * $row_height}]
+set m4_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $::pin_layer_horizontal]]
+set track_offset [expr {double([lindex [$m4_grid getGridPatternY 0] 0]) / $dbu}]
+set track_y0 [expr {ceil(($row_y0 - $track_offset) / $m4_pitch) * $m4_pitch + $track_offset}]
+set spacing [expr {floor(($core_y1 - $track_y0) / $m4_pitch / [llength $bus_inputs]) * $m4_pitch}]
+foreach input $bus_inputs output $bus_outputs index [lsearch -all $bus_inputs *] {
+    set y [expr {$track_y0 + $index * $spacing + floor($spacing / $m4_pitch / 2) * $m4_pitch}]
+    set pin_y($input) $y
+    place_pin -pin_name [string map {\\ {}} [$input getName]] -layer $::pin_layer_horizontal -location [list 0 $y] \
+        -pin_size [list $::pin_length $::pin_width] -force_to_die_boundary
+    place_pin -pin_name [string map {\\ {}} [$output getName]] -layer $::pin_layer_horizontal -location [list $die_x1 $y] \
+        -pin_size [list $::pin_length $::pin_width] -force_to_die_boundary
+}
+puts [format "Pins: %d bus bits on each side, %.3f um apart from y = %.3f um" [llength $bus_inputs] $spacing $track_y0]
+
+# Pick a stronger cell of the same kind
+proc stronger {master strength} {
+    if {![regexp {^(.*x)([0-9]+)([a-z]*)(_ASAP7.*)$} [$master getName] -> prefix size flavour suffix]} {
+        return $master
+    }
+    set best $master
+    foreach candidate {1 2 3 4 5 6 8 10 11 12 13 16} {
+        set other [[ord::get_db] findMaster "${prefix}${candidate}${flavour}${suffix}"]
+        if {$other ne "NULL" && $candidate > $size} {
+            set best $other
+            if {$candidate >= $strength} {
+                break
+            }
+        }
+    }
+    return $best
+}
+
+# Place the bus stages
+# Each bit's first-stage register is the u_bus register that takes its
+# fmt_in pin, and its second-stage register the one that drives its fmt_out
+# pin, each through at most an inverter or a buffer. The first stage sits
+# at the west edge in the row of its pin, followed by the cell that drives
+# its wire east, and the second stage at the east edge in the row of its
+# pin, so that every bit crosses straight.
+set held 0
+set placed 0
+set unplaced {}
+foreach input $bus_inputs output $bus_outputs {
+    lassign [register_after [$input getNet]] first into_first
+    lassign [register_before [$output getNet]] second out_of_second
+    set next NULL
+    set between {}
+    if {$first ne "NULL"} {
+        lassign [register_after [[single_output $first] getNet]] next between
+    }
+    if {$first eq "NULL" || $second eq "NULL" || $next ne $second || ![string match $::bus_pattern [$first getName]]} {
+        lappend unplaced [string map {\\ {}} [$input getName]]
+        continue
+    }
+
+    # Size and hold the wire's driver
+    # Repair leaves a held net and its driver alone, so the driver is sized
+    # here.
+    set driver [expr {[llength $between] ? [lindex $between end] : $first}]
+    $driver swapMaster [stronger [$driver getMaster] $::bus_driver_strength]
+    [[single_output $driver] getNet] setDoNotTouch 1
+    incr held
+
+    set west [place_cells $block [concat $into_first [list $first] $between] $core_x0 $pin_y($input) 1]
+    set east [place_cells $block [concat [list $second] $out_of_second] $core_x1 $pin_y($input) -1]
+    if {!$west || !$east} {
+        puts "Error: no room for the bus stages of [$input getName]"
+        exit 1
+    }
+    incr placed 2
+}
+puts "Bus: $placed stage registers placed, $held wires held unbuffered"
+if {[llength $unplaced]} {
+    puts "Bus: left to the placer, since logic stands between pin and register: $unplaced"
+}
+
+# Place the channel read logic
+# Bit i of the pair OR takes rd_out[i] of both bitmaps across the channel,
+# so it sits in the row of those two pins, centred in the channel, with the
+# read register that it feeds within two more levels of logic.
+proc read_slice {pins} {
+    set front {}
+    foreach iterm $pins {
+        lappend front {*}[net_loads [$iterm getNet]]
+    }
+    set slice {}
+    set register NULL
+    for {set depth 0} {$depth < 3 && [llength $front]} {incr depth} {
+        set next {}
+        foreach inst [lsort -unique $front] {
+            if {$inst in $slice} {
+                continue
+            }
+            lappend slice $inst
+            if {[is_register [$inst getMaster]]} {
+                set register $inst
+            } else {
+                lappend next {*}[net_loads [[single_output $inst] getNet]]
+            }
+        }
+        set front $next
+    }
+    return [list $slice $register]
+}
+foreach {name left right} {c0 0 1 c1 2 3} {
+    set x0 [expr {$core_x0 + ceil(($bitmap_x($left) + $bitmap_width + $::macro_halo - $core_x0) / $site_width - 1e-6) * $site_width}]
+    set x1 [snap_down [expr {$bitmap_x($right) - $::macro_halo}] $core_x0 $site_width]
+    set pins {}
+    foreach macro [list [dict get $bitmaps $left] [dict get $bitmaps $right]] {
+        foreach iterm [$macro getITerms] {
+            if {[regexp {^rd_out\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+                dict lappend pins $bit $iterm
+            }
+        }
+    }
+    set slices {}
+    set owner {}
+    dict for {bit iterms} $pins {
+        lassign [read_slice $iterms] slice register
+        if {$register ne "NULL"} {
+            dict set slices $bit $slice
+            foreach inst $slice {
+                dict lappend owner $inst $bit
+            }
+        }
+    }
+    set placed 0
+    dict for {bit slice} $slices {
+        set cells {}
+        set width 0
+        foreach inst $slice {
+            if {[llength [dict get $owner $inst]] == 1} {
+                lappend cells $inst
+                incr width [placed_width [$inst getMaster]]
+            }
+        }
+        set y [expr {double([[[lindex [dict get $pins $bit] 0] getBBox] yCenter]) / $dbu}]
+        set x [expr {($x0 + $x1) / 2 - $width / 2.0 / $dbu}]
+        if {[place_cells $block $cells $x $y 1]} {
+            incr placed [llength $cells]
+        }
+    }
+
+    # Block the rest of the channel
+    # The blockage is hard for global placement and made soft after it, so
+    # that repair and hold buffers can still reach the macro pins. Global
+    # placement ignores a soft blockage and fills a partial one to its
+    # density, and legalization treats either kind as hard.
+    odb::dbBlockage_create $block \
+        [expr {round($x0 * $dbu)}] [expr {round($row_y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+    puts [format "Channel %s: (%.3f, %.3f) to (%.3f, %.3f), %d read slices, %d cells placed" \
+        $name $x0 $row_y0 $x1 $core_y1 [dict size $slices] $placed]
+}
+
+# Place the other pins
+# They are placed again after a first global placement, once the cells
+# that they serve have a place.
+set south_x0 [expr {$core_x0 + (1.0 - $::south_centre_share) / 2 * $core_width}]
+set south_x1 [expr {$south_x0 + $::south_centre_share * $core_width}]
+set pin_region(west) [format "left:%.3f-%.3f" $core_y0 [expr {$bitmap_y - $::macro_halo}]]
+set pin_region(east) [format "right:%.3f-%.3f" $core_y0 [expr {$bitmap_y - $::macro_halo}]]
+set pin_region(south) [format "bottom:%.3f-%.3f" $south_x0 $south_x1]
+set placed_count [expr {2 * [llength $bus_inputs]}]
+foreach {pattern side} $::pin_sides {
+    if {[lindex $side 1] eq "upper"} {
+        continue
+    }
+    set ports [get_ports $pattern]
+    incr placed_count [llength $ports]
+    puts "Pins: [llength $ports] $pattern on the $side edge ($pin_region([lindex $side 0]))"
+    set_io_pin_constraint -pin_names $ports -region $pin_region([lindex $side 0])
+}
+if {$placed_count != [llength [$block getBTerms]]} {
+    puts "Error: [llength [$block getBTerms]] ports, $placed_count placed"
+    exit 1
+}
+place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical
+
+# Set the routing layers
+set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_routing_layer-$::max_routing_layer
+
+write_db [file join $::pnr_dir 2_1_floorplan.odb]

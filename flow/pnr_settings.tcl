@@ -1,0 +1,96 @@
+# Place and route settings
+
+source [file join [file dirname [info script]] config.tcl]
+
+# Inputs, overridden from make
+set ::netlist $::synth_netlist
+if {[info exists ::env(NETLIST)] && $::env(NETLIST) ne ""} {
+    set ::netlist [file normalize $::env(NETLIST)]
+}
+if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
+    set ::sdc_file [file normalize $::env(SDC_FILE)]
+}
+set ::pnr_dir [file join $::build_dir pnr]
+if {[info exists ::env(PNR_DIR)] && $::env(PNR_DIR) ne ""} {
+    set ::pnr_dir [file normalize $::env(PNR_DIR)]
+}
+
+# Floorplan
+# The core is sized from the netlist with every DFFHQN counted as its SDFH
+# twin, since the swap comes after the outline is fixed. Tap cells and
+# repair buffers then raise the placed utilization within the band.
+set ::utilization 0.48
+set ::utilization_band {0.46 0.55}
+set ::aspect_ratio 1.5
+set ::core_margin 4.32
+
+# Macro placement
+set ::bitmap_master fakeram_256x128
+set ::bitmap_pattern {u_bitmap([0-3])\.u_sram}
+set ::list_master fakeram_256x64
+set ::list_pattern {u_list([01])\.u_sram}
+set ::stage_master fakeram7_128x64
+set ::stage_pattern {(u_stage)\.u_sram}
+set ::mirrored_bitmaps {0 2}
+set ::macro_halo 2.16
+set ::channel_width 10.8
+set ::list_gap 10.8
+
+# Bus stages
+# Each first-stage register drives some 200 um of wire to the east edge
+# alone, which takes a drive of x6 to stay within the library's slew limit.
+set ::bus_pattern {u_bus.*}
+set ::bus_column_width 5.4
+set ::bus_driver_strength 6
+
+# Pins
+# The sector bus takes the upper part of the west and east edges, beside
+# the bitmap row, and the read channel and record stream the parts below.
+set ::pin_layer_horizontal M4
+set ::pin_layer_vertical M5
+set ::pin_length 0.3
+set ::pin_width 0.024
+set ::south_centre_share 0.5
+set ::pin_sides {
+    rc_*      {west lower}
+    fmt_in_*  {west upper}
+    fmt_out_* {east upper}
+    rec_*     {east lower}
+    s_axi_*   {south centre}
+    *_clk     {south centre}
+    *_rst_n   {south centre}
+    scan_*    {south centre}
+}
+
+# Tap cells
+set ::tap_distance 25
+
+# Power grid
+# The straps are sized for the track limit of M6 and M7 and are to be sized
+# again from a placed power estimate for the static IR limit.
+set ::rail_width 0.018
+set ::m5_width 0.216
+set ::m5_pitch 3.84
+set ::m6_width 0.544
+set ::m6_pitch 4.8
+set ::m7_width 0.544
+set ::m7_pitch 4.8
+set ::ring_width 0.544
+set ::ring_spacing 0.544
+set ::ring_offset 0.5
+set ::max_grid_share 0.35
+
+# The kit's DRC deck asks for 45 nm between V6 cuts, more than the 34 nm in
+# the LEF that pdngen follows, so the M6 to M7 arrays get this cut pitch.
+set ::v6_cut_pitch 0.078
+
+# Placement
+set ::place_density 0.60
+set ::max_displacement {60 90}
+
+# Scan
+set ::clock_ports {core_clk ctrl_clk fmt_clk}
+set ::scan_chain_count 16
+set ::max_chain_length 800
+set ::scan_column_width 8.0
+set ::synchronizer_first_stage {*stage1_n*}
