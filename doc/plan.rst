@@ -197,3 +197,80 @@ stitched by location. A chain stays within one clock domain, so no lockup
 latches are needed, holds at most 800 registers, and never ends on a reset
 synchronizer's first register. The 16 ``scan_in`` and ``scan_out`` ports are
 shared out over the domains in proportion to their register counts.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area at 48% starting utilization
+and a 3:2 rectangle, wide along the bus:
+
+=====================================  ==============
+Item                                   Value
+=====================================  ==============
+standard cells (flops counted as SDFH) 6,274 um2
+macros (4 + 2 + 1)                     7,384 um2
+core area at 48%                       28,454 um2
+core, rounded to the row and site grid 205.632 x 138.240 um
+die (4.32 um margin)                   214.272 x 146.880 um
+=====================================  ==============
+
+The core height is a multiple of 2.16 um (eight rows, 45 M4 tracks), so that
+the bitmap SRAMs, placed flush with the north edge, keep their M4 pins on
+track. The figures above come from the synthesis of the RTL at TAPS = 12
+(43,797 cells, ``make synth``). The flow derives the outline from the netlist
+in the same way on every run; the outline is fixed at RTL freeze.
+
+.. code-block:: text
+
+   y=138 +----+--------------+--------------------------------------+--------+----+
+         | F1 | equalizer    | B0 MY |c0| B1 R0 | B2 MY |c1| B3 R0   | L0 R0  | F2 |
+         |    | update cells |   (84 um tall, flush with north)     | L1 R0  |    |
+  fmt_in |    |              |                                      | S  R0  |    | fmt_out
+         +----+ multipliers  +--------------------------------------+        |    |
+  rc_*   |      adder tree     tracker, classifier, dilation, rle     merge         | rec_*
+   y=0   +-----------------------------------------------------------------------+
+                       south: AXI, clocks, resets, scan
+
+The four bitmap SRAMs stand in a row against the north edge. Their pins are
+on one vertical edge, so B0 and B2 are mirrored (MY) to face channels c0 and
+c1 (6.5 um wide). Each channel holds only the read registers and the pair OR
+of its two SRAMs: global placement is kept out by a hard blockage, and the
+channel then becomes a fence for exactly those cells. The two list SRAMs and
+the staging SRAM are stacked at the north-east with their pins facing west
+to the merge sorter. Every macro has a 2.16 um halo for hold buffers on its
+inputs. F1 and F2 are the bus register columns at the west and east edges,
+each register in the row of its pin. Each first-stage register drives its
+200 um wire over the bitmap row to the second stage without a repeater,
+through an INVx6 whose far-end slew (301 ps) stays under the 320 ps limit.
+
+Pins follow the data flow: ``rc_*`` on the lower west edge, ``fmt_in_*`` on
+the upper west edge, ``fmt_out_*`` on the upper east edge opposite their
+inputs, ``rec_*`` on the lower east edge, and the AXI port, clocks, resets and
+scan ports in the middle half of the south edge.
+
+Power grid
+----------
+
+VDD and VSS run on M1 and M2 rails, M5 vertical straps (which also cross the
+macros' M4 supply pins), M6 horizontal straps and M7 vertical straps, joined
+by a core ring on M6 and M7. No shape is drawn above M7.
+
+=====  ======================  ==============  ===============
+Layer  Straps (width, pitch)   Planned share   Limit
+=====  ======================  ==============  ===============
+M5     0.216 um, 3.84 um       20%             none
+M6     0.544 um, 4.80 um       32%             35% of tracks
+M7     0.544 um, 4.80 um       32%             35% of tracks
+=====  ======================  ==============  ===============
+
+The drop is judged with the rails fed only at the core ring, on all four
+sides, because no layer above M7 can feed the interior. As a first estimate,
+take the grid as two sheets in parallel: M6 at 32% gives 0.38 / 0.32 =
+1.19 ohm/sq across the width W = 206 um, and M7 at 32% with M5 at 20% give
+about 0.80 ohm/sq across the height H = 138 um. A sheet fed at both ends
+drops J R L^2 / 8 at its middle, so the two paths in parallel give
+V = J / (8 / (1.19 W^2) + 8 / (0.80 H^2)), about 1,400 J with J in A/um2.
+At 100 mW and 0.7 V (143 mA a rail over 28,400 um2, J = 5.0 uA/um2) this is
+7 mV, 1% of the supply, before the via stacks and rails down to M1. The
+sign-off ``ir`` check with sources along the ring gives the real figure; the
+grid is resized from it and from the placed power estimate.
