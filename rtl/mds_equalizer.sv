@@ -107,7 +107,9 @@ module mds_equalizer #(
     // Shift the pair into the history, newest sample at index 0, t + 1
     always_ff @(posedge stage_clk[1]) begin
         if (rst) begin
-            history <= '{default: '0};
+            for (int index = 0; index < HISTORY; index++) begin
+                history[index] <= '0;
+            end
         end else begin
             history[0] <= sample1;
             history[1] <= sample0;
@@ -139,14 +141,19 @@ module mds_equalizer #(
 
     // Booth products as sum and carry rows, t + 2
     always_ff @(posedge stage_clk[2]) begin
-        product_sum <= product_sum_next;
-        product_carry <= product_carry_next;
+        for (int lane = 0; lane < 2; lane++) begin
+            for (int tap = 0; tap < TAPS; tap++) begin
+                product_sum[lane][tap] <= product_sum_next[lane][tap];
+                product_carry[lane][tap] <= product_carry_next[lane][tap];
+            end
+        end
         tag2 <= tag1;
     end
 
     // Add the products of each lane over the taps
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane_tree
         logic [23:0] rows [LANE_ROWS];
+        logic [23:0] tree_rows [3];
 
         for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
             assign rows[2 * tap] = {4'd0, product_sum[lane][tap]};
@@ -160,27 +167,40 @@ module mds_equalizer #(
             .WIDTH(24)
         ) u_tree (
             .rows_in (rows),
-            .rows_out(tree_next[lane])
+            .rows_out(tree_rows)
         );
+
+        for (genvar row = 0; row < 3; row++) begin : g_row
+            assign tree_next[lane][row] = tree_rows[row];
+        end
     end
 
     // Three rows per lane, t + 3
     always_ff @(posedge stage_clk[3]) begin
-        tree <= tree_next;
+        for (int lane = 0; lane < 2; lane++) begin
+            for (int row = 0; row < 3; row++) begin
+                tree[lane][row] <= tree_next[lane][row];
+            end
+        end
         tag3 <= tag2;
     end
 
     // Finish y and saturate y >> 10 to z
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane_output
+        logic [23:0] tree_rows [3];
         logic [23:0] pair [2];
         logic [13:0] y_shifted;
+
+        for (genvar row = 0; row < 3; row++) begin : g_row
+            assign tree_rows[row] = tree[lane][row];
+        end
 
         mds_eq_csa_tree #(
             .ROWS (3),
             .KEEP (2),
             .WIDTH(24)
         ) u_tree (
-            .rows_in (tree[lane]),
+            .rows_in (tree_rows),
             .rows_out(pair)
         );
 
@@ -205,7 +225,9 @@ module mds_equalizer #(
 
     // Register z rather than y, so the tracker loops start from a register at t + 4
     always_ff @(posedge stage_clk[4]) begin
-        z <= z_next;
+        for (int lane = 0; lane < 2; lane++) begin
+            z[lane] <= z_next[lane];
+        end
         tag4 <= tag3;
     end
 
