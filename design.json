@@ -66,6 +66,7 @@
     "top": "mds_tb",
     "files": [
       "model/mds_model.sv",
+      "tb/mds_tb_bus.sv",
       "tb/mds_tb.sv"
     ],
     "inc": [],
@@ -73,7 +74,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=adapt",
+      "+test=bands",
+      "+test=overflow",
+      "+test=stream",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=reset_fmt",
+      "+test=reset_all +seed=1",
+      "+test=reset_all +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
