@@ -1802,6 +1802,26 @@ module mds_tb;
         end
         note("adapt: every weight saturated at -524288");
 
+        note("adapt: z of exactly +512 inside the slicer's dead band gives a negative error on both lanes");
+        send_command(STOP_COMMAND, "adapt stop");
+        flush_and_check("adapt list before the dead-band case");
+        for (int k = 0; k < 16; k++) begin
+            write_register(WEIGHT_INIT + 12'(4 * k), k < 8 ? 32'h0004_0000 : 32'h0);
+        end
+        send_command(LOAD_COMMAND, "adapt dead-band load");
+        write_register(SLICER_TARGET, 1100);
+        write_register(ADAPT_FLOOR, 0);
+        write_register(EQ_CONTROL, 32'h10);
+        for (int segment = 0; segment < 2; segment++) begin
+            queue_segment(60, 0, segment, 12);
+            plan[plan.size() - 1].gain = 0;
+            plan[plan.size() - 1].noise = 0;
+            plan[plan.size() - 1].offset = 64;
+        end
+        run_plan();
+        checkpoint("adapt dead-band updates");
+        restore_weights("adapt dead-band restore");
+
         send_command(STOP_COMMAND, "adapt stop");
         flush_and_check("adapt list");
         checkpoint("adapt end");
@@ -1979,6 +1999,29 @@ module mds_tb;
         take_list("bands list 5", list);
         expect_covered(list, 400, 0, 128, 1'b0, "bands list 5, segment 128 with N of 128");
         expect_covered(list, 403, 0, 128, 1'b1, "bands list 5, segment 128 with N of 129");
+
+        note("bands: ASPERITY.COUNT 0 flags nothing, also in the segment that STOP closes");
+        wait_backend_idle("bands");
+        write_register(TRACK_SEGMENTS, 6);
+        write_register(ASPERITY, {7'b0, 9'd0, 5'b0, 11'(settings.asperity_level)});
+        queue_flagged_track(20'h8_0002, 2, 3, '{0, 2});
+        run_plan();
+        send_command(STOP_COMMAND, "bands stop");
+        write_command(FLUSH_COMMAND, "bands flush");
+        take_list("bands list 6", list);
+        expect_covered(list, 20'h8_0002, 2, 2, 1'b0, "bands list 6, no asperity flag with COUNT 0");
+        checkpoint("bands asperity count 0");
+
+        note("bands: cylinders with the top bit set");
+        write_register(ASPERITY, {7'b0, 9'(settings.asperity_count), 5'b0, 11'(settings.asperity_level)});
+        queue_flagged_track(20'h8_0010, 2, 4, '{1});
+        queue_flagged_track(20'hF_FFFF, 3, 4, '{2});
+        run_plan();
+        send_command(STOP_COMMAND, "bands stop");
+        write_command(FLUSH_COMMAND, "bands flush");
+        take_list("bands list 7", list);
+        expect_covered(list, 20'h8_0010, 2, 1, 1'b1, "bands list 7, cylinder with bit 19 set");
+        expect_covered(list, 20'hF_FFFF, 3, 2, 1'b1, "bands list 7, the highest cylinder");
         checkpoint("bands end");
     endtask
 
@@ -2016,7 +2059,8 @@ module mds_tb;
     endfunction
 
     // Compare a list with the model's after removing the records of dropped tracks
-    task automatic compare_filtered_list(string label, int dropped_cylinders[$], output int removed);
+    task automatic compare_filtered_list(string label, int dropped_cylinders[$], output int size_change);
+        int        removed;
         bit [64:0] got[$];
         bit [64:0] expected[$];
         bit [64:0] kept[$];
@@ -2040,6 +2084,7 @@ module mds_tb;
             report_difference(got, kept, label);
             fail($sformatf("%s: the list on rec_* differs from the model without the dropped tracks", label));
         end
+        size_change = got.size() - expected.size();
         note($sformatf("%s: list of %0d records matches the model without %0d records of dropped tracks", label,
                        got.size(), removed));
     endtask
@@ -2049,7 +2094,7 @@ module mds_tb;
         logic [31:0] value;
         int          dropped[$];
         int          drops;
-        int          removed;
+        int          size_change;
         bit [64:0]   list[$];
 
         settings = base_settings();
@@ -2113,8 +2158,8 @@ module mds_tb;
         send_command(STOP_COMMAND, "overflow stop");
         write_command(FLUSH_COMMAND, "overflow flush");
         wait_for_lists(lists_received + 1, 20000, "overflow list 4");
-        compare_filtered_list("overflow list 4", dropped, removed);
-        records_sent_offset = -removed;
+        compare_filtered_list("overflow list 4", dropped, size_change);
+        records_sent_offset = size_change;
         checkpoint("overflow end");
     endtask
 
@@ -2607,6 +2652,11 @@ module mds_tb;
         settings.dropout_level = 22;
         apply_settings(settings);
         write_register(WEIGHT_INIT + 12'h8, 32'h0000_0400);
+        for (int k = 0; k < 16; k++) begin
+            if (k != 2) begin
+                write_register(WEIGHT_INIT + 12'(4 * k), k == 0 ? 32'h0003_F000 : 32'(16 * k));
+            end
+        end
         ready_mode = READY_PATTERN;
 
         note("reset_ctrl: control reset at minimum length during a scan, a stream and AXI reads");
@@ -2636,6 +2686,10 @@ module mds_tb;
         send_command(STOP_COMMAND, "reset_ctrl stop");
         flush_and_check("reset_ctrl list scanned with the kept settings");
         checkpoint("reset_ctrl after a reset in mid-traffic");
+
+        note("reset_ctrl: LOAD_WEIGHTS takes the WEIGHT_INIT copies that the control reset left in the core");
+        send_command(LOAD_COMMAND, "reset_ctrl load");
+        checkpoint("reset_ctrl weights from the kept copies");
 
         note("reset_ctrl: a write and a read presented during a control reset, taken after it");
         for (int trial = 0; trial < 4; trial++) begin
@@ -2946,7 +3000,7 @@ module mds_tb;
             lists_before = lists_received;
             flushes = 0;
             if ($urandom_range(1) == 0) begin
-                wait_inside_segment(plan[plan.size() - 1].cylinder, 1, 30 + $urandom_range(100));
+                wait_inside_segment(plan[plan.size() - 1].cylinder, 1, 10 + $urandom_range(30));
                 write_command(FLUSH_COMMAND, "random flush during the scan");
                 flushes++;
             end
