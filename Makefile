@@ -12,13 +12,14 @@ all: place
 include flow/tech.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/checks.mk
 
 # Continuous integration: function checks, flow to placement, early sign-off, floorplan checks
 SIGNOFF_CONFIG := signoff/makatite_mds.toml
 
 .PHONY: function early check-placed ci
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) --out $(BUILD)/signoff/early
