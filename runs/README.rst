@@ -1,0 +1,62 @@
+Makatite-MDS runs
+=================
+
+One row for each flow run that decided something. Setup slack is at SS with
+max RC, hold at FF with min RC, both in func mode with the project's SDC
+and the flow's own parasitic estimate (placement or global route) unless
+the row says sign-off. Cells count placed standard cells without fill and
+tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS setup (ps)
+     - TNS setup (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cells / area
+     - Record
+   * - P1
+     - before 64ae235's RTL was complete (netlist of 09:56)
+     - detailed placement
+     - +132.7 (core), +893.4 (ctrl), +668.7 (fmt), ideal clocks
+     - 0
+     - -7.2, ideal clocks, before the tree
+     - 0 (trial global route)
+     - not run
+     - 44,768 incl. taps, 49.4% utilization
+     - ``placement-p1.rst``
+   * - P2
+     - 6d1d46d (RTL of 302734c)
+     - detailed placement
+     - +217.8 (core), +899.0 (ctrl), +665.4 (fmt), ideal clocks
+     - 0
+     - -6.6, ideal clocks, before the tree
+     - not run
+     - not run
+     - core 206.064 x 138.240 um, 49% utilization
+     - ``placement-p2.rst``
+   * - C1
+     - b0f5594 flow with a first clock tree script
+     - clock tree, hold repair stopped
+     - met
+     - 0
+     - -128 at start, -12.7 when repair stopped (RSZ-0060)
+     - not run
+     - not run
+     - +10,225 hold buffers
+     - ``cts-c1-c2.rst``
+   * - C2
+     - as C1, SRAM clocks moved up the tree
+     - clock tree
+     - not judged
+     -
+     - not judged
+     - not run
+     - not run
+     - SRAM clock arrival 700 ps
+     - ``cts-c1-c2.rst``
