@@ -18,7 +18,7 @@ include flow/checks.mk
 SIGNOFF_CONFIG := signoff/makatite_mds.toml
 
 .PHONY: function early check-placed ci
-function:
+function: tech
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 early: place
