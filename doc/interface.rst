@@ -326,7 +326,12 @@ both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response
 is waiting, raising ``s_axi_awready`` and ``s_axi_wready`` together for one
 cycle. It accepts a read when ``s_axi_arvalid`` is high and no read data is
 waiting. The response follows in a later cycle, and its valid stays high
-until the matching ready. Both responses are always OKAY. Addresses are byte
+until the matching ready. Every AXI input except the two ready signals is
+registered first, so a write is accepted two ``ctrl_clk`` cycles after
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and answered one cycle
+after that, and a read is accepted two cycles after ``s_axi_arvalid`` and
+answered two cycles after its acceptance. A read returns the registers as
+they stood just before the edge that accepted it. Both responses are always OKAY. Addresses are byte
 addresses of 32-bit registers, and the low two bits are ignored.
 
 A write and a read accepted in the same cycle are independent: when they
