@@ -12,6 +12,7 @@ all: place
 include flow/tech.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/route.mk
 include flow/checks.mk
 
 # Continuous integration: function checks, flow to placement, early sign-off, floorplan checks

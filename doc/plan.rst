@@ -204,21 +204,21 @@ Floorplan
 The outline follows from the synthesized area at 48% starting utilization
 and a 3:2 rectangle, wide along the bus:
 
-=====================================  ==============
+=====================================  ========================
 Item                                   Value
-=====================================  ==============
-standard cells (flops counted as SDFH) 6,274 um2
+=====================================  ========================
+standard cells (flops counted as SDFH) 6,278 um2
 macros (4 + 2 + 1)                     7,384 um2
-core area at 48%                       28,454 um2
-core, rounded to the row and site grid 205.632 x 138.240 um
-die (4.32 um margin)                   214.272 x 146.880 um
-=====================================  ==============
+core area at 48%                       28,463 um2
+core, rounded to the row and site grid 206.064 x 138.240 um (28,486 um2)
+die (4.32 um margin)                   214.704 x 146.880 um (31,535 um2)
+=====================================  ========================
 
 The core height is a multiple of 2.16 um (eight rows, 45 M4 tracks), so that
 the bitmap SRAMs, placed flush with the north edge, keep their M4 pins on
 track. The figures above come from the synthesis of the RTL at TAPS = 12
-(43,797 cells, ``make synth``). The flow derives the outline from the netlist
-in the same way on every run; the outline is fixed at RTL freeze.
+(43,797 cells, ``make synth``, run P2). The flow derives the outline from
+the netlist in the same way on every run; the outline is fixed with the RTL.
 
 .. code-block:: text
 
@@ -274,3 +274,13 @@ At 100 mW and 0.7 V (143 mA a rail over 28,400 um2, J = 5.0 uA/um2) this is
 7 mV, 1% of the supply, before the via stacks and rails down to M1. The
 sign-off ``ir`` check with sources along the ring gives the real figure; the
 grid is resized from it and from the placed power estimate.
+
+Tap count
+---------
+
+TAPS sets the size. Synthesis gives 37,728 cells at TAPS = 8, 43,797 at 12
+and 50,973 at 16, about 1,520 cells a tap. Sign-off counted 52,150 placed
+cells at TAPS = 12 in run F1, of which 4,984 were hold buffers. By the slope,
+TAPS = 9 would come nearest the specification's 48,000 with that flow. TAPS
+stays at 12 until the hold repair is brought down, because the placed count
+moves with it, and the RTL is frozen after that choice.

@@ -36,6 +36,40 @@ proc legalize {block} {
     detailed_placement -max_displacement $::max_displacement
 }
 
+# Buffer inputs that drive cells directly
+# Every switching port needs a buffer of its own at the pin; the reset pins
+# and some scan inputs reach their registers without one.
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $::clock_ports || $net eq "NULL"} {
+        continue
+    }
+    set direct {}
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend direct $iterm
+        }
+    }
+    if {[llength $direct] == 0} {
+        continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]_port_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::buffer_cell] $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm $direct {
+        $iterm disconnect
+        $iterm connect $output_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output_net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+}
+puts "Ports: $buffered inputs given a buffer at the pin"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

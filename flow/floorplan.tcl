@@ -103,16 +103,18 @@ proc place_at {inst x y orient} {
 }
 
 # Stack the list and staging SRAMs at the north-east
-# In R0 their pins face west, toward the merge sorter.
+# In R0 their pins face west, toward the merge sorter. A gap between them
+# keeps each lowest M4 pin clear of the macro below, which the router's
+# spacing rule needs.
 set stack_x1 [expr {$core_x1 - $::bus_column_width - $::macro_halo}]
 lassign [macro_size [dict get $lists 0]] list_width list_height
 set stack_x [snap_down [expr {$stack_x1 - $list_width}] $core_x0 $site_width]
 set y [expr {$core_y1 - $list_height}]
 place_at [dict get $lists 0] $stack_x $y R0
-set y [expr {$y - $list_height}]
+set y [expr {$y - $list_height - $::stack_gap}]
 place_at [dict get $lists 1] $stack_x $y R0
 set stage_height [lindex [macro_size [dict get $stages u_stage]] 1]
-set y [expr {$y - $stage_height}]
+set y [expr {$y - $stage_height - $::stack_gap}]
 place_at [dict get $stages u_stage] $stack_x $y R0
 
 # Line up the bitmaps against the north edge

@@ -35,6 +35,7 @@ set ::mirrored_bitmaps {0 2}
 set ::macro_halo 2.16
 set ::channel_width 10.8
 set ::list_gap 10.8
+set ::stack_gap 2.16
 
 # Bus stages
 # Each first-stage register drives some 200 um of wire to the east edge

@@ -39,6 +39,35 @@ opt -purge
 splitnets
 yosys rename -wire -move-to-cell t:*DFF*
 
+# Rename output registers that took their port's name
+# A register and a port of one name make the extracted SPEF ambiguous, so
+# such a register gets the suffix _reg before its bit index.
+set listing [file join $output_dir names.txt]
+yosys tee -q -o $listing select -list o:*
+set channel [open $listing]
+set ports [split [string trim [read $channel]] \n]
+close $channel
+yosys tee -q -o $listing select -list t:*DFF*
+set channel [open $listing]
+set registers [split [string trim [read $channel]] \n]
+close $channel
+yosys cd $::design
+set renamed 0
+foreach register $registers {
+    regsub {\[[0-9]+\]$} $register {} base
+    if {$register ni $ports && $base ni $ports} {
+        continue
+    }
+    set name [lindex [split $register /] end]
+    if {![regsub {^(.*)(\[[0-9]+\])$} $name {\1_reg\2} new_name]} {
+        set new_name ${name}_reg
+    }
+    yosys rename $name $new_name
+    incr renamed
+}
+yosys cd ..
+puts "Renamed $renamed output registers"
+
 # Map flops to the first Vt
 # Flops without a scan twin are barred, so every register becomes a DFFHQN.
 set dont_use_args {}

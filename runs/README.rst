@@ -60,3 +60,13 @@ tap cells.
      - not run
      - SRAM clock arrival 700 ps
      - ``cts-c1-c2.rst``
+   * - F1
+     - flow of this session, before fc3964e, on the P1 placement
+     - sign-off (SIGNOFF FAIL)
+     - +48.0 (sign-off, SS)
+     - 0
+     - -4.4 (sign-off, FF, 2 endpoints)
+     - 0
+     - 0 router markers, 2 M4 spacing at sign-off
+     - 52,157 cells at global route
+     - ``routed-f1.rst``

@@ -43,7 +43,6 @@ module mds_tb;
     localparam bit [31:0] FLUSH_COMMAND = 32'h2;
     localparam bit [31:0] LOAD_COMMAND = 32'h4;
     localparam bit [31:0] CORE_RESET_STATUS = 32'h1;
-    localparam bit [31:0] TRACK_OPEN_STATUS = 32'h2;
     localparam bit [31:0] BACKEND_BUSY_STATUS = 32'h4;
     localparam bit [31:0] STREAMING_STATUS = 32'h8;
 
@@ -301,6 +300,7 @@ module mds_tb;
     endfunction
 
     // Toggle ctrl_clk on every core_clk rising edge, in the same step
+    // verilator lint_off ZERODLY
     initial begin : core_clock
         read_options();
         forever begin
@@ -324,11 +324,14 @@ module mds_tb;
         #(core_period_ns * RUN_LIMIT_CYCLES);
         fail($sformatf("watchdog: the run did not finish within %0d core cycles", RUN_LIMIT_CYCLES));
     end
+    // verilator lint_on ZERODLY
 
     // Reset pins as the synchronizers see them, [0] at the latest edge
-    logic [2:0]  core_pin_history = 3'b000;
-    logic [2:0]  ctrl_pin_history = 3'b000;
-    logic [2:0]  fmt_pin_history = 3'b000;
+    // The history starts high, so that no output is judged before a low pin
+    // has passed the synchronizer; a netlist starts from a random state.
+    logic [2:0]  core_pin_history = 3'b111;
+    logic [2:0]  ctrl_pin_history = 3'b111;
+    logic [2:0]  fmt_pin_history = 3'b111;
     int unsigned ctrl_edges_seen = 0;
 
     always @(posedge core_clk) begin
@@ -694,10 +697,8 @@ module mds_tb;
     int          bready_percent = 100;
     int          rready_percent = 100;
 
-    // Core edges of the last request and acceptance on each channel
-    int unsigned write_start_edge = 0;
+    // Core edges of the last acceptance on each channel
     int unsigned write_accept_edge = 0;
-    int unsigned read_start_edge = 0;
     int unsigned read_accept_edge = 0;
 
     // Core reset started a number of core cycles after the next request
@@ -897,7 +898,6 @@ module mds_tb;
                     write_address = request.address;
                     write_state = AXI_DRIVE;
                     write_timer = 0;
-                    write_start_edge = coming_edge;
                     if (reset_after_write_start >= 0) begin
                         schedule_core_reset(coming_edge + reset_after_write_start, CORE_RESET_CYCLES);
                         reset_after_write_start = -1;
@@ -927,7 +927,6 @@ module mds_tb;
                     s_axi_arvalid = 1'b1;
                     read_state = AXI_DRIVE;
                     read_timer = 0;
-                    read_start_edge = coming_edge;
                     if (reset_after_read_start >= 0) begin
                         schedule_core_reset(coming_edge + reset_after_read_start, CORE_RESET_CYCLES);
                         reset_after_read_start = -1;
@@ -1286,10 +1285,14 @@ module mds_tb;
     endfunction
 
     // Find a record of a track that covers a segment
-    function automatic bit list_covers(bit [64:0] list[$], int cylinder, int head, int segment);
+    function automatic bit list_covers(bit [64:0] list[$], bit [19:0] cylinder, bit [3:0] head, int segment);
+        int first;
+        int length;
         foreach (list[index]) begin
-            if (!list[index][62] && list[index][61:42] == cylinder && list[index][41:38] == head &&
-                list[index][37:23] <= segment && list[index][37:23] + list[index][22:7] > segment) begin
+            first = int'(list[index][37:23]);
+            length = int'(list[index][22:7]);
+            if (!list[index][62] && list[index][61:42] == cylinder && list[index][41:38] == head && first <= segment &&
+                first + length > segment) begin
                 return 1'b1;
             end
         end
@@ -1854,7 +1857,8 @@ module mds_tb;
         end
     endfunction
 
-    task automatic expect_covered(bit [64:0] list[$], int cylinder, int head, int segment, bit covered, string label);
+    task automatic expect_covered(bit [64:0] list[$], bit [19:0] cylinder, bit [3:0] head, int segment, bit covered,
+                                  string label);
         if (list_covers(list, cylinder, head, segment) != covered) begin
             fail($sformatf("%s: segment %0d of cylinder %0d head %0d is %s the list", label, segment, cylinder, head,
                            covered ? "missing from" : "unexpectedly in"));
@@ -1943,9 +1947,9 @@ module mds_tb;
         foreach (list[index]) begin
             if (list[index][61:42] == 110 && list[index][37:23] == 1) begin
                 if (first_length == 0) begin
-                    first_length = list[index][22:7];
+                    first_length = int'(list[index][22:7]);
                 end else begin
-                    second_length = list[index][22:7];
+                    second_length = int'(list[index][22:7]);
                 end
             end
         end
@@ -1968,8 +1972,8 @@ module mds_tb;
         for (int word = 0; word < 5; word++) begin
             found = 0;
             foreach (list[index]) begin
-                if (list[index][61:42] == 300 && list[index][37:23] / 128 <= word &&
-                    (list[index][37:23] + list[index][22:7] - 1) / 128 >= word) begin
+                if (list[index][61:42] == 300 && int'(list[index][37:23]) / 128 <= word &&
+                    (int'(list[index][37:23]) + int'(list[index][22:7]) - 1) / 128 >= word) begin
                     found++;
                 end
             end
@@ -2211,6 +2215,9 @@ module mds_tb;
             @(negedge core_clk);
         end
         axi_write(COMMAND, FLUSH_COMMAND, 4'hF, aborted);
+        if (aborted) begin
+            fail($sformatf("%s: the flush write was lost", label));
+        end
         run_plan();
         wait_for_lists(lists_received + (received.size() > 0 && received[received.size() - 1][64] ? 0 : 1), 5000,
                        label);
@@ -2311,6 +2318,9 @@ module mds_tb;
         wait_core(40);
         write_command(FLUSH_COMMAND, "stream merged flush");
         axi_write(COMMAND, FLUSH_COMMAND, 4'hF, aborted);
+        if (aborted) begin
+            fail("stream: the third flush write was lost");
+        end
         read_register(COMMAND, value);
         if (value != FLUSH_COMMAND) begin
             fail($sformatf("stream: COMMAND reads 0x%0h while a flush waits behind a held stream", value));
@@ -2941,6 +2951,9 @@ module mds_tb;
             resets_before = core_resets_done;
             reset_after_write_start = offset;
             axi_write(COMMAND, FLUSH_COMMAND, 4'hF, aborted);
+            if (aborted) begin
+                fail("reset_all: a core reset ended a write on AXI");
+            end
             while (core_resets_done == resets_before) begin
                 @(negedge core_clk);
             end

@@ -1,0 +1,243 @@
+# Clock tree synthesis
+
+source [file join [file dirname [info script]] route_settings.tcl]
+source [file join [file dirname [info script]] placement_edit.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+set_thread_count $::threads
+
+# Read both timing corners
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::liberty($corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db [file join $::pnr_dir 3_4_detail_place.odb]
+read_sdc $::sdc_file
+source $::rc_tcl
+set_dont_use $::dont_use
+
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The platform's clock estimate is 51 ohm/um, while the tree runs on M5
+# with 19 ohm/um, so the builder would overrate its insertion delay.
+set_wire_rc -clock -layer $::clock_wire_layer
+set_wire_rc -signal -layer $::signal_wire_layer
+
+# Detach the SRAM clock pins
+# The builder would give the SRAMs a macro tree of their own and clock them
+# far ahead of the registers, so each gets its own buffer after the tree.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend srams [list $inst [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+puts "CTS: [llength $srams] SRAM clock pins detached"
+
+# Build the trees
+clock_tree_synthesis \
+    -root_buf $::cts_root_buffer \
+    -buf_list $::cts_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $::cts_cluster_size \
+    -sink_clustering_max_diameter $::cts_cluster_diameter \
+    -balance_levels \
+    -repair_clock_nets
+legalize $block
+
+# Time the built trees
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival core_clk slow]
+puts [format "CTS: core_clk mean register arrival %.1f ps" $core_mean]
+
+# Collect the free core_clk tree
+# Only nets ahead of every clock gate can feed an SRAM, because each SRAM
+# is clocked by the free clock in the netlist.
+set tree_nets {}
+set pending [list [$block findNet core_clk]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+            lappend tree_nets [list [$output getNet] "[$inst getName]/Y" $inst]
+            lappend pending [$output getNet]
+        }
+    }
+}
+puts "CTS: [llength $tree_nets] nets in the free core_clk tree"
+
+# Feed each SRAM from its own buffers
+# The SRAM clock pins sit at the top of the macro row, some 80 um from the
+# tree, and that much wire on a tree net would slow its registers. So a
+# strong buffer taps the tree beside the tap net's driver and drives the
+# long wire to a small buffer at the SRAM clock pin. The feed's delay is
+# taken as a fixed part and a part for each um between tap and pin, and
+# each round corrects it by what was measured for that SRAM.
+foreach candidate $tree_nets {
+    lassign $candidate net driver
+    dict set tap_arrival [$net getName] [pin_arrival $driver core_clk slow]
+}
+set target [expr {$core_mean - $::sram_clock_advance}]
+set feeds {}
+foreach entry $srams {
+    lassign $entry inst net_name
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set macro_box [$inst getBBox]
+    set side [expr {2 * $pin_x < [$macro_box xMin] + [$macro_box xMax] ? -1 : 1}]
+    set x [expr {$pin_x + $side * int($::macro_halo * 1000 + 1000)}]
+    set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+    set pin_buffer [add_buffer $block $::sram_clock_buffer ${name}_clock_buffer \
+        [$block findNet core_clk] [list [$inst findITerm clk]] $x $pin_y]
+    set drive_buffer [add_buffer $block $::sram_feed_buffer ${name}_clock_feed \
+        [$block findNet core_clk] [list [$pin_buffer findITerm A]] $x $pin_y]
+    dict set feeds [$inst getName] [list $drive_buffer $pin_x $pin_y 0.0]
+}
+
+for {set round 0} {$round < $::sram_feed_rounds} {incr round} {
+    dict for {name feed} $feeds {
+        lassign $feed drive_buffer pin_x pin_y correction
+        set best_cost 1e30
+        foreach candidate $tree_nets {
+            lassign $candidate net driver driver_inst
+            lassign [$driver_inst getLocation] x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+            set estimate [expr {[dict get $tap_arrival [$net getName]] + $::sram_feed_delay \
+                + $::sram_feed_slope * $distance + $correction}]
+            set cost [expr {abs($estimate - $target) + 0.1 * $distance}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [list $net $x $y $estimate $distance]
+            }
+        }
+        lassign $best net x y estimate distance
+        set input [$drive_buffer findITerm A]
+        $input disconnect
+        $input connect $net
+        $drive_buffer setLocation $x $y
+        dict set feeds $name [list $drive_buffer $pin_x $pin_y $correction $net $estimate]
+    }
+    legalize $block
+    estimate_parasitics -placement
+    set worst 0.0
+    dict for {name feed} $feeds {
+        lassign $feed drive_buffer pin_x pin_y correction tap estimate
+        set arrival [pin_arrival $name/clk core_clk slow]
+        set correction [expr {$correction + $arrival - $estimate}]
+        dict set feeds $name [list $drive_buffer $pin_x $pin_y $correction]
+        set worst [expr {max($worst, abs($arrival - $target))}]
+        puts [format "CTS: round %d, %-28s tap %-28s clock %.1f ps, %.1f ps ahead of the register mean" \
+            $round $name [$tap getName] $arrival [expr {$core_mean - $arrival}]]
+    }
+    if {$worst < $::sram_feed_tolerance} {
+        break
+    }
+}
+
+# Skew the sector bus columns
+# fmt_in has a minimum input delay of 0 from the mean arrival, so the first
+# stage column is clocked early and the second stage column late, by half
+# of fmt_column_skew each, which keeps both inside the port register window.
+# Buffers ahead of the second stage's clock gates and valid register make
+# the skew, and the 200 um stage wire gains the same in setup.
+proc column_skew {} {
+    set early {}
+    set late {}
+    dict for {pin arrival} [register_arrivals fmt_clk slow] {
+        if {[regexp $::fmt_late_registers $pin]} {
+            lappend late $arrival
+        } elseif {[string match u_bus.* $pin]} {
+            lappend early $arrival
+        }
+    }
+    set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+    set early_mean [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+    return [expr {$late_mean - $early_mean}]
+}
+
+set late_pins {}
+foreach inst [$block getInsts] {
+    if {[regexp $::fmt_late_sinks [$inst getName]]} {
+        lappend late_pins [$inst findITerm CLK]
+    }
+}
+set skew [column_skew]
+set count 1
+for {set added 0} {$added < $count} {incr added} {
+    foreach iterm $late_pins {
+        lassign [[$iterm getInst] getLocation] x y
+        set name [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]
+        add_buffer $block $::fmt_skew_buffer ${name}_skew_$added [$iterm getNet] [list $iterm] $x $y
+    }
+    if {$added == 0} {
+        estimate_parasitics -placement
+        set step [expr {[column_skew] - $skew}]
+        set count [expr {max(1, int(round(($::fmt_column_skew - $skew) / $step)))}]
+        puts [format "CTS: fmt_clk column skew %.1f ps, %.1f ps a buffer, %d buffers a sink on %d sinks" \
+            $skew $step $count [llength $late_pins]]
+    }
+}
+legalize $block
+estimate_parasitics -placement
+puts [format "CTS: fmt_clk second stage %.1f ps after the first" [column_skew]]
+
+# Balance ctrl_clk to the core tree
+# ctrl_clk launches and captures against core_clk, so buffers at its root
+# bring its mean insertion delay up to the core tree's, plus ctrl_clk_offset.
+# Most paths between the two clocks are setting copies from ctrl_clk into
+# core_clk, whose hold carries the 30 ps pin skew allowance, so ctrl_clk is
+# clocked a little late and their setup gives up what it does not need.
+# The first buffer
+# also takes the port's long wire off its driving cell, so the step is
+# measured on the second, and the rest of the chain is added at once.
+set core_mean [mean_clock_arrival core_clk slow]
+set ctrl_mean [mean_clock_arrival ctrl_clk slow]
+set gap [expr {$core_mean + $::ctrl_clk_offset - $ctrl_mean}]
+set bterm [$block findBTerm ctrl_clk]
+set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+set root_net [$block findNet ctrl_clk]
+set means {}
+set count 2
+for {set added 0} {$added < $count} {incr added} {
+    add_buffer $block $::balance_buffer ctrl_clk_balance_$added $root_net [$root_net getITerms] \
+        [$pin_box xMin] [expr {[$pin_box yMax] + 2000 + 1000 * $added}]
+    if {$added < 2} {
+        estimate_parasitics -placement
+        lappend means [mean_clock_arrival ctrl_clk slow]
+    }
+    if {$added == 1} {
+        lassign $means first second
+        set step [expr {$second - $first}]
+        set count [expr {min($::balance_limit, 2 + max(0, int(round(($core_mean + $::ctrl_clk_offset - $second) / $step))))}]
+        puts [format "CTS: ctrl_clk gap %.1f ps, %.1f ps a buffer, %d buffers" $gap $step $count]
+    }
+}
+legalize $block
+estimate_parasitics -placement
+set offset [expr {[mean_clock_arrival ctrl_clk slow] - $core_mean}]
+puts [format "CTS: %d root buffers on ctrl_clk, ctrl_clk %.1f ps after core_clk" $count $offset]
+
+# Report the trees
+report_clock_skew
+report_clock_tree slow
+report_gated_branches core_clk slow
+report_gated_branches ctrl_clk slow
+report_gated_branches fmt_clk slow
+check_placement -verbose
+
+write_db [file join $::pnr_dir 4_1_cts.odb]

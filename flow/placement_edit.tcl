@@ -1,0 +1,36 @@
+# Placement edits
+
+# Buffers added inside a channel join its fence, so that legalization keeps
+# them beside the read registers instead of pushing them out of the region.
+proc legalize {block} {
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        set group [lindex [$region getGroups] 0]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+            }
+        }
+    }
+    detailed_placement -max_displacement $::max_displacement
+}
+
+# Insert a buffer ahead of some loads
+proc add_buffer {block master name input_net loads x y} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
+    $output_net setSigType [$input_net getSigType]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output_net
+    }
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}

@@ -1,0 +1,86 @@
+# Clock tree, routing, GDS, hand-off views and sign-off
+
+ROUTE_SETTINGS := flow/route_settings.tcl flow/placement_edit.tcl flow/clock_report.tcl flow/timing_report.tcl \
+                  flow/scan_enable.tcl
+CTS_HASH       := $(call stage_hash,$(DETAIL_HASH),$(ROUTE_SETTINGS) flow/cts.tcl)
+REPAIR_HASH    := $(call stage_hash,$(CTS_HASH),flow/cts_repair.tcl)
+GROUTE_HASH    := $(call stage_hash,$(REPAIR_HASH),flow/global_route.tcl)
+DROUTE_HASH    := $(call stage_hash,$(GROUTE_HASH),flow/detail_route.tcl)
+FINISH_HASH    := $(call stage_hash,$(DROUTE_HASH),flow/finish.tcl)
+GDS_HASH       := $(call stage_hash,$(FINISH_HASH),scripts/gds_layers.py)
+VIEWS_HASH     := $(call stage_hash,$(FINISH_HASH),flow/views.tcl $(SDC_FILE))
+
+CTS_STAMP      := $(STAMPS)/4_1_cts.$(CTS_HASH)
+REPAIR_STAMP   := $(STAMPS)/4_2_cts_repair.$(REPAIR_HASH)
+GROUTE_STAMP   := $(STAMPS)/5_1_global_route.$(GROUTE_HASH)
+DROUTE_STAMP   := $(STAMPS)/5_2_detail_route.$(DROUTE_HASH)
+FINISH_STAMP   := $(STAMPS)/6_final.$(FINISH_HASH)
+GDS_STAMP      := $(STAMPS)/6_gds.$(GDS_HASH)
+VIEWS_STAMP    := $(STAMPS)/7_views.$(VIEWS_HASH)
+
+FINAL_GDS      := $(PNR_DIR)/6_final.gds
+VIEW_DIR       := $(BUILD)/views
+CELL_GDS       := $(foreach vt, L R SL, $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: cts route finish gds views signoff
+cts: $(REPAIR_STAMP)
+route: $(DROUTE_STAMP)
+finish: $(FINISH_STAMP)
+gds: $(GDS_STAMP)
+views: $(VIEWS_STAMP)
+
+$(CTS_STAMP): $(DETAIL_STAMP)
+	$(call run_stage,4_1_cts,cts)
+	touch $@
+
+$(REPAIR_STAMP): $(CTS_STAMP)
+	$(call run_stage,4_2_cts_repair,cts_repair)
+	touch $@
+
+$(GROUTE_STAMP): $(REPAIR_STAMP)
+	$(call run_stage,5_1_global_route,global_route)
+	touch $@
+
+$(DROUTE_STAMP): $(GROUTE_STAMP)
+	$(call run_stage,5_2_detail_route,detail_route)
+	grep -q "^Route: 0 violations" $(PNR_DIR)/5_2_detail_route.log
+	touch $@
+
+$(FINISH_STAMP): $(DROUTE_STAMP)
+	$(call run_stage,6_final,finish)
+	touch $@
+
+# Stream the GDS
+# The fakerams have no layout in the kit, so they stay empty cells.
+$(GDS_STAMP): $(FINISH_STAMP)
+	rm -f $(STAMPS)/6_gds.*
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	    -rd design_name=makatite_mds \
+	    -rd in_def=$(PNR_DIR)/6_final.def \
+	    -rd in_files="$(CELL_GDS)" \
+	    -rd seal_file= \
+	    -rd layer_map= \
+	    -rd tech_file=$(TECH_DIR)/klayout/asap7.lyt \
+	    -rd out_file=$(FINAL_GDS) \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_DIR)/6_gds.log
+	set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py $(FINAL_GDS) 2>&1 | tee -a $(PNR_DIR)/6_gds.log
+	touch $@
+
+# Write the hand-off views, one session a corner
+$(VIEWS_STAMP): $(FINISH_STAMP) $(GDS_STAMP)
+	rm -f $(STAMPS)/7_views.*
+	mkdir -p $(VIEW_DIR)
+	for corner in slow typical fast; do \
+	    set -o pipefail; $(PNR_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner /usr/bin/time -f "Views $$corner: %e s, %M KB" \
+	        openroad -no_init -exit flow/views.tcl 2>&1 | tee $(PNR_DIR)/7_views_$$corner.log || exit 1; \
+	done
+	cp $(FINAL_GDS) $(VIEW_DIR)/makatite_mds.gds
+	touch $@
+
+# Sign off the routed block
+# The own checks run even when the sign-off command fails, so that one run
+# gives every verdict.
+signoff: $(GDS_STAMP) $(VIEWS_STAMP)
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) own-checks DB=$(PNR_DIR)/6_final.odb GDS=$(FINAL_GDS) || status=1; \
+	exit $$status
