@@ -13,14 +13,16 @@ seven-metal ASAP7 stack (M8 and M9 removed) at the SS corner.
 
 ![Placed layout, run P2](runs/placed.png)
 
-**The block is not signed off.** It is synthesized, placed with scan and
-timed at placement; clock trees, routing and the full sign-off run are in
-progress (see "Closed and open").
+**The block is not signed off.** It has been taken through synthesis,
+placement with scan, clock trees, routing, GDS and a first run of the whole
+sign-off command (run F1: 17 checks passed, 12 failed); `signoff/pending`
+lists every miss with its figure and cause. See "Closed and open".
 
 ## Targets and results
 
-Figures are from commit 6d1d46d (RTL of 302734c) unless the row says
-otherwise; the run names refer to `runs/README.rst`.
+Figures of the placed rows are from commit 6d1d46d (RTL of 302734c, run
+P2), those of the routed rows from run F1 (flow of 12d1ec7's predecessors on
+the P1 placement); the run names refer to `runs/README.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,9 +40,14 @@ otherwise; the run names refer to `runs/README.rst`.
 | Bench | self-checking, against the model | 12 of 12 runs pass | signoff bench |
 | Coverage | 90% of lines and branches | passes the bars | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 control | 96.7% and 95.0% | signoff mutants |
-| Static IR drop | at most 3% per rail | open: needs the routed block | |
-| GDS | no shape above M7 | open: needs the routed block | |
-| Sign-off | SIGNOFF PASS | open | |
+| Setup, routed | met at SS in both modes | +48.0 ps (sign-off) | F1 |
+| Hold, routed | met at FF in both modes | -4.4 ps on 2 of 15,375 endpoints (sign-off) | F1 |
+| Routing | clean on M2 to M7 | 0 overflow; 2 M4 spacing markers at stacked SRAMs | F1 |
+| DRC, LVS | kit deck, no marker beyond a stock block's | both pass | F1 |
+| Placed cells (sign-off) | about 48,000 | 52,150, of which 4,984 hold buffers | F1 |
+| Static IR drop | at most 3% per rail, fed at the ring | open: not measured in F1 (SPEF naming) | |
+| GDS | no shape above M7 | no M8/M9/V7/V8 shape; F1's GDS also carried the placement fences on 26/0 | F1, `scripts/gds_layers.py` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 of 29 checks passed | F1 |
 
 The locked planned size in `signoff/makatite_mds.limits.toml` is 96,000
 cells, twice the specification's 48,000; the synthesized netlist is within
@@ -48,15 +55,23 @@ cells, twice the specification's 48,000; the synthesized netlist is within
 
 ## Closed and open
 
-Closed at the placed stage: the specification, reference model, RTL and
-testbench; the bench, coverage and mutant checks of the sign-off command;
-synthesis, floorplan, power grid, scan swap and stitching, and placement
-with every clock met; `signoff run --early` on the placed database
-(constraints, exceptions and taps); the project's placed-design checks.
+Closed: the specification, reference model, RTL and testbench; the bench,
+coverage and mutant checks of the sign-off command, which CI runs; synthesis,
+floorplan, power grid, scan swap and stitching, and placement with every
+clock met; `signoff run --early` on the placed database; the project's own
+checks on the placed database (scan shift through all 16 chains, four-state
+reset run, Vt mix, grid share, utilization); clock trees, routing, fill,
+GDS and hand-off views built by `make signoff`; DRC and LVS.
 
-Open: clock tree synthesis with hold repair, routing, GDS, hand-off views,
-and the full sign-off run in both modes with IR drop on the ring feed. The
-RTL is not frozen yet. `signoff/pending` lists what a full run still fails.
+Open, each in `signoff/pending` with its cause: bus and bitmap write-data
+slews from nets that detour over the macro row (the bitmap channels are too
+narrow for the write data), a 4.4 ps hold miss, one clock-pin slew of 61.6
+ps, two M4 spacing markers at the stacked SRAMs, IR drop and power (not
+measured yet), and the rerun of the gate-level, RTL-equivalence, structure
+and crossing checks on a consistent build. The fixes for all but the slews
+are in the flow; a full rebuild with them has not finished. The tap count
+is still 12, which leaves the placed count 8.6% over 48,000, and the RTL is
+not frozen yet (see the plan's Tap count).
 
 ## Layout of the repository
 
@@ -95,4 +110,8 @@ targets with `scripts/check_placed.tcl`. `.ci/run` installs what it needs
 and calls it.
 
 Other targets: `make synth`, `make place`, `make own-checks-placed` (the
-project's own checks on the placed database).
+project's own checks on the placed database), and `make signoff`, which
+builds everything from the checkout to GDS and the hand-off views in
+`build/views/` (GDS, seven-layer LEF, Liberty at SS, TT and FF, netlist,
+SPEF, SDC), then runs the sign-off command in both modes and the project's
+own checks. It takes about two hours at 8 threads.
