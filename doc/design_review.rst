@@ -7,7 +7,8 @@ concrete case, the plan was fixed, and the fix is covered by the testbench
 run, flow run or check named in the last column. Testbench runs are named by
 their plusargs (``test=NAME``) and run in CI through the sign-off bench
 check. A second round of cases (R2-1 to R2-5) was found later by reading the
-plan and the requirements.
+plan and the requirements, and G-1 by the gate-level runs of the sign-off
+command.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +158,13 @@ plan and the requirements.
        reset, takes and acknowledges them.
      - ``test=reset_core`` (each command during the reset and in the first
        cycle after it).
+   * - G-1
+     - Core and control resets applied together from a random start: the
+       core reset, shorter, ends while the register file is still being
+       reset, so the core copies keep the register file's random values and
+       the weights load them (WEIGHT[0] read 0xfffc242d after reset).
+     - serious
+     - The core stays in reset until an overlapping control reset has ended,
+       so the core copies load the register file's reset values.
+     - Sign-off ``gatesim`` on the synthesized netlist from three random
+       starts and all ones; ``test=reset_all``.

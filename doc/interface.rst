@@ -42,7 +42,9 @@ fmt_rst_n     4 ``fmt_clk`` cycles             the two bus valid bits only
 ============  ===============================  ====================================================
 
 The internal reset of a domain follows its pin by two or three cycles of its
-clock. A port accepts nothing while the logic behind it is in reset:
+clock. When a control reset overlaps a core reset, the core stays in reset
+until the control reset has ended too, so that the core copies of the
+settings end up holding the register file's reset values. A port accepts nothing while the logic behind it is in reset:
 pairs on the read channel are not taken, ``s_axi_awready``, ``s_axi_wready``
 and ``s_axi_arready`` are low, ``s_axi_bvalid``, ``s_axi_rvalid``,
 ``rec_valid`` and ``fmt_out_valid`` are low.

@@ -61,6 +61,8 @@ module makatite_mds #(
 );
 
     // Synchronized resets
+    logic         core_reset_synchronized;
+    logic         core_reset_extended;
     logic         core_rst;
     logic         ctrl_rst;
     logic         fmt_rst;
@@ -171,7 +173,7 @@ module makatite_mds #(
     mds_reset_sync u_core_reset (
         .clk    (core_clk),
         .reset_n(core_rst_n),
-        .reset  (core_rst)
+        .reset  (core_reset_synchronized)
     );
 
     mds_reset_sync u_ctrl_reset (
@@ -185,6 +187,16 @@ module makatite_mds #(
         .reset_n(fmt_rst_n),
         .reset  (fmt_rst)
     );
+
+    // Hold the core in reset until an overlapping control reset ends
+    // The core copies of the settings load from the register file only while
+    // the core is in reset, so a core reset that ended first would keep the
+    // register file's values from before the control reset.
+    always_ff @(posedge core_clk) begin
+        core_reset_extended <= (core_reset_synchronized || core_reset_extended) && ctrl_rst;
+    end
+
+    assign core_rst = core_reset_synchronized || core_reset_extended;
 
     // Sample pipeline
     mds_equalizer #(

@@ -16,7 +16,8 @@ module mds_tb_bus (
 );
 
     // Pin value at each of the last five edges, [0] the latest
-    logic [4:0] pin_history = 5'b00000;
+    // Starts high, so that checking waits for a low pin to pass the synchronizer
+    logic [4:0] pin_history = 5'b11111;
 
     // Input taken at the edge before the latest one
     logic         previous_valid = 1'b0;
