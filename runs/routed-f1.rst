@@ -88,4 +88,4 @@ record        no runs/signoff.csv yet                                 record onc
 ============  =====================================================  ================================================
 
 IR drop was not measured, so the grid is not yet sized from it. The routed
-picture is ``routed_f1.png``.
+picture is ``routed.png`` (run F2; F1 looked the same).
