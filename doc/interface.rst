@@ -119,7 +119,7 @@ classifier, and the pipeline drains when the read gate falls.
 Equalizer
 ~~~~~~~~~
 
-The equalizer is a FIR filter of ``TAPS`` taps (12 in this block; 8 to 16
+The equalizer is a FIR filter of ``TAPS`` taps (9 in this block; 8 to 16
 supported) whose weights are shared by both lanes. Weight k is a 20-bit
 signed accumulator w(k), and the multiplier uses its upper 12 bits,
 wm(k) = w(k) >> 8 (arithmetic shift). For sample n with samples x(n):

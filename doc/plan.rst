@@ -207,22 +207,22 @@ and a 3:2 rectangle, wide along the bus:
 =====================================  ========================
 Item                                   Value
 =====================================  ========================
-standard cells (flops counted as SDFH) 6,278 um2
+standard cells (flops counted as SDFH) 5,667 um2
 macros (4 + 2 + 1)                     7,384 um2
-core area at 48%                       28,463 um2
-core, rounded to the row and site grid 206.064 x 138.240 um (28,486 um2)
-die (4.32 um margin)                   214.704 x 146.880 um (31,535 um2)
+core area at 48%                       27,190 um2
+core, rounded to the row and site grid 203.040 x 133.920 um (27,191 um2)
+die (4.32 um margin)                   211.680 x 142.560 um (30,177 um2)
 =====================================  ========================
 
 The core height is a multiple of 2.16 um (eight rows, 45 M4 tracks), so that
 the bitmap SRAMs, placed flush with the north edge, keep their M4 pins on
-track. The figures above come from the synthesis of the RTL at TAPS = 12
-(43,797 cells, ``make synth``, run P2). The flow derives the outline from
+track. The figures above come from the synthesis of the RTL at TAPS = 9
+(39,343 cells, ``make synth``, run F3). The flow derives the outline from
 the netlist in the same way on every run; the outline is fixed with the RTL.
 
 .. code-block:: text
 
-   y=138 +----+--------------+--------------------------------------+--------+----+
+   y=134 +----+--------------+--------------------------------------+--------+----+
          | F1 | equalizer    | B0 MY |c0| B1 R0 | B2 MY |c1| B3 R0   | L0 R0  | F2 |
          |    | update cells |   (84 um tall, flush with north)     | L1 R0  |    |
   fmt_in |    |              |                                      | S  R0  |    | fmt_out
@@ -266,11 +266,11 @@ M7     0.544 um, 4.80 um       32%             35% of tracks
 The drop is judged with the rails fed only at the core ring, on all four
 sides, because no layer above M7 can feed the interior. As a first estimate,
 take the grid as two sheets in parallel: M6 at 32% gives 0.38 / 0.32 =
-1.19 ohm/sq across the width W = 206 um, and M7 at 32% with M5 at 20% give
-about 0.80 ohm/sq across the height H = 138 um. A sheet fed at both ends
+1.19 ohm/sq across the width W = 203 um, and M7 at 32% with M5 at 20% give
+about 0.80 ohm/sq across the height H = 134 um. A sheet fed at both ends
 drops J R L^2 / 8 at its middle, so the two paths in parallel give
 V = J / (8 / (1.19 W^2) + 8 / (0.80 H^2)), about 1,400 J with J in A/um2.
-At 100 mW and 0.7 V (143 mA a rail over 28,400 um2, J = 5.0 uA/um2) this is
+At 100 mW and 0.7 V (143 mA a rail over 27,200 um2, J = 5.3 uA/um2) this is
 7 mV, 1% of the supply, before the via stacks and rails down to M1. The
 sign-off ``ir`` check with sources along the ring gives the real figure; the
 grid is resized from it and from the placed power estimate.
@@ -278,9 +278,10 @@ grid is resized from it and from the placed power estimate.
 Tap count
 ---------
 
-TAPS sets the size. Synthesis gives 37,728 cells at TAPS = 8, 43,797 at 12
-and 50,973 at 16, about 1,520 cells a tap. Sign-off counted 52,150 placed
-cells at TAPS = 12 in run F1, of which 4,984 were hold buffers. By the slope,
-TAPS = 9 would come nearest the specification's 48,000 with that flow. TAPS
-stays at 12 until the hold repair is brought down, because the placed count
-moves with it, and the RTL is frozen after that choice.
+TAPS sets the size. Synthesis gives 37,728 cells at TAPS = 8, 39,343 at 9,
+43,797 at 12 and 50,973 at 16, about 1,500 cells a tap. Run F1 placed 52,150
+cells at TAPS = 12, 8,353 more than its netlist, of which 4,984 were hold
+buffers and the rest clock tree and repair cells. With that overhead,
+TAPS = 9 comes to about 47,700 placed cells and TAPS = 10 to about 49,200,
+so TAPS is 9, the nearest to the specification's 48,000.
+

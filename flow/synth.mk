@@ -1,6 +1,6 @@
 # Synthesis
 
-TAPS          ?= 12
+TAPS          ?= 9
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_LIBS    := $(foreach family, AO INVBUF OA SIMPLE SEQ, \
                      $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_*VT_SS_nldm_*.lib*)) \

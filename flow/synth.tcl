@@ -3,7 +3,7 @@
 yosys -import
 source [file join [file dirname [info script]] config.tcl]
 
-set taps 12
+set taps 9
 if {[info exists ::env(TAPS)] && $::env(TAPS) ne ""} {
     set taps $::env(TAPS)
 }

@@ -1,7 +1,7 @@
 // Makatite-MDS top level
 
 module makatite_mds #(
-    parameter int TAPS = 12
+    parameter int TAPS = 9
 ) (
     // Clocks and resets
     input  logic         core_clk,

@@ -1,7 +1,7 @@
 // Adaptive equalizer
 
 module mds_equalizer #(
-    parameter int TAPS = 12
+    parameter int TAPS = 9
 ) (
     input  logic         clk,
     input  logic         rst,

@@ -1,7 +1,7 @@
 // Control registers
 
 module mds_regs #(
-    parameter int TAPS = 12
+    parameter int TAPS = 9
 ) (
     input  logic         ctrl_clk,
     input  logic         ctrl_rst,

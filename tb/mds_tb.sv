@@ -6,7 +6,7 @@ module mds_tb;
 
     import mds_model_pkg::*;
 
-    localparam int  TAPS = 12;
+    localparam int  TAPS = 9;
     localparam real FMT_PERIOD_NS = 1.6667;
     localparam int  CORE_RESET_CYCLES = 4;
     localparam int  CTRL_RESET_CYCLES = 4;
@@ -208,6 +208,7 @@ module mds_tb;
     // Sector bus traffic
     int          bus_valid_percent = 50;
     int unsigned bus_words_checked;
+    logic        bus_failed;
 
     mds_tb_bus bus_side (
         .fmt_clk       (fmt_clk),
@@ -219,7 +220,8 @@ module mds_tb;
         .fmt_out_data  (fmt_out_data),
         .fmt_out_parity(fmt_out_parity),
         .fmt_out_valid (fmt_out_valid),
-        .words_checked (bus_words_checked)
+        .words_checked (bus_words_checked),
+        .failed        (bus_failed)
     );
 
     // Run options
@@ -237,17 +239,26 @@ module mds_tb;
 
     int unsigned core_edges_seen = 0;
 
+    // Report only the first failure, since other processes may still run in the same time step
+    bit run_failed = 1'b0;
+
     function automatic void fail(string message);
-        $display("%0t ns: FAIL %s", $realtime, message);
-        $display("BENCH FAIL");
+        if (!run_failed && bus_failed !== 1'b1) begin
+            run_failed = 1'b1;
+            $display("%0t ns: FAIL %s", $realtime, message);
+            $display("BENCH FAIL");
+        end
         $finish;
     endfunction
 
     function automatic void note(string message);
-        $display("[%0d] %s", core_edges_seen, message);
+        if (!run_failed && bus_failed !== 1'b1) begin
+            $display("[%0d] %s", core_edges_seen, message);
+        end
     endfunction
 
     function automatic string register_name(bit [11:0] address);
+        /* verilator no_inline_task */
         bit [11:0] word;
         word = {address[11:2], 2'b00};
         if (word >= WEIGHT_INIT && word < WEIGHT_INIT + 64) begin
@@ -282,6 +293,7 @@ module mds_tb;
     endfunction
 
     function automatic string record_text(bit [63:0] data);
+        /* verilator no_inline_task */
         if (data[62]) begin
             return $sformatf("%sEMPTY marker 0x%016h", data[63] ? "START " : "", data);
         end
@@ -509,7 +521,7 @@ module mds_tb;
         end
     endfunction
 
-    // One sample of the synthetic channel
+    // Compute one sample of the synthetic channel
     function automatic bit [7:0] channel_sample(int position);
         int symbol;
         int amplitude;
@@ -539,7 +551,7 @@ module mds_tb;
         return 8'(value);
     endfunction
 
-    // Record the records of a cut list, then reset both models
+    // Keep the records of a cut list, then reset both models
     function automatic void reset_models();
         bit [63:0] data;
         bit last;
@@ -561,6 +573,7 @@ module mds_tb;
     endfunction
 
     function automatic item_t idle_item(int cycles);
+        /* verilator no_inline_task */
         item_t item;
         item = '{default: 0};
         item.cycles = cycles;
@@ -641,13 +654,18 @@ module mds_tb;
         end
     endfunction
 
+    // Core reset as the logic sees it at the latest edge
+    bit core_reset_latest = 1'b0;
+
+    // Follow the core reset, which lasts until an overlapping control reset has ended too
     always @(negedge core_clk) begin : core_side
         int unsigned coming_edge;
         bit reset_latest;
         bit reset_coming;
         coming_edge = core_edges_seen + 1;
-        reset_latest = !core_pin_history[2];
-        reset_coming = !core_pin_history[1];
+        reset_latest = core_reset_latest;
+        reset_coming = !core_pin_history[1] || (reset_latest && !ctrl_pin_history[1]);
+        core_reset_latest = reset_coming;
         if (reset_latest) begin
             core_reset_seen = 1'b1;
         end
@@ -744,7 +762,16 @@ module mds_tb;
         read_aborted[reads_completed] = aborted;
     endfunction
 
+    bit write_ready_before = 1'b0;
+
     function automatic void check_axi_outputs(bit reset_latest);
+        if (s_axi_awready !== s_axi_wready) begin
+            fail("s_axi_awready and s_axi_wready differ");
+        end
+        if (s_axi_awready === 1'b1 && write_ready_before) begin
+            fail("s_axi_awready and s_axi_wready stayed high for two cycles");
+        end
+        write_ready_before = s_axi_awready === 1'b1;
         if (reset_latest) begin
             if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
                 fail("an AXI ready output is not low while the control domain is in reset");
@@ -757,7 +784,7 @@ module mds_tb;
         end
     endfunction
 
-    // A control reset ends every transfer that was accepted and not answered
+    // End every transfer that was accepted and not answered, as a control reset does
     function automatic void abort_axi_transfers();
         while (b_pending > 0) begin
             b_pending--;
@@ -842,7 +869,7 @@ module mds_tb;
         end
     endfunction
 
-    // Valid is high now, so a ready seen now makes the transfer at the coming edge
+    // Take a ready seen now as the transfer at the coming edge, since valid is high
     function automatic void check_write_accept(int unsigned coming_edge);
         if (s_axi_awready !== s_axi_wready) begin
             fail("s_axi_awready and s_axi_wready were not raised together");
@@ -1052,24 +1079,6 @@ module mds_tb;
         end
     endfunction
 
-    // Write a register, then tell the models
-    task automatic write_register(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
-        bit aborted;
-        axi_write(address, data, strobe, aborted);
-        if (aborted) begin
-            fail($sformatf("the write to %s was lost to a control reset", register_name(address)));
-        end
-        model_write(address, data, strobe);
-    endtask
-
-    task automatic read_register(bit [11:0] address, output logic [31:0] data);
-        bit aborted;
-        axi_read(address, data, aborted);
-        if (aborted) begin
-            fail($sformatf("the read of %s was lost to a control reset", register_name(address)));
-        end
-    endtask
-
     function automatic bit [31:0] expected_register(bit [11:0] address);
         bit [31:0] value;
         value = model.read_register(address);
@@ -1082,28 +1091,68 @@ module mds_tb;
         return value;
     endfunction
 
-    task automatic expect_value(bit [11:0] address, bit [31:0] expected, string label);
-        logic [31:0] data;
-        read_register(address, data);
-        if (data !== expected) begin
-            fail($sformatf("%s: %s reads 0x%08h, expected 0x%08h", label, register_name(address), data, expected));
+    // Register operations, carried out one at a time by the register agent, so that Verilator
+    // emits the code of each operation once instead of once for every call
+    typedef enum int {
+        OPERATION_WRITE,
+        OPERATION_COMMAND,
+        OPERATION_READ,
+        OPERATION_EXPECT_MODEL,
+        OPERATION_EXPECT_VALUE,
+        OPERATION_WAIT_TAKEN,
+        OPERATION_WAIT_IDLE,
+        OPERATION_CHECKPOINT
+    } operation_kind_t;
+
+    typedef struct {
+        operation_kind_t kind;
+        bit [11:0]       address;
+        bit [31:0]       data;
+        bit [3:0]        strobe;
+        string           label;
+    } operation_t;
+
+    operation_t  operations[$];
+    int unsigned operations_requested = 0;
+    int unsigned operations_done = 0;
+    logic [31:0] operation_results[int unsigned];
+    int          weights_read[TAPS];
+
+    task automatic register_operation(operation_kind_t kind, bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
+                                      string label, output logic [31:0] result);
+        int unsigned ticket;
+        operations.push_back('{kind: kind, address: address, data: data, strobe: strobe, label: label});
+        operations_requested++;
+        ticket = operations_requested;
+        while (operations_done < ticket) begin
+            @(negedge ctrl_clk);
         end
+        result = operation_results[ticket];
+    endtask
+
+    // Write a register, then tell the models
+    task automatic write_register(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+        logic [31:0] result;
+        register_operation(OPERATION_WRITE, address, data, strobe, "", result);
+    endtask
+
+    task automatic read_register(bit [11:0] address, output logic [31:0] data);
+        register_operation(OPERATION_READ, address, '0, '0, "", data);
+    endtask
+
+    task automatic expect_value(bit [11:0] address, bit [31:0] expected, string label);
+        logic [31:0] result;
+        register_operation(OPERATION_EXPECT_VALUE, address, expected, '0, label, result);
     endtask
 
     // Read a register and compare it with the model
     task automatic expect_register(bit [11:0] address, string label, output logic [31:0] data);
-        bit [31:0] expected;
-        read_register(address, data);
-        expected = expected_register(address);
-        if (data !== expected) begin
-            fail($sformatf("%s: %s reads 0x%08h, the model expects 0x%08h", label, register_name(address), data,
-                           expected));
-        end
+        register_operation(OPERATION_EXPECT_MODEL, address, '0, '0, label, data);
     endtask
 
     task automatic expect_model(bit [11:0] address, string label);
-        logic [31:0] data;
-        expect_register(address, label, data);
+        logic [31:0] result;
+        register_operation(OPERATION_EXPECT_MODEL, address, '0, '0, label, result);
     endtask
 
     //------------------------------------------------------------------
@@ -1112,23 +1161,13 @@ module mds_tb;
 
     // Write a command and tell the models, without waiting for the core
     task automatic write_command(bit [31:0] bits, string label);
-        bit aborted;
-        model_write(COMMAND, bits, 4'hF);
-        axi_write(COMMAND, bits, 4'hF, aborted);
-        if (aborted) begin
-            fail($sformatf("%s: the command write was lost to a control reset", label));
-        end
+        logic [31:0] result;
+        register_operation(OPERATION_COMMAND, COMMAND, bits, 4'hF, label, result);
     endtask
 
     task automatic wait_command_taken(bit [31:0] bits, string label);
-        logic [31:0] pending;
-        for (int poll = 0; poll < 200; poll++) begin
-            read_register(COMMAND, pending);
-            if ((pending & bits) == 0) begin
-                return;
-            end
-        end
-        fail($sformatf("%s: COMMAND still reads 0x%0h pending", label, pending));
+        logic [31:0] result;
+        register_operation(OPERATION_WAIT_TAKEN, COMMAND, bits, '0, label, result);
     endtask
 
     task automatic send_command(bit [31:0] bits, string label);
@@ -1161,44 +1200,47 @@ module mds_tb;
     // Lists
     //------------------------------------------------------------------
 
-    // Format rules that hold for every list, whatever the model says
-    function automatic void check_list_format(bit [64:0] list[$], string label);
+    // Check the format rules that hold for every list, whatever the model says
+    function automatic string list_format_error(bit [64:0] list[$], string label);
+        /* verilator no_inline_task */
         bit [38:0] previous_key;
         bit [63:0] data;
         previous_key = '0;
         if (list.size() > 256) begin
-            fail($sformatf("%s: a list of %0d records is longer than 256", label, list.size()));
+            return $sformatf("%s: a list of %0d records is longer than 256", label, list.size());
         end
         foreach (list[index]) begin
             data = list[index][63:0];
             if (index == 0 && !data[63]) begin
-                fail($sformatf("%s: the first record lacks START: %s", label, record_text(data)));
+                return $sformatf("%s: the first record lacks START: %s", label, record_text(data));
             end
             if (index > 0 && data[63]) begin
-                fail($sformatf("%s: record %0d carries START: %s", label, index, record_text(data)));
+                return $sformatf("%s: record %0d carries START: %s", label, index, record_text(data));
             end
             if (list[index][64] != (index == list.size() - 1)) begin
-                fail($sformatf("%s: rec_last is %b on record %0d of %0d", label, list[index][64], index, list.size()));
+                return $sformatf("%s: rec_last is %b on record %0d of %0d", label, list[index][64], index, list.size());
             end
             if (data[62]) begin
                 if (list.size() != 1 || data[61:0] != '0) begin
-                    fail($sformatf("%s: malformed EMPTY marker: %s", label, record_text(data)));
+                    return $sformatf("%s: malformed EMPTY marker: %s", label, record_text(data));
                 end
             end else begin
                 if (data[6:0] != '0 || data[22:7] == '0) begin
-                    fail($sformatf("%s: malformed record: %s", label, record_text(data)));
+                    return $sformatf("%s: malformed record: %s", label, record_text(data));
                 end
                 if (index > 0 && data[61:23] < previous_key) begin
-                    fail($sformatf("%s: record %0d is out of order: %s", label, index, record_text(data)));
+                    return $sformatf("%s: record %0d is out of order: %s", label, index, record_text(data));
                 end
                 previous_key = data[61:23];
             end
         end
+        return "";
     endfunction
 
     // Take the records received up to the first rec_last
     function automatic void take_received_list(output bit [64:0] list[$], input string label);
         bit [64:0] record;
+        string     message;
         list.delete();
         forever begin
             if (received.size() == 0) begin
@@ -1210,7 +1252,10 @@ module mds_tb;
                 break;
             end
         end
-        check_list_format(list, label);
+        message = list_format_error(list, label);
+        if (message != "") begin
+            fail(message);
+        end
     endfunction
 
     function automatic void take_expected_list(mds_model source, output bit [64:0] list[$], input string label);
@@ -1230,6 +1275,7 @@ module mds_tb;
     endfunction
 
     function automatic bit same_list(bit [64:0] first[$], bit [64:0] second[$]);
+        /* verilator no_inline_task */
         if (first.size() != second.size()) begin
             return 1'b0;
         end
@@ -1242,6 +1288,7 @@ module mds_tb;
     endfunction
 
     function automatic void report_difference(bit [64:0] got[$], bit [64:0] expected[$], string label);
+        /* verilator no_inline_task */
         int count;
         count = got.size() > expected.size() ? got.size() : expected.size();
         $display("%s: %0d records on rec_*, %0d expected", label, got.size(), expected.size());
@@ -1257,13 +1304,15 @@ module mds_tb;
         take_received_list(got, label);
         take_expected_list(model, expected, label);
         if (!same_list(got, expected)) begin
-            report_difference(got, expected, label);
+            if (!run_failed) begin
+                report_difference(got, expected, label);
+            end
             fail($sformatf("%s: the list on rec_* differs from the model", label));
         end
         note($sformatf("%s: list of %0d records matches the model", label, got.size()));
     endfunction
 
-    // After a core reset, the records sent must start the list that the reset cut
+    // Check that the records sent before a core reset start the list that the reset cut
     function automatic void check_cut_list(string label);
         bit [64:0] record;
         int sent;
@@ -1303,17 +1352,15 @@ module mds_tb;
     // Checkpoints
     //------------------------------------------------------------------
 
-    int weights_read[TAPS];
-
     task automatic wait_backend_idle(string label);
-        logic [31:0] status;
-        for (int poll = 0; poll < 400; poll++) begin
-            read_register(STATUS, status);
-            if ((status & (BACKEND_BUSY_STATUS | STREAMING_STATUS)) == 0) begin
-                return;
-            end
-        end
-        fail($sformatf("%s: the back end stays busy, STATUS reads 0x%0h", label, status));
+        logic [31:0] result;
+        register_operation(OPERATION_WAIT_IDLE, STATUS, '0, '0, label, result);
+    endtask
+
+    // Compare status, weights and settings with the model; the pipeline must be drained
+    task automatic checkpoint(string label, bit with_settings = 1'b1);
+        logic [31:0] result;
+        register_operation(OPERATION_CHECKPOINT, '0, 32'(with_settings), '0, label, result);
     endtask
 
     task automatic read_weights(string label);
@@ -1324,37 +1371,133 @@ module mds_tb;
         end
     endtask
 
-    // Compare status, weights and settings with the model; the pipeline must be drained
-    task automatic checkpoint(string label, bit with_settings = 1'b1);
+    //------------------------------------------------------------------
+    // Register agent
+    //------------------------------------------------------------------
+
+    task automatic agent_read(bit [11:0] address, output logic [31:0] data);
+        bit lost;
+        axi_read(address, data, lost);
+        if (lost) begin
+            fail($sformatf("the read of %s was lost to a control reset", register_name(address)));
+        end
+    endtask
+
+    task automatic agent_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+        bit lost;
+        axi_write(address, data, strobe, lost);
+        if (lost) begin
+            fail($sformatf("the write to %s was lost to a control reset", register_name(address)));
+        end
+    endtask
+
+    task automatic agent_expect(bit [11:0] address, string label, output logic [31:0] data);
+        bit [31:0] expected;
+        agent_read(address, data);
+        expected = expected_register(address);
+        if (data !== expected) begin
+            fail($sformatf("%s: %s reads 0x%08h, the model expects 0x%08h", label, register_name(address), data,
+                           expected));
+        end
+    endtask
+
+    task automatic agent_wait_idle(string label);
+        logic [31:0] status;
+        for (int poll = 0; poll < 400; poll++) begin
+            agent_read(STATUS, status);
+            if ((status & (BACKEND_BUSY_STATUS | STREAMING_STATUS)) == 0) begin
+                return;
+            end
+        end
+        fail($sformatf("%s: the back end stays busy, STATUS reads 0x%0h", label, status));
+    endtask
+
+    task automatic agent_wait_taken(bit [31:0] bits, string label);
+        logic [31:0] pending;
+        for (int poll = 0; poll < 200; poll++) begin
+            agent_read(COMMAND, pending);
+            if ((pending & bits) == 0) begin
+                return;
+            end
+        end
+        fail($sformatf("%s: COMMAND still reads 0x%0h pending", label, pending));
+    endtask
+
+    task automatic agent_checkpoint(string label, bit with_settings);
         logic [31:0] data;
         logic [31:0] counts[10];
-        wait_backend_idle(label);
-        expect_model(ID, label);
-        expect_model(STATUS, label);
-        expect_model(COMMAND, label);
+        agent_wait_idle(label);
+        for (bit [11:0] address = ID; address <= STATUS; address += 4) begin
+            agent_expect(address, label, data);
+        end
         for (int index = 0; index < 10; index++) begin
-            expect_register(SAMPLE_COUNT + 12'(4 * index), label, counts[index]);
+            agent_expect(SAMPLE_COUNT + 12'(4 * index), label, counts[index]);
         end
         if (counts[0] != 2 * gate_cycles) begin
             fail($sformatf("%s: SAMPLE_COUNT reads %0d after %0d cycles of read gate", label, counts[0], gate_cycles));
         end
         for (int k = 0; k < 16; k++) begin
-            expect_register(WEIGHT + 12'(4 * k), label, data);
+            agent_expect(WEIGHT + 12'(4 * k), label, data);
             if (k < TAPS) begin
                 weights_read[k] = int'(signed'(data));
             end
         end
         if (with_settings) begin
-            for (bit [11:0] address = TRACK_SEGMENTS; address <= DROPOUT; address += 4) begin
-                expect_model(address, label);
-            end
-            for (int k = 0; k < 16; k++) begin
-                expect_model(WEIGHT_INIT + 12'(4 * k), label);
+            for (bit [11:0] address = TRACK_SEGMENTS; address <= WEIGHT_INIT + 12'h3C; address += 4) begin
+                if (address <= DROPOUT || address >= WEIGHT_INIT) begin
+                    agent_expect(address, label, data);
+                end
             end
         end
         note($sformatf("%s: checkpoint matches: %0d samples, %0d segments (%0d asperity, %0d dropout), %0d tracks, %0d dropped, list %0d, %0d sent",
                        label, counts[0], counts[1], counts[2], counts[3], counts[4], counts[5], counts[8], counts[9]));
     endtask
+
+    initial begin : register_agent
+        operation_t  operation;
+        logic [31:0] result;
+        forever begin
+            while (operations.size() == 0) begin
+                @(negedge ctrl_clk);
+            end
+            operation = operations.pop_front();
+            result = '0;
+            case (operation.kind)
+                OPERATION_WRITE: begin
+                    agent_write(operation.address, operation.data, operation.strobe);
+                    model_write(operation.address, operation.data, operation.strobe);
+                end
+                OPERATION_COMMAND: begin
+                    model_write(COMMAND, operation.data, 4'hF);
+                    agent_write(COMMAND, operation.data, 4'hF);
+                end
+                OPERATION_READ: begin
+                    agent_read(operation.address, result);
+                end
+                OPERATION_EXPECT_MODEL: begin
+                    agent_expect(operation.address, operation.label, result);
+                end
+                OPERATION_EXPECT_VALUE: begin
+                    agent_read(operation.address, result);
+                    if (result !== operation.data) begin
+                        fail($sformatf("%s: %s reads 0x%08h, expected 0x%08h", operation.label,
+                                       register_name(operation.address), result, operation.data));
+                    end
+                end
+                OPERATION_WAIT_TAKEN: begin
+                    agent_wait_taken(operation.data, operation.label);
+                end
+                OPERATION_WAIT_IDLE: begin
+                    agent_wait_idle(operation.label);
+                end
+                default: begin
+                    agent_checkpoint(operation.label, operation.data[0]);
+                end
+            endcase
+            operation_results[operations_done + 1] = result;
+            operations_done++;
+        end
+    end
 
     //------------------------------------------------------------------
     // Settings
@@ -1414,7 +1557,10 @@ module mds_tb;
     // Read channel plans
     //------------------------------------------------------------------
 
+    typedef item_t item_list_t[$];
+
     function automatic item_t segment_item(bit [19:0] cylinder, bit [3:0] head, int segment, int cycles);
+        /* verilator no_inline_task */
         item_t item;
         item = idle_item(cycles);
         item.gate = 1'b1;
@@ -1424,6 +1570,72 @@ module mds_tb;
         item.gain = 100;
         item.noise = 3;
         return item;
+    endfunction
+
+    function automatic item_t with_asperity(item_t item, int start, int length, int height);
+        /* verilator no_inline_task */
+        item_t marked;
+        marked = item;
+        marked.asperity_start = start;
+        marked.asperity_length = length;
+        marked.asperity_height = height;
+        return marked;
+    endfunction
+
+    function automatic item_t with_dropout(item_t item, int start, int length, int percent);
+        /* verilator no_inline_task */
+        item_t marked;
+        marked = item;
+        marked.dropout_start = start;
+        marked.dropout_length = length;
+        marked.dropout_percent = percent;
+        return marked;
+    endfunction
+
+    // Give a stretch an asperity or a dropout over 50 to 90% of it, or nothing
+    function automatic item_t with_random_defect(item_t item, int asperity_percent, int dropout_percent);
+        /* verilator no_inline_task */
+        int roll;
+        int length;
+        int start;
+        roll = $urandom_range(99);
+        if (item.cycles < 64) begin
+            return item;
+        end
+        length = item.cycles * (50 + $urandom_range(40)) / 100;
+        start = $urandom_range(item.cycles - length);
+        if (roll < asperity_percent) begin
+            return with_asperity(item, start, length, 40 + $urandom_range(20));
+        end
+        if (roll < asperity_percent + dropout_percent) begin
+            return with_dropout(item, start, length, 30 + $urandom_range(10));
+        end
+        return item;
+    endfunction
+
+    // Build a track with random defects, and servo gaps that drop the read gate inside a segment
+    function automatic item_list_t scan_track_items(bit [19:0] cylinder, bit [3:0] head, int segments,
+                                                    int asperity_percent, int dropout_percent);
+        /* verilator no_inline_task */
+        item_list_t items;
+        int split;
+        for (int segment = 0; segment < segments; segment++) begin
+            split = 0;
+            if ($urandom_range(99) < 30) begin
+                split = 40 + $urandom_range(170);
+            end
+            if (split > 0) begin
+                items.push_back(with_random_defect(segment_item(cylinder, head, segment, split), asperity_percent,
+                                                   dropout_percent));
+                items.push_back(idle_item(4 + $urandom_range(20)));
+                items.push_back(with_random_defect(segment_item(cylinder, head, segment, 256 - split),
+                                                   asperity_percent, dropout_percent));
+            end else begin
+                items.push_back(with_random_defect(segment_item(cylinder, head, segment, 256), asperity_percent,
+                                                   dropout_percent));
+            end
+        end
+        return items;
     endfunction
 
     function automatic void queue_segment(bit [19:0] cylinder, bit [3:0] head, int segment, int cycles = 256);
@@ -1436,35 +1648,16 @@ module mds_tb;
 
     // Mark an asperity on the last queued stretch
     function automatic void add_asperity(int start, int length, int height);
-        plan[plan.size() - 1].asperity_start = start;
-        plan[plan.size() - 1].asperity_length = length;
-        plan[plan.size() - 1].asperity_height = height;
+        plan[plan.size() - 1] = with_asperity(plan[plan.size() - 1], start, length, height);
     endfunction
 
     // Mark a dropout on the last queued stretch
     function automatic void add_dropout(int start, int length, int percent);
-        plan[plan.size() - 1].dropout_start = start;
-        plan[plan.size() - 1].dropout_length = length;
-        plan[plan.size() - 1].dropout_percent = percent;
+        plan[plan.size() - 1] = with_dropout(plan[plan.size() - 1], start, length, percent);
     endfunction
 
     function automatic void add_random_defect(int asperity_percent, int dropout_percent);
-        int roll;
-        int cycles;
-        int length;
-        int start;
-        cycles = plan[plan.size() - 1].cycles;
-        roll = $urandom_range(99);
-        if (cycles < 64) begin
-            return;
-        end
-        length = cycles * (50 + $urandom_range(40)) / 100;
-        start = $urandom_range(cycles - length);
-        if (roll < asperity_percent) begin
-            add_asperity(start, length, 40 + $urandom_range(20));
-        end else if (roll < asperity_percent + dropout_percent) begin
-            add_dropout(start, length, 30 + $urandom_range(10));
-        end
+        plan[plan.size() - 1] = with_random_defect(plan[plan.size() - 1], asperity_percent, dropout_percent);
     endfunction
 
     function automatic void queue_track(bit [19:0] cylinder, bit [3:0] head, int segments, int cycles = 256);
@@ -1473,25 +1666,12 @@ module mds_tb;
         end
     endfunction
 
-    // Queue a track with random defects, and servo gaps that drop the read gate inside a segment
     function automatic void queue_scan_track(bit [19:0] cylinder, bit [3:0] head, int segments, int asperity_percent,
                                              int dropout_percent);
-        int split;
-        for (int segment = 0; segment < segments; segment++) begin
-            split = 0;
-            if ($urandom_range(99) < 30) begin
-                split = 40 + $urandom_range(170);
-            end
-            if (split > 0) begin
-                queue_segment(cylinder, head, segment, split);
-                add_random_defect(asperity_percent, dropout_percent);
-                queue_idle(4 + $urandom_range(20));
-                queue_segment(cylinder, head, segment, 256 - split);
-                add_random_defect(asperity_percent, dropout_percent);
-            end else begin
-                queue_segment(cylinder, head, segment, 256);
-                add_random_defect(asperity_percent, dropout_percent);
-            end
+        item_list_t items;
+        items = scan_track_items(cylinder, head, segments, asperity_percent, dropout_percent);
+        foreach (items[index]) begin
+            plan.push_back(items[index]);
         end
     endfunction
 
@@ -1521,7 +1701,7 @@ module mds_tb;
         end
     endtask
 
-    // A flush written inside a segment sees the same tracks as one written with the gate low
+    // Write a flush inside a segment, where it sees the same tracks as one written with the gate low
     task automatic flush_while_scanning(bit [19:0] cylinder, int segment, int position, string label);
         wait_inside_segment(cylinder, segment, position);
         write_command(FLUSH_COMMAND, label);
@@ -1553,8 +1733,10 @@ module mds_tb;
             fail($sformatf("the model expects %0d records that never came", model.expected_count()));
         end
         note($sformatf("sector bus: %0d valid words checked", bus_words_checked));
-        $display("FIGURE cycles %0d", core_edges_seen);
-        $display("BENCH PASS");
+        if (!run_failed && bus_failed !== 1'b1) begin
+            $display("FIGURE cycles %0d", core_edges_seen);
+            $display("BENCH PASS");
+        end
         $finish;
     endtask
 
@@ -1616,7 +1798,7 @@ module mds_tb;
     // Run adapt: weight adaptation, hold, drift and saturation
     //------------------------------------------------------------------
 
-    // Largest change of any weight against a saved set
+    // Find the largest change of any weight against a saved set
     function automatic int largest_change(int reference[TAPS]);
         int change;
         int largest;
@@ -1642,7 +1824,7 @@ module mds_tb;
         return text;
     endfunction
 
-    // Full amplitude, a long deep dropout, then full amplitude again
+    // Scan at full amplitude, through a long deep dropout, then at full amplitude again
     task automatic dropout_trial(bit [19:0] cylinder, int floor, int dropout_segments, output int weights_before[TAPS],
                                  output int weights_during[TAPS], output int weights_after[TAPS]);
         string label;
@@ -1679,6 +1861,7 @@ module mds_tb;
         int        weights_after[TAPS];
         bit [19:0] init_values[16];
         bit        moved;
+        int        saturation_offset;
 
         settings = base_settings();
         settings.track_segments = 16;
@@ -1757,7 +1940,10 @@ module mds_tb;
         note($sformatf("adapt: zero-mean run: largest weight change %0d, within 1024", largest_change(start)));
         send_command(STOP_COMMAND, "adapt stop");
 
-        note("adapt: STEP 0 updates of 120 a pair drive every weight from 0x60000 into +2^19-1");
+        // Scale the input so that z stays near 1080, above the dead band of 1023, at any TAPS
+        saturation_offset = 720 / TAPS;
+        note($sformatf("adapt: STEP 0 updates of %0d a pair drive every weight from 0x60000 into +2^19-1",
+                       2 * saturation_offset));
         write_register(EQ_CONTROL, 32'h10);
         write_register(SLICER_TARGET, 32'd2047);
         for (int k = 0; k < TAPS; k++) begin
@@ -1768,7 +1954,7 @@ module mds_tb;
             queue_segment(50, 0, segment);
             plan[plan.size() - 1].gain = 0;
             plan[plan.size() - 1].noise = 0;
-            plan[plan.size() - 1].offset = 60;
+            plan[plan.size() - 1].offset = saturation_offset;
         end
         run_plan();
         read_weights("adapt, positive saturation");
@@ -1794,7 +1980,7 @@ module mds_tb;
             queue_segment(50, 0, segment);
             plan[plan.size() - 1].gain = 0;
             plan[plan.size() - 1].noise = 0;
-            plan[plan.size() - 1].offset = 60;
+            plan[plan.size() - 1].offset = saturation_offset;
         end
         run_plan();
         read_weights("adapt, negative saturation");
@@ -1850,7 +2036,7 @@ module mds_tb;
         foreach (visited[index]) begin
             if (visited[index] inside {flagged}) begin
                 queue_segment(cylinder, head, visited[index], 160);
-                add_asperity(10, 140, 55);
+                add_asperity(10, 100, 55);
             end else begin
                 queue_segment(cylinder, head, visited[index], 48);
             end
@@ -1873,7 +2059,9 @@ module mds_tb;
         take_received_list(list, label);
         take_expected_list(model, expected, label);
         if (!same_list(list, expected)) begin
-            report_difference(list, expected, label);
+            if (!run_failed) begin
+                report_difference(list, expected, label);
+            end
             fail($sformatf("%s: the list on rec_* differs from the model", label));
         end
         note($sformatf("%s: list of %0d records matches the model", label, list.size()));
@@ -1893,44 +2081,45 @@ module mds_tb;
         note("bands: band 1 on heads 0 and 1, with a head change, a jump and a reversal, last track flagged");
         queue_flagged_track(100, 0, 6, '{2});
         queue_flagged_track(101, 0, 6, '{5});
-        queue_flagged_track(101, 1, 6, '{1});
-        queue_flagged_track(103, 1, 6, '{3});
-        queue_flagged_track(102, 1, 8, '{5, 7});
-        queue_flagged_track(103, 1, 6, '{0});
-        queue_flagged_track(104, 1, 6, '{2});
+        queue_flagged_track(102, 1, 6, '{});
+        queue_flagged_track(104, 1, 6, '{1});
+        queue_flagged_track(103, 1, 8, '{5, 7});
+        queue_flagged_track(106, 1, 6, '{});
+        queue_flagged_track(107, 1, 6, '{2});
         run_plan();
 
         note("bands: STOP and FLUSH written back to back");
         write_command(STOP_COMMAND, "bands stop");
         write_command(FLUSH_COMMAND, "bands flush");
         take_list("bands list 1", list);
-        expect_covered(list, 104, 1, 2, 1'b1, "bands list 1, last track");
-        expect_covered(list, 103, 1, 1, 1'b1, "bands list 1, spread from the last track");
-        expect_covered(list, 103, 1, 3, 1'b1, "bands list 1, spread from the last track");
+        expect_covered(list, 107, 1, 2, 1'b1, "bands list 1, last track");
+        expect_covered(list, 106, 1, 1, 1'b1, "bands list 1, spread from the last track");
+        expect_covered(list, 106, 1, 3, 1'b1, "bands list 1, spread from the last track");
         expect_covered(list, 101, 0, 5, 1'b1, "bands list 1, flag at N-1");
         expect_covered(list, 100, 0, 5, 1'b1, "bands list 1, spread of the flag at N-1");
-        expect_covered(list, 101, 1, 4, 1'b0, "bands list 1, head 1 is no neighbour of head 0");
-        expect_covered(list, 102, 1, 4, 1'b1, "bands list 1, flag at N-1 on a reversal");
+        expect_covered(list, 102, 1, 5, 1'b0, "bands list 1, head 1 is no neighbour of head 0");
+        expect_covered(list, 102, 1, 1, 1'b0, "bands list 1, a track two cylinders away is no neighbour");
+        expect_covered(list, 104, 1, 5, 1'b1, "bands list 1, spread on a reversal");
         checkpoint("bands band 1");
 
         note("bands: band 2 starts next to the last track of band 1, with bursts that end inside segments");
         settings.dropout_run = 24;
         write_register(DROPOUT, {7'b0, 9'(settings.dropout_run), 5'b0, 11'(settings.dropout_level)});
-        queue_flagged_track(105, 1, 4, '{});
-        queue_segment(105, 1, 4, 100);
+        queue_flagged_track(108, 1, 4, '{});
+        queue_segment(108, 1, 4, 100);
         add_asperity(70, 30, 55);
         queue_idle(200);
-        queue_segment(105, 1, 4, 156);
+        queue_segment(108, 1, 4, 156);
         add_asperity(0, 60, 55);
-        queue_flagged_track(104, 1, 3, '{});
-        queue_segment(104, 1, 3, 180);
+        queue_flagged_track(107, 1, 3, '{});
+        queue_segment(107, 1, 3, 180);
         add_dropout(100, 80, 30);
         run_plan();
         note("bands: the last segment, with a dropout on the last pairs of the burst, is closed by STOP");
         write_command(STOP_COMMAND | FLUSH_COMMAND, "bands stop and flush in one write");
         take_list("bands list 2", list);
-        expect_covered(list, 104, 1, 3, 1'b1, "bands list 2, dropout at the end of the burst");
-        expect_covered(list, 105, 1, 1, 1'b0, "bands list 2, the track before the stop is no neighbour");
+        expect_covered(list, 107, 1, 3, 1'b1, "bands list 2, dropout at the end of the burst");
+        expect_covered(list, 108, 1, 1, 1'b0, "bands list 2, the last track of the band before is no neighbour");
 
         note("bands: equal keys, cylinder 110 scanned in two bands");
         queue_flagged_track(110, 0, 4, '{2});
@@ -1964,7 +2153,7 @@ module mds_tb;
         write_register(TRACK_SEGMENTS, 600);
         queue_sparse_track(300, 0, '{0, 1, 127, 128, 200, 255, 256, 383, 384, 511, 512, 597, 599, 600, 601},
                            '{0, 127, 200, 256, 384, 512, 597, 600, 601});
-        queue_sparse_track(301, 0, '{0, 128}, '{128});
+        queue_sparse_track(301, 0, '{0, 130}, '{130});
         run_plan();
         send_command(STOP_COMMAND, "bands stop");
         write_command(FLUSH_COMMAND, "bands flush");
@@ -1981,9 +2170,9 @@ module mds_tb;
                 fail($sformatf("bands list 4: no record of cylinder 300 in word %0d", word));
             end
         end
-        expect_covered(list, 300, 0, 126, 1'b1, "bands list 4, spread across a word edge");
+        expect_covered(list, 300, 0, 128, 1'b1, "bands list 4, spread forward across a word edge");
         expect_covered(list, 300, 0, 255, 1'b1, "bands list 4, spread back across a word edge");
-        expect_covered(list, 300, 0, 129, 1'b1, "bands list 4, spread from the next track");
+        expect_covered(list, 300, 0, 131, 1'b1, "bands list 4, spread from the next track");
         expect_covered(list, 300, 0, 598, 1'b1, "bands list 4, flag below N");
         expect_covered(list, 300, 0, 599, 1'b0, "bands list 4, flags at and beyond N are discarded");
         checkpoint("bands long track");
@@ -2085,7 +2274,9 @@ module mds_tb;
             kept[kept.size() - 1][64] = 1'b1;
         end
         if (!same_list(got, kept)) begin
-            report_difference(got, kept, label);
+            if (!run_failed) begin
+                report_difference(got, kept, label);
+            end
             fail($sformatf("%s: the list on rec_* differs from the model without the dropped tracks", label));
         end
         size_change = got.size() - expected.size();
@@ -2183,7 +2374,7 @@ module mds_tb;
         end
     endfunction
 
-    // Write a flush near the pair that ends a track; the list must match one of the two orders
+    // Write a flush near the pair that ends a track, and match the list with either order
     task automatic race_trial(int offset, int trial);
         item_t     item;
         bit        aborted;
@@ -2230,8 +2421,10 @@ module mds_tb;
         end else if (same_list(got, flush_second)) begin
             order = "the flush after the track end";
         end else begin
-            report_difference(got, flush_first, {label, ", flush first"});
-            report_difference(got, flush_second, {label, ", flush second"});
+            if (!run_failed) begin
+                report_difference(got, flush_first, {label, ", flush first"});
+                report_difference(got, flush_second, {label, ", flush second"});
+            end
             fail($sformatf("%s: the list matches neither order of the flush and the track end", label));
         end
         note($sformatf("%s: flush accepted at %0d cycles from the pair that ends the track, list of %0d matches %s",
@@ -2884,13 +3077,8 @@ module mds_tb;
         check_cut_list("reset_all");
         wait_backend_idle("reset_all");
         for (int word = 0; word < 74; word++) begin
-            if (word < 32 || word >= 64) begin
-                expect_model(12'(4 * word), "reset_all, reset values after all three resets");
-            end
+            expect_model(12'(4 * word), "reset_all, reset values after all three resets");
         end
-        read_register(WEIGHT, value);
-        note($sformatf("reset_all: WEIGHT[0] reads 0x%08h after resets of minimum length, reset value 0x00040000",
-                       value));
 
         note("reset_all: new settings and traffic after the resets");
         settings = random_settings();
@@ -3041,6 +3229,8 @@ module mds_tb;
     // Main sequence
     //------------------------------------------------------------------
 
+    int selected_test = 0;
+
     initial begin : main
         read_options();
         void'($urandom(seed));
@@ -3056,19 +3246,85 @@ module mds_tb;
         wait_backend_idle("start");
 
         case (test_name)
-            "workload": test_workload();
-            "adapt": test_adapt();
-            "bands": test_bands();
-            "overflow": test_overflow();
-            "stream": test_stream();
-            "axi": test_axi();
-            "reset_core": test_reset_core();
-            "reset_ctrl": test_reset_ctrl();
-            "reset_fmt": test_reset_fmt();
-            "reset_all": test_reset_all();
-            "random": test_random();
+            "workload": selected_test = 1;
+            "adapt": selected_test = 2;
+            "bands": selected_test = 3;
+            "overflow": selected_test = 4;
+            "stream": selected_test = 5;
+            "axi": selected_test = 6;
+            "reset_core": selected_test = 7;
+            "reset_ctrl": selected_test = 8;
+            "reset_fmt": selected_test = 9;
+            "reset_all": selected_test = 10;
+            "random": selected_test = 11;
             default: fail($sformatf("unknown test %s", test_name));
         endcase
+    end
+
+    // Each run is a process of its own, which keeps the C++ that Verilator emits for each one small
+    initial begin : workload_run
+        wait (selected_test == 1);
+        test_workload();
+        finish_run();
+    end
+
+    initial begin : adapt_run
+        wait (selected_test == 2);
+        test_adapt();
+        finish_run();
+    end
+
+    initial begin : bands_run
+        wait (selected_test == 3);
+        test_bands();
+        finish_run();
+    end
+
+    initial begin : overflow_run
+        wait (selected_test == 4);
+        test_overflow();
+        finish_run();
+    end
+
+    initial begin : stream_run
+        wait (selected_test == 5);
+        test_stream();
+        finish_run();
+    end
+
+    initial begin : axi_run
+        wait (selected_test == 6);
+        test_axi();
+        finish_run();
+    end
+
+    initial begin : reset_core_run
+        wait (selected_test == 7);
+        test_reset_core();
+        finish_run();
+    end
+
+    initial begin : reset_ctrl_run
+        wait (selected_test == 8);
+        test_reset_ctrl();
+        finish_run();
+    end
+
+    initial begin : reset_fmt_run
+        wait (selected_test == 9);
+        test_reset_fmt();
+        finish_run();
+    end
+
+    initial begin : reset_all_run
+        wait (selected_test == 10);
+        test_reset_all();
+        finish_run();
+    end
+
+    initial begin : random_run
+        wait (selected_test == 11);
+        test_random();
         finish_run();
     end
 

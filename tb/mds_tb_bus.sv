@@ -12,7 +12,8 @@ module mds_tb_bus (
     input  logic [255:0] fmt_out_data,
     input  logic [31:0]  fmt_out_parity,
     input  logic         fmt_out_valid,
-    output int unsigned  words_checked
+    output int unsigned  words_checked,
+    output logic         failed
 );
 
     // Pin value at each of the last five edges, [0] the latest
@@ -39,8 +40,11 @@ module mds_tb_bus (
 
     // Stop the run on a mismatch
     function automatic void fail(string message);
-        $display("%0t ns: FAIL sector bus: %s", $realtime, message);
-        $display("BENCH FAIL");
+        if (!failed) begin
+            failed = 1'b1;
+            $display("%0t ns: FAIL sector bus: %s", $realtime, message);
+            $display("BENCH FAIL");
+        end
         $finish;
     endfunction
 
@@ -119,6 +123,7 @@ module mds_tb_bus (
     end
 
     initial begin
+        failed = 1'b0;
         words_checked = 0;
         fmt_in_valid = 1'b0;
         fmt_in_data = '0;
