@@ -27,5 +27,6 @@ early: place
 
 check-placed: place
 	openroad -no_init -exit scripts/check_placed.tcl
+	DATABASE=$(PLACED_DB) openroad -no_init -exit scripts/ring_sources.tcl
 
 ci: function early check-placed

@@ -19,7 +19,11 @@ define report_checks
 	@if [ -e $(CHECKS_DIR)/$@/failed ]; then echo "Failed: $$(tr '\n' ' ' < $(CHECKS_DIR)/$@/failed)"; exit 1; fi
 endef
 
-.PHONY: own-checks own-checks-placed
+.PHONY: own-checks own-checks-placed ring-sources
+
+# Write the ring feed points of the IR check into the sign-off configuration
+ring-sources: $(PDN_STAMP)
+	DATABASE=$(PNR_DIR)/2_2_pdn.odb RING_SOURCES_WRITE=1 $(CHECK_OPENROAD) scripts/ring_sources.tcl
 
 own-checks:
 	rm -rf $(CHECKS_DIR)/$@
@@ -29,6 +33,7 @@ own-checks:
 	$(call run_check,vt_mix,DATABASE=$(DB) $(CHECK_OPENROAD) scripts/vt_mix.tcl)
 	$(call run_check,grid_share,DATABASE=$(DB) $(CHECK_OPENROAD) scripts/grid_share.tcl)
 	$(call run_check,utilization,DATABASE=$(DB) $(CHECK_OPENROAD) scripts/utilization.tcl)
+	$(call run_check,ring_sources,DATABASE=$(DB) $(CHECK_OPENROAD) scripts/ring_sources.tcl)
 	$(call run_check,gds_layers,$(PYTHON_EXE) scripts/gds_layers.py $(GDS))
 	$(call report_checks)
 
@@ -40,4 +45,5 @@ own-checks-placed:
 	$(call run_check,vt_mix,DATABASE=$(PLACED_DB) $(CHECK_OPENROAD) scripts/vt_mix.tcl)
 	$(call run_check,grid_share,DATABASE=$(PLACED_DB) $(CHECK_OPENROAD) scripts/grid_share.tcl)
 	$(call run_check,utilization,DATABASE=$(PLACED_DB) $(CHECK_OPENROAD) scripts/utilization.tcl)
+	$(call run_check,ring_sources,DATABASE=$(PLACED_DB) $(CHECK_OPENROAD) scripts/ring_sources.tcl)
 	$(call report_checks)

@@ -22,8 +22,9 @@ FINAL_GDS      := $(PNR_DIR)/6_final.gds
 VIEW_DIR       := $(BUILD)/views
 CELL_GDS       := $(foreach vt, L R SL, $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route finish gds views signoff
+.PHONY: cts groute route finish gds views signoff
 cts: $(REPAIR_STAMP)
+groute: $(GROUTE_STAMP)
 route: $(DROUTE_STAMP)
 finish: $(FINISH_STAMP)
 gds: $(GDS_STAMP)

@@ -107,44 +107,46 @@ mode = "func"
 workload = "test=workload"
 
 # The rails are fed only at the core ring, where the chip's M6 and M7 grid
-# meets the block, at points about 10 um apart on all four sides.
+# meets the block, at points about 10 um apart on all four sides. The points
+# are generated: make ring-sources writes them from the power grid database
+# (scripts/ring_sources.tcl), and make signoff fails if they are off the ring.
 sources.VDD = [
-    ["M6", 5.0, 2.46], ["M6", 15.2, 2.46], ["M6", 25.4, 2.46], ["M6", 35.6, 2.46],
-    ["M6", 45.8, 2.46], ["M6", 56.0, 2.46], ["M6", 66.2, 2.46], ["M6", 76.4, 2.46],
-    ["M6", 86.6, 2.46], ["M6", 96.8, 2.46], ["M6", 107.0, 2.46], ["M6", 117.2, 2.46],
-    ["M6", 127.4, 2.46], ["M6", 137.6, 2.46], ["M6", 147.8, 2.46], ["M6", 158.0, 2.46],
-    ["M6", 168.2, 2.46], ["M6", 178.4, 2.46], ["M6", 188.6, 2.46], ["M6", 198.8, 2.46],
-    ["M6", 209.0, 2.46], ["M6", 5.0, 144.42], ["M6", 15.2, 144.42], ["M6", 25.4, 144.42],
-    ["M6", 35.6, 144.42], ["M6", 45.8, 144.42], ["M6", 56.0, 144.42], ["M6", 66.2, 144.42],
-    ["M6", 76.4, 144.42], ["M6", 86.6, 144.42], ["M6", 96.8, 144.42], ["M6", 107.0, 144.42],
-    ["M6", 117.2, 144.42], ["M6", 127.4, 144.42], ["M6", 137.6, 144.42], ["M6", 147.8, 144.42],
-    ["M6", 158.0, 144.42], ["M6", 168.2, 144.42], ["M6", 178.4, 144.42], ["M6", 188.6, 144.42],
-    ["M6", 198.8, 144.42], ["M6", 209.0, 144.42], ["M7", 2.46, 5.0], ["M7", 2.46, 14.8],
-    ["M7", 2.46, 24.6], ["M7", 2.46, 34.4], ["M7", 2.46, 44.2], ["M7", 2.46, 54.0],
-    ["M7", 2.46, 63.8], ["M7", 2.46, 73.6], ["M7", 2.46, 83.4], ["M7", 2.46, 93.2],
-    ["M7", 2.46, 103.0], ["M7", 2.46, 112.8], ["M7", 2.46, 122.6], ["M7", 2.46, 132.4],
-    ["M7", 2.46, 142.2], ["M7", 211.812, 5.0], ["M7", 211.812, 14.8], ["M7", 211.812, 24.6],
-    ["M7", 211.812, 34.4], ["M7", 211.812, 44.2], ["M7", 211.812, 54.0], ["M7", 211.812, 63.8],
-    ["M7", 211.812, 73.6], ["M7", 211.812, 83.4], ["M7", 211.812, 93.2], ["M7", 211.812, 103.0],
-    ["M7", 211.812, 112.8], ["M7", 211.812, 122.6], ["M7", 211.812, 132.4], ["M7", 211.812, 142.2],
+    ["M6", 3.188, 2.46], ["M6", 13.453, 2.46], ["M6", 23.718, 2.46], ["M6", 33.984, 2.46],
+    ["M6", 44.249, 2.46], ["M6", 54.514, 2.46], ["M6", 64.779, 2.46], ["M6", 75.044, 2.46],
+    ["M6", 85.31, 2.46], ["M6", 95.575, 2.46], ["M6", 105.84, 2.46], ["M6", 116.105, 2.46],
+    ["M6", 126.37, 2.46], ["M6", 136.636, 2.46], ["M6", 146.901, 2.46], ["M6", 157.166, 2.46],
+    ["M6", 167.431, 2.46], ["M6", 177.696, 2.46], ["M6", 187.962, 2.46], ["M6", 198.227, 2.46],
+    ["M6", 208.492, 2.46], ["M6", 3.188, 140.1], ["M6", 13.453, 140.1], ["M6", 23.718, 140.1],
+    ["M6", 33.984, 140.1], ["M6", 44.249, 140.1], ["M6", 54.514, 140.1], ["M6", 64.779, 140.1],
+    ["M6", 75.044, 140.1], ["M6", 85.31, 140.1], ["M6", 95.575, 140.1], ["M6", 105.84, 140.1],
+    ["M6", 116.105, 140.1], ["M6", 126.37, 140.1], ["M6", 136.636, 140.1], ["M6", 146.901, 140.1],
+    ["M6", 157.166, 140.1], ["M6", 167.431, 140.1], ["M6", 177.696, 140.1], ["M6", 187.962, 140.1],
+    ["M6", 198.227, 140.1], ["M6", 208.492, 140.1], ["M7", 2.46, 3.188], ["M7", 2.46, 13.664],
+    ["M7", 2.46, 24.139], ["M7", 2.46, 34.615], ["M7", 2.46, 45.091], ["M7", 2.46, 55.566],
+    ["M7", 2.46, 66.042], ["M7", 2.46, 76.518], ["M7", 2.46, 86.994], ["M7", 2.46, 97.469],
+    ["M7", 2.46, 107.945], ["M7", 2.46, 118.421], ["M7", 2.46, 128.896], ["M7", 2.46, 139.372],
+    ["M7", 209.22, 3.188], ["M7", 209.22, 13.664], ["M7", 209.22, 24.139], ["M7", 209.22, 34.615],
+    ["M7", 209.22, 45.091], ["M7", 209.22, 55.566], ["M7", 209.22, 66.042], ["M7", 209.22, 76.518],
+    ["M7", 209.22, 86.994], ["M7", 209.22, 97.469], ["M7", 209.22, 107.945], ["M7", 209.22, 118.421],
+    ["M7", 209.22, 128.896], ["M7", 209.22, 139.372],
 ]
 sources.VSS = [
-    ["M6", 5.0, 3.548], ["M6", 15.2, 3.548], ["M6", 25.4, 3.548], ["M6", 35.6, 3.548],
-    ["M6", 45.8, 3.548], ["M6", 56.0, 3.548], ["M6", 66.2, 3.548], ["M6", 76.4, 3.548],
-    ["M6", 86.6, 3.548], ["M6", 96.8, 3.548], ["M6", 107.0, 3.548], ["M6", 117.2, 3.548],
-    ["M6", 127.4, 3.548], ["M6", 137.6, 3.548], ["M6", 147.8, 3.548], ["M6", 158.0, 3.548],
-    ["M6", 168.2, 3.548], ["M6", 178.4, 3.548], ["M6", 188.6, 3.548], ["M6", 198.8, 3.548],
-    ["M6", 209.0, 3.548], ["M6", 5.0, 143.332], ["M6", 15.2, 143.332], ["M6", 25.4, 143.332],
-    ["M6", 35.6, 143.332], ["M6", 45.8, 143.332], ["M6", 56.0, 143.332], ["M6", 66.2, 143.332],
-    ["M6", 76.4, 143.332], ["M6", 86.6, 143.332], ["M6", 96.8, 143.332], ["M6", 107.0, 143.332],
-    ["M6", 117.2, 143.332], ["M6", 127.4, 143.332], ["M6", 137.6, 143.332], ["M6", 147.8, 143.332],
-    ["M6", 158.0, 143.332], ["M6", 168.2, 143.332], ["M6", 178.4, 143.332], ["M6", 188.6, 143.332],
-    ["M6", 198.8, 143.332], ["M6", 209.0, 143.332], ["M7", 3.548, 5.0], ["M7", 3.548, 14.8],
-    ["M7", 3.548, 24.6], ["M7", 3.548, 34.4], ["M7", 3.548, 44.2], ["M7", 3.548, 54.0],
-    ["M7", 3.548, 63.8], ["M7", 3.548, 73.6], ["M7", 3.548, 83.4], ["M7", 3.548, 93.2],
-    ["M7", 3.548, 103.0], ["M7", 3.548, 112.8], ["M7", 3.548, 122.6], ["M7", 3.548, 132.4],
-    ["M7", 3.548, 142.2], ["M7", 210.724, 5.0], ["M7", 210.724, 14.8], ["M7", 210.724, 24.6],
-    ["M7", 210.724, 34.4], ["M7", 210.724, 44.2], ["M7", 210.724, 54.0], ["M7", 210.724, 63.8],
-    ["M7", 210.724, 73.6], ["M7", 210.724, 83.4], ["M7", 210.724, 93.2], ["M7", 210.724, 103.0],
-    ["M7", 210.724, 112.8], ["M7", 210.724, 122.6], ["M7", 210.724, 132.4], ["M7", 210.724, 142.2],
+    ["M6", 4.276, 3.548], ["M6", 14.432, 3.548], ["M6", 24.589, 3.548], ["M6", 34.745, 3.548],
+    ["M6", 44.902, 3.548], ["M6", 55.058, 3.548], ["M6", 65.214, 3.548], ["M6", 75.371, 3.548],
+    ["M6", 85.527, 3.548], ["M6", 95.684, 3.548], ["M6", 105.84, 3.548], ["M6", 115.996, 3.548],
+    ["M6", 126.153, 3.548], ["M6", 136.309, 3.548], ["M6", 146.466, 3.548], ["M6", 156.622, 3.548],
+    ["M6", 166.778, 3.548], ["M6", 176.935, 3.548], ["M6", 187.091, 3.548], ["M6", 197.248, 3.548],
+    ["M6", 207.404, 3.548], ["M6", 4.276, 139.012], ["M6", 14.432, 139.012], ["M6", 24.589, 139.012],
+    ["M6", 34.745, 139.012], ["M6", 44.902, 139.012], ["M6", 55.058, 139.012], ["M6", 65.214, 139.012],
+    ["M6", 75.371, 139.012], ["M6", 85.527, 139.012], ["M6", 95.684, 139.012], ["M6", 105.84, 139.012],
+    ["M6", 115.996, 139.012], ["M6", 126.153, 139.012], ["M6", 136.309, 139.012], ["M6", 146.466, 139.012],
+    ["M6", 156.622, 139.012], ["M6", 166.778, 139.012], ["M6", 176.935, 139.012], ["M6", 187.091, 139.012],
+    ["M6", 197.248, 139.012], ["M6", 207.404, 139.012], ["M7", 3.548, 4.276], ["M7", 3.548, 14.584],
+    ["M7", 3.548, 24.893], ["M7", 3.548, 35.201], ["M7", 3.548, 45.509], ["M7", 3.548, 55.818],
+    ["M7", 3.548, 66.126], ["M7", 3.548, 76.434], ["M7", 3.548, 86.742], ["M7", 3.548, 97.051],
+    ["M7", 3.548, 107.359], ["M7", 3.548, 117.667], ["M7", 3.548, 127.976], ["M7", 3.548, 138.284],
+    ["M7", 208.132, 4.276], ["M7", 208.132, 14.584], ["M7", 208.132, 24.893], ["M7", 208.132, 35.201],
+    ["M7", 208.132, 45.509], ["M7", 208.132, 55.818], ["M7", 208.132, 66.126], ["M7", 208.132, 76.434],
+    ["M7", 208.132, 86.742], ["M7", 208.132, 97.051], ["M7", 208.132, 107.359], ["M7", 208.132, 117.667],
+    ["M7", 208.132, 127.976], ["M7", 208.132, 138.284],
 ]
