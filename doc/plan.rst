@@ -234,14 +234,22 @@ the netlist in the same way on every run; the outline is fixed with the RTL.
 The four bitmap SRAMs stand in a row against the north edge. Their pins are
 on one vertical edge, so B0 and B2 are mirrored (MY) to face channels c0 and
 c1 (6.5 um wide). Each channel holds only the read registers and the pair OR
-of its two SRAMs: global placement is kept out by a hard blockage, and the
-channel then becomes a fence for exactly those cells. The two list SRAMs and
+of its two SRAMs, in the rows of the read data pins, and the gate that
+drives each write data, address and control pin, in the row of that pin
+against the macro's halo. Global placement is kept out by a hard blockage,
+and the channel then becomes a fence for exactly those cells. Write drivers
+left to the placer landed west of B0 and east of B3, and their nets crossed
+the macros on M6 with slews up to 0.83 ns (run F1). The two list SRAMs and
 the staging SRAM are stacked at the north-east with their pins facing west
 to the merge sorter. Every macro has a 2.16 um halo for hold buffers on its
 inputs. F1 and F2 are the bus register columns at the west and east edges,
 each register in the row of its pin. Each first-stage register drives its
 200 um wire over the bitmap row to the second stage without a repeater,
 through an INVx6 whose far-end slew (301 ps) stays under the 320 ps limit.
+No signal may use M1 to M5 in the margin beyond the north edge, which has
+no pins: the router had taken the top bus wires along it on M2, and their
+far-end slews reached 0.49 ns. The obstructions are dropped before the
+final database is written.
 
 Pins follow the data flow: ``rc_*`` on the lower west edge, ``fmt_in_*`` on
 the upper west edge, ``fmt_out_*`` on the upper east edge opposite their

@@ -25,5 +25,11 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Drop the routing obstructions of the north margin
+# They only steered the router, and the hand-off abstract must not carry them.
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+
 write_db [file join $::pnr_dir 6_final.odb]
 write_def [file join $::pnr_dir 6_final.def]

@@ -474,6 +474,38 @@ foreach {name left right} {c0 0 1 c1 2 3} {
         }
     }
 
+    # Place the write drivers beside their pins
+    # The gate that drives each write data, address or control pin of the
+    # two SRAMs alone sits in the row of that pin, against the macro's halo.
+    # Placed outside, such drivers sent their nets over the macro row on M6
+    # and broke the slew limit.
+    set drivers 0
+    foreach {index direction start} [list $left 1 $x0 $right -1 $x1] {
+        foreach iterm [[dict get $bitmaps $index] getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+                continue
+            }
+            set driver NULL
+            set sinks 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                } else {
+                    incr sinks
+                }
+            }
+            if {$driver eq "NULL" || $sinks != 1 || [llength [$net getBTerms]] || [is_register [$driver getMaster]] ||
+                [$driver isFixed] || [$driver getPlacementStatus] eq "FIRM"} {
+                continue
+            }
+            set y [expr {double([[$iterm getBBox] yCenter]) / $dbu}]
+            if {[place_cells $block [list $driver] $start $y $direction]} {
+                incr drivers
+            }
+        }
+    }
+
     # Block the rest of the channel
     # The blockage is hard for global placement and made soft after it, so
     # that repair and hold buffers can still reach the macro pins. Global
@@ -481,8 +513,8 @@ foreach {name left right} {c0 0 1 c1 2 3} {
     # density, and legalization treats either kind as hard.
     odb::dbBlockage_create $block \
         [expr {round($x0 * $dbu)}] [expr {round($row_y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
-    puts [format "Channel %s: (%.3f, %.3f) to (%.3f, %.3f), %d read slices, %d cells placed" \
-        $name $x0 $row_y0 $x1 $core_y1 [dict size $slices] $placed]
+    puts [format "Channel %s: (%.3f, %.3f) to (%.3f, %.3f), %d read slices, %d cells placed, %d write drivers" \
+        $name $x0 $row_y0 $x1 $core_y1 [dict size $slices] $placed $drivers]
 }
 
 # Place the other pins

@@ -64,6 +64,17 @@ pdngen
 check_power_grid -net VDD -floorplanning -dont_require_terminals
 check_power_grid -net VSS -floorplanning -dont_require_terminals
 
+# Keep signals out of the north margin
+# The north edge has no pins, and the router otherwise took bus wires near
+# the top along the margin on M2 instead of M6, which broke the slew limit.
+# The obstructions come after the grid, so that the top rail keeps its vias.
+set core [$block getCoreArea]
+set die [$block getDieArea]
+foreach layer_name {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [$core xMin] [$core yMax] [$core xMax] [$die yMax]
+}
+
 # Measure the track shares
 # Count the tracks of the core span that the built straps block, ring
 # excluded, and stop when a layer is over its limit.
