@@ -91,13 +91,13 @@ command.
      - serious
      - The grid is sized from a placed power estimate, with M5 straps and
        M6 and M7 nearer their 35% ceiling.
-     - The sign-off ``ir`` check with sources on the ring, the project's
-       track-share check on M6 and M7.
+     - The sign-off ``ir`` check with sources on the ring only, and the
+       project's track-share check on M6 and M7, both in run F3.
    * - 10
      - The outline of 205 x 137 um gives 50% utilization, not 48%.
      - minor
      - The outline is derived from the synthesized area at RTL freeze.
-     - The utilization figure of the floorplan stage.
+     - The utilization figure of the floorplan stage (48.0% in run F3).
    * - 11
      - Bus repeaters were placed in channels that are blocked to placement.
      - minor

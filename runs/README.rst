@@ -61,7 +61,7 @@ tap cells.
      - SRAM clock arrival 700 ps
      - ``cts-c1-c2.rst``
    * - F1
-     - flow of this session, before fc3964e, on the P1 placement
+     - flow before fc3964e, on the P1 placement
      - sign-off (SIGNOFF FAIL)
      - +48.0 (sign-off, SS)
      - 0
@@ -70,3 +70,33 @@ tap cells.
      - 0 router markers, 2 M4 spacing at sign-off
      - 52,157 cells at global route
      - ``routed-f1.rst``
+   * - F2
+     - 12d1ec7 with a testbench fix (RTL before 726e8ad)
+     - sign-off, stopped by a machine stop before its report
+     - not kept
+     -
+     - not kept
+     - 0
+     - 0 router violations
+     - not kept
+     - ``routed-f1.rst`` (picture ``routed.png``)
+   * - G1
+     - 707f4d2 (TAPS 9)
+     - global route
+     - +17.6 (core)
+     - 0
+     - +12.0
+     - 0
+     - not run
+     - 47,657 cells, 53 slew misses on bus wires
+     - ``groute-g1-g2.rst``
+   * - G2
+     - 707f4d2 with the write drivers in the channels
+     - global route
+     - +14.5 (core)
+     - 0
+     - +12.0
+     - 0
+     - not run
+     - 47,572 cells, 13 slew misses on bus parity wires
+     - ``groute-g1-g2.rst``

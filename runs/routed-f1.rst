@@ -89,3 +89,16 @@ record        no runs/signoff.csv yet                                 record onc
 
 IR drop was not measured, so the grid is not yet sized from it. The routed
 picture is ``routed.png`` (run F2; F1 looked the same).
+
+Run F2
+------
+
+F2 rebuilt every stage from 12d1ec7 with the fixes in the table above. The
+detailed route ended with 0 violations and the GDS held no shape above M7.
+A machine stop ended the sign-off run before it wrote its report, so only
+the verdicts that its console had printed are known: lock, placement, grid,
+size, design, bench, equiv, coverage, macros and corners passed; structure,
+crossings, parasitics and slack failed only because their pending rows
+covered nothing any more; electrical still failed, with slews up to 0.68 ns
+on the D pins of the sector bus's second-stage registers. Runs G1 and G2
+(``groute-g1-g2.rst``) found the cause.
