@@ -84,7 +84,9 @@ result halos [expr {[llength $intruders] == 0}] \
 # A channel holds its read logic (the cells on the bitmaps' read ports, the
 # logic that follows them up to the read registers and the cells that drive
 # that logic's other inputs), buffers, inverters and tap cells, and nothing
-# else. Every read register must be inside.
+# else, apart from the gates that alone drive the bitmaps' write data,
+# address and control pins. Every read register and every such write
+# driver must be inside.
 proc fanout_cells {iterm} {
     set cells {}
     if {[$iterm getNet] ne "NULL"} {
@@ -150,6 +152,28 @@ foreach {name left right} {c0 0 1 c1 2 3} {
         set front $next
     }
 
+    set write_drivers {}
+    foreach macro [list [dict get $bitmaps $left] [dict get $bitmaps $right]] {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+                continue
+            }
+            set driver NULL
+            set sinks 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                } else {
+                    incr sinks
+                }
+            }
+            if {$driver ne "NULL" && $sinks == 1 && ![is_register [$driver getMaster]]} {
+                lappend write_drivers $driver
+            }
+        }
+    }
+
     set counts {}
     set foreign {}
     foreach inst [$block getInsts] {
@@ -161,6 +185,8 @@ foreach {name left right} {c0 0 1 c1 2 3} {
             dict incr counts taps
         } elseif {[dict exists $logic $inst]} {
             dict incr counts read_logic
+        } elseif {$inst in $write_drivers} {
+            dict incr counts write_drivers
         } elseif {[is_buffer $master]} {
             dict incr counts buffers
         } else {
@@ -168,13 +194,13 @@ foreach {name left right} {c0 0 1 c1 2 3} {
         }
     }
     set outside 0
-    foreach inst $read_registers {
+    foreach inst [concat $read_registers $write_drivers] {
         if {![overlaps [$inst getBBox] $channel]} {
             incr outside
         }
     }
-    result channel_$name [expr {[llength $foreign] == 0 && [llength $read_registers] > 0 && $outside == 0}] \
-        "[llength $read_registers] read registers, $outside outside, [dict get $counts] foreign [llength $foreign] [lrange $foreign 0 4]"
+    result channel_$name [expr {[llength $foreign] == 0 && [llength $read_registers] > 0 && [llength $write_drivers] > 0 && $outside == 0}] \
+        "[llength $read_registers] read registers and [llength $write_drivers] write drivers, $outside outside, [dict get $counts] foreign [llength $foreign] [lrange $foreign 0 4]"
 }
 
 # Check the pin sides
