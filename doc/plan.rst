@@ -245,7 +245,9 @@ to the merge sorter. Every macro has a 2.16 um halo for hold buffers on its
 inputs. F1 and F2 are the bus register columns at the west and east edges,
 each register in the row of its pin. Each first-stage register drives its
 200 um wire over the bitmap row to the second stage without a repeater,
-through an INVx6 whose far-end slew (301 ps) stays under the 320 ps limit.
+through an INVx13. Extracted, such a wire is about 2.8 kohm and 54 fF, and
+an INVx6 left far-end slews of up to 0.37 ns at SS against the 320 ps limit
+(run F3).
 No signal may use M1 to M5 in the margin beyond the north edge, which has
 no pins: the router had taken the top bus wires along it on M2, and their
 far-end slews reached 0.49 ns. The obstructions are dropped before the

@@ -50,6 +50,74 @@ clock_tree_synthesis \
     -repair_clock_nets
 legalize $block
 
+# Pull leaf buffers back to their registers
+# The builder places branch buffers at points of its tree, and one that
+# falls on a macro is legalized beside it, which left a leaf buffer 110 um
+# from its registers and their clock slew at 101 ps (run F3). Each leaf
+# buffer more than a cluster diameter from the centre of its registers
+# moves to that centre with the builder's dummy loads on its net, and
+# legalization finds them sites there.
+set pulled 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    set leaf 1
+    set dummies {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+            lappend dummies [$iterm getInst]
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} {
+            set leaf 0
+            break
+        }
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr sinks
+    }
+    if {!$leaf || $sinks == 0} {
+        continue
+    }
+    set centre_x [expr {$sum_x / $sinks}]
+    set centre_y [expr {$sum_y / $sinks}]
+    set box [$inst getBBox]
+    set offset_x [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x)}]
+    set offset_y [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $centre_y)}]
+    set distance [expr {($offset_x + $offset_y) / [$block getDbUnitsPerMicron]}]
+    if {$distance > $::cts_cluster_diameter} {
+        foreach cell [concat [list $inst] $dummies] {
+            set box [$cell getBBox]
+            $cell setLocation [expr {round($centre_x - [$box getDX] / 2.0)}] [expr {round($centre_y - [$box getDY] / 2.0)}]
+        }
+        puts [format "CTS: leaf buffer %s moved %.1f um to its %d registers" [$inst getName] $distance $sinks]
+        incr pulled
+    }
+}
+if {$pulled} {
+    legalize $block
+    repair_clock_nets
+}
+puts "CTS: $pulled leaf buffers pulled back to their registers"
+
 # Time the built trees
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -37,8 +37,10 @@ global_route \
     -verbose
 
 # Repair on global-route parasitics
+# The estimate ran up to 35% under sign-off's extracted slews on long nets
+# in the channels and over the macro row (run F3), hence the margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::slew_margin
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
 

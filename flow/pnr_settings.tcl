@@ -39,10 +39,12 @@ set ::stack_gap 2.16
 
 # Bus stages
 # Each first-stage register drives some 200 um of wire to the east edge
-# alone, which takes a drive of x6 to stay within the library's slew limit.
+# alone. Extracted, such a wire is about 2.8 kohm and 54 fF, and an x6
+# driver left far-end slews of up to 0.37 ns at SS (run F3), so it takes
+# an x13.
 set ::bus_pattern {u_bus.*}
 set ::bus_column_width 5.4
-set ::bus_driver_strength 6
+set ::bus_driver_strength 13
 
 # Pins
 # The sector bus takes the upper part of the west and east edges, beside

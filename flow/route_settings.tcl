@@ -36,7 +36,10 @@ set ::balance_limit 12
 
 # Timing repair
 set ::setup_margin 10
-set ::hold_margin 12
+# Sign-off's extracted hold slack came out up to 23 ps below the flow's
+# global-route estimate on port and scan paths (run F3).
+set ::hold_margin 25
+set ::slew_margin 30
 set ::hold_buffer_percent 25
 set ::hold_cells {}
 foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {

@@ -28,6 +28,12 @@ set sources [lsort [glob [file join $::project_root rtl *.sv]]]
 read_slang --top $::design -G TAPS=$taps {*}$sources
 hierarchy -check -top $::design
 
+# Keep every register
+# Synthesis merged equal registers, such as the tracker's valid1 and the
+# equalizer's valid[6], and the sign-off RTL comparison then paired neither,
+# so 1,177 registers behind them failed it (run F3). Kept, they pass.
+yosys setattr -set keep 1 {t:$dff} {t:$dffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$adff} {t:$adffe} {t:$aldff}
+
 # Elaborate and optimize flat
 # Wide adders take the Kogge-Stone carry network instead of the default.
 synth -flatten -top $::design -noabc -booth -arith_tree -run :fine
