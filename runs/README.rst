@@ -1,7 +1,9 @@
 Makatite-MDS runs
 =================
 
-One row for each flow run that decided something. Setup slack is at SS with
+One row for each flow run that decided something. The worst setup and hold
+path of each mode and corner of a sign-off run is in ``paths-RUN.txt``,
+written by ``scripts/worst_paths.py`` from the run's timing reports. Setup slack is at SS with
 max RC, hold at FF with min RC, both in func mode with the project's SDC
 and the flow's own parasitic estimate (placement or global route) unless
 the row says sign-off. Cells count placed standard cells without fill and
@@ -100,3 +102,13 @@ tap cells.
      - not run
      - 47,572 cells, 13 slew misses on bus parity wires
      - ``groute-g1-g2.rst``
+   * - F3
+     - 6f0db9d, clean clone, ``make signoff``
+     - sign-off (SIGNOFF FAIL, 24 passed)
+     - +41.2 (sign-off, SS)
+     - 0
+     - -11.3 (sign-off, SS, 1 endpoint); -2.9 at FF (16)
+     - 0
+     - 0
+     - 47,560 placed cells, 51.7% utilization, IR 2.30%
+     - ``routed-f3.rst``, ``paths-f3.txt``
