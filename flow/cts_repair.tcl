@@ -19,11 +19,6 @@ set_wire_rc -clock -layer $::clock_wire_layer
 set_wire_rc -signal -layer $::signal_wire_layer
 set_dont_use $::dont_use
 
-# Free the hold buffers
-# The platform bars every *xp* cell, which takes the HB delay cells too,
-# and hold repair then needs several buffers where one delay cell serves.
-unset_dont_use [get_lib_cells $::hold_cells]
-
 set block [ord::get_db_block]
 
 # Read the constraints again
@@ -57,6 +52,11 @@ estimate_parasitics -placement
 
 # Repair timing at both corners
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
+# Free the hold buffers for hold repair alone
+# The platform bars every *xp* cell, which takes the HB delay cells too,
+# and hold repair then needs several buffers where one delay cell serves.
+# Slew and setup repair must not take them as buffers.
+unset_dont_use [get_lib_cells $::hold_cells]
 repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
 legalize $block
 check_placement -verbose

@@ -19,7 +19,6 @@ read_sdc $::sdc_file
 source [file join [file dirname [info script]] scan_enable.tcl]
 source $::rc_tcl
 set_dont_use $::dont_use
-unset_dont_use [get_lib_cells $::hold_cells]
 
 set block [ord::get_db_block]
 
@@ -42,6 +41,10 @@ global_route \
 estimate_parasitics -global_routing
 repair_design -slew_margin $::slew_margin
 repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
+# Free the delay cells for hold repair alone
+# Slew repair took HB1xp67 as a buffer on the reset fanout, 199 ps a stage
+# (the routed ECO on run F3's database).
+unset_dont_use [get_lib_cells $::hold_cells]
 repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
 
 # Legalize what repair added and route it again

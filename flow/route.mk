@@ -6,7 +6,8 @@ CTS_HASH       := $(call stage_hash,$(DETAIL_HASH),$(ROUTE_SETTINGS) flow/cts.tc
 REPAIR_HASH    := $(call stage_hash,$(CTS_HASH),flow/cts_repair.tcl)
 GROUTE_HASH    := $(call stage_hash,$(REPAIR_HASH),flow/global_route.tcl)
 DROUTE_HASH    := $(call stage_hash,$(GROUTE_HASH),flow/detail_route.tcl)
-FINISH_HASH    := $(call stage_hash,$(DROUTE_HASH),flow/finish.tcl)
+ECO_HASH       := $(call stage_hash,$(DROUTE_HASH),flow/eco.tcl)
+FINISH_HASH    := $(call stage_hash,$(ECO_HASH),flow/finish.tcl)
 GDS_HASH       := $(call stage_hash,$(FINISH_HASH),scripts/gds_layers.py)
 VIEWS_HASH     := $(call stage_hash,$(FINISH_HASH),flow/views.tcl $(SDC_FILE))
 
@@ -14,6 +15,7 @@ CTS_STAMP      := $(STAMPS)/4_1_cts.$(CTS_HASH)
 REPAIR_STAMP   := $(STAMPS)/4_2_cts_repair.$(REPAIR_HASH)
 GROUTE_STAMP   := $(STAMPS)/5_1_global_route.$(GROUTE_HASH)
 DROUTE_STAMP   := $(STAMPS)/5_2_detail_route.$(DROUTE_HASH)
+ECO_STAMP      := $(STAMPS)/5_3_eco.$(ECO_HASH)
 FINISH_STAMP   := $(STAMPS)/6_final.$(FINISH_HASH)
 GDS_STAMP      := $(STAMPS)/6_gds.$(GDS_HASH)
 VIEWS_STAMP    := $(STAMPS)/7_views.$(VIEWS_HASH)
@@ -22,10 +24,11 @@ FINAL_GDS      := $(PNR_DIR)/6_final.gds
 VIEW_DIR       := $(BUILD)/views
 CELL_GDS       := $(foreach vt, L R SL, $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts groute route finish gds views signoff
+.PHONY: cts groute route eco finish gds views signoff
 cts: $(REPAIR_STAMP)
 groute: $(GROUTE_STAMP)
 route: $(DROUTE_STAMP)
+eco: $(ECO_STAMP)
 finish: $(FINISH_STAMP)
 gds: $(GDS_STAMP)
 views: $(VIEWS_STAMP)
@@ -47,7 +50,13 @@ $(DROUTE_STAMP): $(GROUTE_STAMP)
 	grep -q "^Route: 0 violations" $(PNR_DIR)/5_2_detail_route.log
 	touch $@
 
-$(FINISH_STAMP): $(DROUTE_STAMP)
+# Repair the last slew and hold misses on the extracted routing
+$(ECO_STAMP): $(DROUTE_STAMP)
+	$(call run_stage,5_3_eco,eco)
+	grep -q "^Route: 0 violations" $(PNR_DIR)/5_3_eco.log
+	touch $@
+
+$(FINISH_STAMP): $(ECO_STAMP)
 	$(call run_stage,6_final,finish)
 	touch $@
 

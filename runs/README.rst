@@ -112,3 +112,13 @@ tap cells.
      - 0
      - 47,560 placed cells, 51.7% utilization, IR 2.30%
      - ``routed-f3.rst``, ``paths-f3.txt``
+   * - F4
+     - 8314824, clean clone, ``make signoff``
+     - hold repair after the tree, stopped (RSZ-0060)
+     - +55.3 (placement)
+     - 0
+     - -11.8 when repair stopped, 11,743 hold buffers
+     - not run
+     - not run
+     - not reached
+     - ``cts-f4.rst``

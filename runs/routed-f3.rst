@@ -52,7 +52,7 @@ Misses, causes and fixes
         u_dilate.arrival_index[0], ...
 
 ============  =================================================  ===================================================
-Check         Cause                                              Fix in 8314824
+Check         Cause                                              Fix that followed
 ============  =================================================  ===================================================
 electrical    The global-route estimate had no slew miss, but    Repair at global route keeps a 30% slew margin.
               the extraction put the word buffer and
@@ -60,9 +60,9 @@ electrical    The global-route estimate had no slew miss, but    Repair at globa
               channels, at up to 0.43 ns.
 electrical    The bus wires (2.8 kohm and 54 fF extracted)       The floorplan sizes the wire driver to INVx13.
               reached 0.37 ns at SS behind an INVx6.
-slack         The extracted mean core_clk arrival at SS was      Hold margin 12 to 25 ps.
-              349.5 ps against the flow's estimate of 376.8,
-              so port and scan-input hold came out up to 23 ps
+slack         The extracted mean core_clk arrival at SS was      Hold margin 12 to 25 ps, which failed in run F4
+              349.5 ps against the flow's estimate of 376.8,     (``cts-f4.rst``); then a routed ECO stage on the
+              so port and scan-input hold came out up to 23 ps   extracted routing.
               below the flow's figure; the rest were 2 to 3 ps
               misses from u_regs snapshots into s_axi_rdata.
 clocks        The builder put a leaf buffer of the clear-address Each leaf buffer more than 30 um from its
