@@ -21,6 +21,17 @@ source $::rc_tcl
 set_dont_use $::dont_use
 
 set block [ord::get_db_block]
+
+# Set the repair margins and rounds
+# Sign-off's extracted hold slack came out up to 23 ps below the flow's
+# global-route estimate on port and scan paths (run F3), and a hold margin
+# of 25 ps at repair took 11,743 hold buffers where 12 ps took 5,382 (run
+# F4), so the last misses are repaired on the extracted routing instead.
+# A second round stopped in repair_design with RSZ-0074 on the global
+# routes of a rerouted net (run F5), so one round is made.
+set eco_hold_margin 6
+set eco_slew_margin 10
+set eco_rounds 1
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 set_routing_layers -clock $::min_clock_routing_layer-$::max_routing_layer
 foreach {layer adjustment} $::route_adjustments {
@@ -59,7 +70,7 @@ for {set round 1} {1} {incr round} {
     puts [format "ECO: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
         $round $setup $hold $slews $caps]
     report_stage_timing
-    if {($setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0) || $round > $::eco_rounds} {
+    if {($setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0) || $round > $eco_rounds} {
         break
     }
 
@@ -67,14 +78,14 @@ for {set round 1} {1} {incr round} {
     set cells_before [llength [$block getInsts]]
     set_dont_use [get_lib_cells $::hold_cells]
     global_route -start_incremental
-    repair_design -slew_margin $::eco_slew_margin
+    repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
 
     # Free the delay cells for hold repair alone
     # Slew repair took HB1xp67 as a buffer on the reset fanout, 199 ps a
     # stage (the routed ECO on run F3's database).
     unset_dont_use [get_lib_cells $::hold_cells]
-    repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent $::hold_buffer_percent
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $::hold_buffer_percent
     legalize $block
     check_placement -verbose
     global_connect

@@ -38,15 +38,6 @@ set ::balance_limit 12
 set ::setup_margin 10
 set ::hold_margin 12
 set ::slew_margin 30
-
-# Routed ECO
-# Sign-off's extracted hold slack came out up to 23 ps below the flow's
-# global-route estimate on port and scan paths (run F3), and a hold margin
-# of 25 ps at repair took 11,743 hold buffers where 12 ps took 5,382 (run
-# F4), so the last misses are repaired on the extracted routing instead.
-set ::eco_hold_margin 6
-set ::eco_slew_margin 10
-set ::eco_rounds 2
 set ::hold_buffer_percent 25
 set ::hold_cells {}
 foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
