@@ -122,3 +122,23 @@ tap cells.
      - not run
      - not reached
      - ``cts-f4.rst``
+   * - E1
+     - 4c80803's ECO stage on F3's routed database
+     - routed ECO, two rounds
+     - +42.7 (extracted, SS)
+     - 0
+     - +5.3 (extracted)
+     - 0
+     - 0
+     - 14 slew misses on bus wires
+     - ``eco-e1-f5.rst``
+   * - F5
+     - 4c80803, clean clone, ``make signoff``
+     - routed ECO, second round stopped (RSZ-0074)
+     - +49.7 (extracted, SS, after round 1)
+     - 0
+     - +3.9 (extracted, after round 1)
+     - 0
+     - 0
+     - 47,991 cells at global route
+     - ``eco-e1-f5.rst``
