@@ -7,7 +7,7 @@ REPAIR_HASH    := $(call stage_hash,$(CTS_HASH),flow/cts_repair.tcl)
 GROUTE_HASH    := $(call stage_hash,$(REPAIR_HASH),flow/global_route.tcl)
 DROUTE_HASH    := $(call stage_hash,$(GROUTE_HASH),flow/detail_route.tcl)
 ECO_HASH       := $(call stage_hash,$(DROUTE_HASH),flow/eco.tcl)
-FINISH_HASH    := $(call stage_hash,$(ECO_HASH),flow/finish.tcl)
+FINISH_HASH    := $(call stage_hash,$(DROUTE_HASH),flow/finish.tcl)
 GDS_HASH       := $(call stage_hash,$(FINISH_HASH),scripts/gds_layers.py)
 VIEWS_HASH     := $(call stage_hash,$(FINISH_HASH),flow/views.tcl $(SDC_FILE))
 
@@ -51,12 +51,15 @@ $(DROUTE_STAMP): $(GROUTE_STAMP)
 	touch $@
 
 # Repair the last slew and hold misses on the extracted routing
+# The stage is kept out of the sign-off chain: its full reroute ended with
+# 0 router violations, yet sign-off found 15,812 M2 minimum-area and 18,156
+# V1 enclosure misses in its database (run F6).
 $(ECO_STAMP): $(DROUTE_STAMP)
 	$(call run_stage,5_3_eco,eco)
 	grep -q "^Route: 0 violations" $(PNR_DIR)/5_3_eco.log
 	touch $@
 
-$(FINISH_STAMP): $(ECO_STAMP)
+$(FINISH_STAMP): $(DROUTE_STAMP)
 	$(call run_stage,6_final,finish)
 	touch $@
 
