@@ -64,3 +64,36 @@ Scan shift runs at 10 ns on all three clocks with ``scan_en`` high. The 16
 chains stay within one clock domain each, so no lockup latches are needed
 between chains of different domains in the block. The chain list (ports,
 domain and length) is written by the flow to ``build/pnr/scan_chains.txt``.
+
+Hand-off views
+--------------
+
+``make signoff`` writes the views from the final database into
+``build/views``:
+
+==============================  ==================================================
+File                            Contents
+==============================  ==================================================
+makatite_mds.gds                layout, no shape above M7; the SRAMs are empty
+                                cells, to be merged with their own layouts
+makatite_mds.lef                seven-layer abstract, pins on M4 at the die edge
+makatite_mds_SS.lib, _TT, _FF   timing views, one session a corner, written
+                                without a driving cell on the ports
+makatite_mds_SS.spef, _TT, _FF  extracted parasitics
+makatite_mds.v                  netlist without fill and tap cells
+makatite_mds.sdc                the constraints as the final database read them
+==============================  ==================================================
+
+The die is 211.680 x 142.560 um, with the core 4.32 um inside each edge.
+Read the block's technology from the technology set-up script above, not
+from the platform's nine-layer files. The reference model in ``model/`` is
+the untimed, bit-exact behaviour of the block for chip-level simulation.
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. At SS the registers see each clock 350.6 ps
+(core_clk), 394.9 ps (ctrl_clk) and 319.5 ps (fmt_clk) after its pin (run
+F7), so the chip's registers that talk to the block's ports should be
+clocked about that much after the block's clock pins. Hold inside a block
+can read a few picoseconds worse in flat chip timing than alone. The block
+keeps 0.2 ps of hold at FF alone (run F7), so leave margin for that in the
+chip's timing.

@@ -207,9 +207,9 @@ and a 3:2 rectangle, wide along the bus:
 =====================================  ========================
 Item                                   Value
 =====================================  ========================
-standard cells (flops counted as SDFH) 5,667 um2
+standard cells (flops counted as SDFH) 5,673 um2
 macros (4 + 2 + 1)                     7,384 um2
-core area at 48%                       27,190 um2
+core area at 48%                       27,202 um2
 core, rounded to the row and site grid 203.040 x 133.920 um (27,191 um2)
 die (4.32 um margin)                   211.680 x 142.560 um (30,177 um2)
 =====================================  ========================
@@ -217,7 +217,7 @@ die (4.32 um margin)                   211.680 x 142.560 um (30,177 um2)
 The core height is a multiple of 2.16 um (eight rows, 45 M4 tracks), so that
 the bitmap SRAMs, placed flush with the north edge, keep their M4 pins on
 track. The figures above come from the synthesis of the RTL at TAPS = 9
-(39,343 cells, ``make synth``, run F3). The flow derives the outline from
+(39,354 cells with every register kept, runs F5 to F7). The flow derives the outline from
 the netlist in the same way on every run; the outline is fixed with the RTL.
 
 .. code-block:: text
@@ -288,10 +288,19 @@ grid is resized from it and from the placed power estimate.
 Tap count
 ---------
 
-TAPS sets the size. Synthesis gives 37,728 cells at TAPS = 8, 39,343 at 9,
+TAPS sets the size. Synthesis gave 37,728 cells at TAPS = 8, 39,343 at 9,
 43,797 at 12 and 50,973 at 16, about 1,500 cells a tap. Run F1 placed 52,150
 cells at TAPS = 12, 8,353 more than its netlist, of which 4,984 were hold
 buffers and the rest clock tree and repair cells. With that overhead,
 TAPS = 9 comes to about 47,700 placed cells and TAPS = 10 to about 49,200,
-so TAPS is 9, the nearest to the specification's 48,000.
+so TAPS is 9, the nearest to the specification's 48,000. Run F7 then
+placed 47,961 cells.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 707f4d2, with TAPS = 9, and the outline with it
+(core 203.040 x 133.920 um, die 211.680 x 142.560 um). A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+and is made as an ECO patch so that ``make`` still rebuilds the frozen
+design.

@@ -142,3 +142,23 @@ tap cells.
      - 0
      - 47,991 cells at global route
      - ``eco-e1-f5.rst``
+   * - F6
+     - 7fd9622, clean clone, ``make signoff``
+     - sign-off (SIGNOFF FAIL, 24 passed)
+     - +25.2 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0 router violations; 15,812 M2 min-area and 18,156 V1 enclosure at sign-off
+     - 47,980 placed cells
+     - ``routed-f6-f7.rst``, ``paths-f6.txt``
+   * - F7
+     - 89aa291, ``make signoff`` in F6's build
+     - sign-off (SIGNOFF FAIL, 27 passed, electrical only)
+     - +26.7 (sign-off, SS)
+     - 0
+     - +0.2 (sign-off, FF)
+     - 0
+     - 0
+     - 47,961 placed cells, 52.0% utilization, IR 2.29%
+     - ``routed-f6-f7.rst``, ``paths-f7.txt``
