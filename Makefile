@@ -13,6 +13,7 @@ include flow/tech.mk
 include flow/synth.mk
 include flow/pnr.mk
 include flow/route.mk
+include flow/views.mk
 include flow/checks.mk
 
 # Continuous integration: function checks, flow to placement, early sign-off, floorplan checks

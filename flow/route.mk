@@ -1,4 +1,4 @@
-# Clock tree, routing, GDS, hand-off views and sign-off
+# Clock tree, routing, GDS and sign-off
 
 ROUTE_SETTINGS := flow/route_settings.tcl flow/placement_edit.tcl flow/clock_report.tcl flow/timing_report.tcl \
                   flow/scan_enable.tcl
@@ -9,7 +9,6 @@ DROUTE_HASH    := $(call stage_hash,$(GROUTE_HASH),flow/detail_route.tcl)
 ECO_HASH       := $(call stage_hash,$(DROUTE_HASH),flow/eco.tcl)
 FINISH_HASH    := $(call stage_hash,$(DROUTE_HASH),flow/finish.tcl)
 GDS_HASH       := $(call stage_hash,$(FINISH_HASH),scripts/gds_layers.py)
-VIEWS_HASH     := $(call stage_hash,$(FINISH_HASH),flow/views.tcl $(SDC_FILE))
 
 CTS_STAMP      := $(STAMPS)/4_1_cts.$(CTS_HASH)
 REPAIR_STAMP   := $(STAMPS)/4_2_cts_repair.$(REPAIR_HASH)
@@ -18,20 +17,17 @@ DROUTE_STAMP   := $(STAMPS)/5_2_detail_route.$(DROUTE_HASH)
 ECO_STAMP      := $(STAMPS)/5_3_eco.$(ECO_HASH)
 FINISH_STAMP   := $(STAMPS)/6_final.$(FINISH_HASH)
 GDS_STAMP      := $(STAMPS)/6_gds.$(GDS_HASH)
-VIEWS_STAMP    := $(STAMPS)/7_views.$(VIEWS_HASH)
 
 FINAL_GDS      := $(PNR_DIR)/6_final.gds
-VIEW_DIR       := $(BUILD)/views
 CELL_GDS       := $(foreach vt, L R SL, $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts groute route eco finish gds views signoff
+.PHONY: cts groute route eco finish gds signoff
 cts: $(REPAIR_STAMP)
 groute: $(GROUTE_STAMP)
 route: $(DROUTE_STAMP)
 eco: $(ECO_STAMP)
 finish: $(FINISH_STAMP)
 gds: $(GDS_STAMP)
-views: $(VIEWS_STAMP)
 
 $(CTS_STAMP): $(DETAIL_STAMP)
 	$(call run_stage,4_1_cts,cts)
@@ -77,17 +73,6 @@ $(GDS_STAMP): $(FINISH_STAMP)
 	    -rd out_file=$(FINAL_GDS) \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_DIR)/6_gds.log
 	set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py $(FINAL_GDS) 2>&1 | tee -a $(PNR_DIR)/6_gds.log
-	touch $@
-
-# Write the hand-off views, one session a corner
-$(VIEWS_STAMP): $(FINISH_STAMP) $(GDS_STAMP)
-	rm -f $(STAMPS)/7_views.*
-	mkdir -p $(VIEW_DIR)
-	for corner in slow typical fast; do \
-	    set -o pipefail; $(PNR_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner /usr/bin/time -f "Views $$corner: %e s, %M KB" \
-	        openroad -no_init -exit flow/views.tcl 2>&1 | tee $(PNR_DIR)/7_views_$$corner.log || exit 1; \
-	done
-	cp $(FINAL_GDS) $(VIEW_DIR)/makatite_mds.gds
 	touch $@
 
 # Sign off the routed block

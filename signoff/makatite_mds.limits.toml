@@ -92,3 +92,9 @@ output_ns = [0.0, 0.67]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 2.0
+
+# outline fixed at RTL freeze: die 211.680 x 142.560 um, 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 30177.0
+max = 30177.2
