@@ -42,23 +42,33 @@ foreach inst [$block getInsts] {
 }
 puts [format "Area: cells %.0f um2 (%d flops as SDFH), macros %.0f um2" $cell_area $flop_count $macro_area]
 
-# Size the outline
-# The height is a multiple of 2.16 um (eight rows, 45 M4 tracks), so that
+# Check the starting utilization
+# The outline is fixed with the RTL, so a later netlist is held to it and
+# not sized to it.
+lassign $::core_area core_x0 core_y0 core_x1 core_y1
+lassign $::die_area die_x0 die_y0 die_x1 die_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+lassign $::start_utilization_band low high
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%, band %.0f%% to %.0f%%" \
+    $core_width $core_height [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+    [expr {100.0 * $utilization}] [expr {100.0 * $low}] [expr {100.0 * $high}]]
+if {$utilization < $low || $utilization > $high} {
+    puts "Error: the starting utilization lies outside its band"
+    exit 1
+}
+
+# Check the outline grid
+# The core height must stay a multiple of eight rows (45 M4 tracks), so that
 # macros flush with the north edge keep their M4 pins on track.
 set height_grid [expr {8 * $row_height}]
-set width_grid [expr {8 * $site_width}]
-set core_area [expr {($cell_area + $macro_area) / $::utilization}]
-set core_height [expr {round(sqrt($core_area / $::aspect_ratio) / $height_grid) * $height_grid}]
-set core_width [expr {round($core_area / $core_height / $width_grid) * $width_grid}]
-set core_x0 $::core_margin
-set core_y0 $::core_margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $::core_margin}]
-set die_y1 [expr {$core_y1 + $::core_margin}]
-puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-    $core_width $core_height $die_x1 $die_y1 \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set rows [expr {$core_height / $height_grid}]
+set sites [expr {$core_width / $site_width}]
+if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+    puts "Error: the core is off the row and site grid"
+    exit 1
+}
 
 initialize_floorplan \
     -die_area [list 0 0 $die_x1 $die_y1] \
@@ -370,9 +380,9 @@ proc stronger {master strength} {
 # at the west edge in the row of its pin, followed by the cell that drives
 # its wire east, and the second stage at the east edge in the row of its
 # pin, so that every bit crosses straight.
-set held 0
 set placed 0
 set unplaced {}
+set bus_wires {}
 foreach input $bus_inputs output $bus_outputs {
     lassign [register_after [$input getNet]] first into_first
     lassign [register_before [$output getNet]] second out_of_second
@@ -391,8 +401,7 @@ foreach input $bus_inputs output $bus_outputs {
     # here.
     set driver [expr {[llength $between] ? [lindex $between end] : $first}]
     $driver swapMaster [stronger [$driver getMaster] $::bus_driver_strength]
-    [[single_output $driver] getNet] setDoNotTouch 1
-    incr held
+    lappend bus_wires [list $input $driver $second]
 
     set west [place_cells $block [concat $into_first [list $first] $between] $core_x0 $pin_y($input) 1]
     set east [place_cells $block [concat [list $second] $out_of_second] $core_x1 $pin_y($input) -1]
@@ -402,7 +411,7 @@ foreach input $bus_inputs output $bus_outputs {
     }
     incr placed 2
 }
-puts "Bus: $placed stage registers placed, $held wires held unbuffered"
+puts "Bus: $placed stage registers placed"
 if {[llength $unplaced]} {
     puts "Bus: left to the placer, since logic stands between pin and register: $unplaced"
 }
@@ -438,6 +447,7 @@ proc read_slice {pins} {
 foreach {name left right} {c0 0 1 c1 2 3} {
     set x0 [expr {$core_x0 + ceil(($bitmap_x($left) + $bitmap_width + $::macro_halo - $core_x0) / $site_width - 1e-6) * $site_width}]
     set x1 [snap_down [expr {$bitmap_x($right) - $::macro_halo}] $core_x0 $site_width]
+    set channel_span($name) [list $x0 $x1]
     set pins {}
     foreach macro [list [dict get $bitmaps $left] [dict get $bitmaps $right]] {
         foreach iterm [$macro getITerms] {
@@ -516,6 +526,50 @@ foreach {name left right} {c0 0 1 c1 2 3} {
     puts [format "Channel %s: (%.3f, %.3f) to (%.3f, %.3f), %d read slices, %d cells placed, %d write drivers" \
         $name $x0 $row_y0 $x1 $core_y1 [dict size $slices] $placed $drivers]
 }
+
+# Repeat the bus wires in their channel
+# Each wire is split by one buffer in the channel row nearest its track,
+# after the channel's own logic has taken its rows. The buffer adds no
+# stage, and both halves are held, so that repair leaves them alone.
+lassign $channel_span($::bus_repeater_channel) x0 x1
+set repeater_master [[ord::get_db] findMaster $::bus_repeater_cell]
+set centre [expr {($x0 + $x1) / 2}]
+set repeaters 0
+foreach wire $bus_wires {
+    lassign $wire input driver second
+    set west [[single_output $driver] getNet]
+    set sink NULL
+    foreach iterm [$west getITerms] {
+        if {[$iterm getInst] eq $second && [$iterm isInputSignal]} {
+            set sink $iterm
+        }
+    }
+    set name bus_repeater_[string trim [regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} [$input getName]] _] _]
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    set east [odb::dbNet_create $block ${name}_out]
+    $sink disconnect
+    $sink connect $east
+    [$repeater findITerm A] connect $west
+    [$repeater findITerm Y] connect $east
+    $west setDoNotTouch 1
+    $east setDoNotTouch 1
+
+    set done 0
+    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+        set y [expr {$pin_y($input) + $step * $row_height}]
+        if {[place_cells $block [list $repeater] $centre $y 1] || [place_cells $block [list $repeater] $centre $y -1]} {
+            set done 1
+            break
+        }
+    }
+    if {!$done} {
+        puts "Error: no room in channel $::bus_repeater_channel for $name"
+        exit 1
+    }
+    incr repeaters
+}
+puts [format "Bus: %d wires repeated by %s in channel %s at x = %.3f um, both halves held" \
+    $repeaters $::bus_repeater_cell $::bus_repeater_channel $centre]
 
 # Place the other pins
 # They are placed again after a first global placement, once the cells

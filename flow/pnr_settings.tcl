@@ -16,13 +16,15 @@ if {[info exists ::env(PNR_DIR)] && $::env(PNR_DIR) ne ""} {
 }
 
 # Floorplan
-# The core is sized from the netlist with every DFFHQN counted as its SDFH
-# twin, since the swap comes after the outline is fixed. Tap cells and
-# repair buffers then raise the placed utilization within the band.
-set ::utilization 0.48
+# The outline was derived at RTL freeze from the synthesized area at 48%
+# starting utilization and 3:2, on the row and M4 grid, and is fixed since.
+# Every DFFHQN counts as its SDFH twin, since the swap comes after the
+# floorplan. Tap cells and repair buffers then raise the placed utilization
+# within the band.
+set ::die_area {0.000 0.000 211.680 142.560}
+set ::core_area {4.320 4.320 207.360 138.240}
+set ::start_utilization_band {0.46 0.50}
 set ::utilization_band {0.46 0.55}
-set ::aspect_ratio 1.5
-set ::core_margin 4.32
 
 # Macro placement
 set ::bitmap_master fakeram_256x128
@@ -38,13 +40,18 @@ set ::list_gap 10.8
 set ::stack_gap 2.16
 
 # Bus stages
-# Each first-stage register drives some 200 um of wire to the east edge
-# alone. Extracted, such a wire is about 2.8 kohm and 54 fF, and an x6
-# driver left far-end slews of up to 0.37 ns at SS (run F3), so it takes
-# an x13.
+# Each bit crosses some 200 um from its first-stage register at the west
+# edge to its second stage at the east edge. Unrepeated, such a wire is
+# about 2.8 kohm and 54 fF extracted, and even from an x13 driver its
+# far-end slew reached 0.40 ns at SS against the 320 ps limit (run F7).
+# One buffer in channel c0, near the middle, halves each segment, which
+# quarters its wire delay. An x4 drive adds under a tenth of the remaining
+# wire term to the far-end slew.
 set ::bus_pattern {u_bus.*}
 set ::bus_column_width 5.4
 set ::bus_driver_strength 13
+set ::bus_repeater_cell BUFx4f_ASAP7_75t_L
+set ::bus_repeater_channel c0
 
 # Pins
 # The sector bus takes the upper part of the west and east edges, beside

@@ -49,6 +49,23 @@ foreach inst $macros {
     }
 }
 
+# Check the outline
+# The die and core were fixed at RTL freeze and must not follow the netlist.
+proc box_text {box dbu} {
+    return [format "%.3f %.3f %.3f %.3f" [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+proc box_equal {box expected dbu} {
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] target $expected {
+        if {$value != round($target * $dbu)} {
+            return 0
+        }
+    }
+    return 1
+}
+result outline [expr {[box_equal $die $::die_area $dbu] && [box_equal $core $::core_area $dbu]}] \
+    "die [box_text $die $dbu], core [box_text $core $dbu] um, fixed die $::die_area, core $::core_area"
+
 # Check utilization
 set used 0.0
 foreach inst [$block getInsts] {
@@ -113,6 +130,9 @@ foreach {name left right} {c0 0 1 c1 2 3} {
     set bottom [expr {[$core yMin] + ([$left_box yMin] - [$core yMin] + $row_height - 1) / $row_height * $row_height}]
     set channel [odb::Rect]
     $channel init [$left_box xMax] $bottom [$right_box xMin] [$core yMax]
+    if {$name eq $::bus_repeater_channel} {
+        set repeater_channel $channel
+    }
 
     set logic {}
     set read_registers {}
@@ -202,6 +222,41 @@ foreach {name left right} {c0 0 1 c1 2 3} {
     result channel_$name [expr {[llength $foreign] == 0 && [llength $read_registers] > 0 && [llength $write_drivers] > 0 && $outside == 0}] \
         "[llength $read_registers] read registers and [llength $write_drivers] write drivers, $outside outside, [dict get $counts] foreign [llength $foreign] [lrange $foreign 0 4]"
 }
+
+# Check the bus repeaters
+# Every held bus wire from the west column ends at a repeater in its
+# channel, whose output alone reaches the second-stage register.
+set bus_bits 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^fmt_out_(data|parity)} [$bterm getName]]} {
+        incr bus_bits
+    }
+}
+set repeated 0
+set faults {}
+foreach inst [$block getInsts] {
+    if {![string match bus_repeater_* [$inst getName]]} {
+        continue
+    }
+    incr repeated
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {![$input isDoNotTouch] || ![$output isDoNotTouch]} {
+        lappend faults "[name_of $inst] not held"
+    } elseif {[llength $loads] != 1 || ![is_register [[lindex $loads 0] getMaster]]} {
+        lappend faults "[name_of $inst] does not drive one register"
+    } elseif {![info exists repeater_channel] || ![overlaps [$inst getBBox] $repeater_channel]} {
+        lappend faults "[name_of $inst] outside channel $::bus_repeater_channel"
+    }
+}
+result bus_repeaters [expr {$bus_bits > 0 && $repeated == $bus_bits && [llength $faults] == 0}] \
+    "$repeated repeaters of $bus_bits bus wires, [llength $faults] faults [lrange $faults 0 3]"
 
 # Check the pin sides
 # The bus and its neighbours split each side edge at the bitmap row.
