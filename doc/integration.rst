@@ -1,99 +1,282 @@
 Makatite-MDS integration notes
 ==============================
 
-This note is for the engineer who places ``makatite_mds`` in the SoC. The
-ports, registers and behaviour are in the interface specification, and the
-floorplan, clocking and grid in the implementation plan.
+``makatite_mds`` is a hard block of 211.680 x 142.560 um on the seven-metal
+ASAP7 stack (M1 to M7), with about 48,000 standard cells and seven SRAM
+macros, closed flat at 800 MHz at the SS corner. You place it as one macro,
+feed its supply at its core ring, clock it from three pins and route around
+it. What it does at its ports and registers is in the interface
+specification, and how it is built is in the implementation plan.
+
+The measured figures in this note come from run F7, the last routed run, and
+stand in the tables marked with it. The block is not yet signed off, and the
+README lists what is open.
 
 Technology set-up
 -----------------
 
-The block is built on the ASAP7 stack with M8 and M9 removed. The
-technology set-up script derives the seven-layer files from the installed
-platform:
+The block, and the chip around it, use the seven-layer stack that the
+technology set-up script derives from the installed ASAP7 platform. ``make
+tech`` runs it as follows:
 
 .. code-block:: sh
 
    tclsh flow/tech/setup_tech.tcl $FLOW_HOME/platforms/asap7 build/tech
 
-It writes the technology and library LEFs, the extraction rules, the track
-and RC settings and the KLayout technology into ``build/tech`` without M8,
-M9, V7, V8 and the layers above them, checks that nothing else changed, and
-exits non-zero if a removed layer is left anywhere. ``make tech`` runs it.
+The script removes M8, M9 and their vias V7 and V8, and with them V9 and
+Pad, which can only connect through M9. It writes these files into
+``build/tech``:
 
-Clocks
-------
+=================================  ==========================================================
+File                               Change from the platform
+=================================  ==========================================================
+lef/asap7_tech_1x_201209.lef       the removed layers, and every via and via rule that uses
+                                   one of them, are taken out
+lef/ (cell and SRAM LEFs)          copied, since none has a shape above M7
+rcx_patterns.rules                 ``LayerCount 7``, and every table that names a metal above
+                                   M7 is taken out
+make_tracks.tcl                    the M8, M9 and Pad tracks are taken out
+setRC.tcl                          the V7 and V8 resistances are taken out
+fastroute.tcl                      signals on M2 to M7, clocks on M4 to M7
+klayout/asap7.lyt                  the removed layers leave the layer map, connections and
+                                   symbols, and the LEF paths point at the derived LEFs
+klayout/asap7.lyp                  copied
+=================================  ==========================================================
 
-==========  ==========  =========================================================
-Pin         Period      Requirement at the block's pin
-==========  ==========  =========================================================
-core_clk    1.25 ns     free-running whenever ``core_rst_n`` is low or released
-ctrl_clk    2.5 ns      ``core_clk`` divided by two, rising on every second rising
-                        edge of ``core_clk``, skew to ``core_clk`` within 30 ps
-fmt_clk     1.6667 ns   asynchronous to the other two
-==========  ==========  =========================================================
-
-The block's SDC adds a 30 ps pin-skew allowance to the setup and hold
-uncertainty between ``core_clk`` and ``ctrl_clk``. You must keep the skew
-between the two pins, as delivered by the chip's clock tree, within 30 ps in
-both directions, because a larger skew can break hold on the paths between
-the two domains, and a hold failure cannot be cured by slowing the clock.
-The ``ctrl_clk`` tree inside the block is balanced to the mean insertion
-delay of the ``core_clk`` tree, so the two pins should be driven from
-branches of equal delay.
-
-Resets
-------
-
-Each reset pin is asynchronous and active low, and must stay low for at
-least 4 cycles of its own clock with that clock running, because each reset
-is synchronized by two registers and applied synchronously. The resets may
-be applied alone or together in any order.
-
-Power
------
-
-The block's grid ends at M7. Its core ring on M6 and M7 must be joined to
-the chip's M6 and M7 grid on all four sides, since the block's IR-drop
-sign-off assumes a feed only along the ring.
-
-Scan
-----
-
-Scan shift runs at 10 ns on all three clocks with ``scan_en`` high. The 16
-chains stay within one clock domain each, so no lockup latches are needed
-between chains of different domains in the block. The chain list (ports,
-domain and length) is written by the flow to ``build/pnr/scan_chains.txt``.
+It then compares every output with the platform's file and exits non-zero if
+anything else changed or a removed layer is still named. With ``-check``
+before the two arguments it only compares an existing output folder. Nothing
+else in the kit changes, so its DRC and LVS decks apply as they are. Read
+the block's views with these files, not with the platform's nine-layer ones.
 
 Hand-off views
 --------------
 
-``make signoff`` writes the views from the final database into
-``build/views``:
+``make views``, which ``make signoff`` runs, writes the views from the final
+database into ``build/views``:
 
-==============================  ==================================================
-File                            Contents
-==============================  ==================================================
-makatite_mds.gds                layout, no shape above M7; the SRAMs are empty
-                                cells, to be merged with their own layouts
-makatite_mds.lef                seven-layer abstract, pins on M4 at the die edge
-makatite_mds_SS.lib, _TT, _FF   timing views, one session a corner, written
-                                without a driving cell on the ports
-makatite_mds_SS.spef, _TT, _FF  extracted parasitics
-makatite_mds.v                  netlist without fill and tap cells
-makatite_mds.sdc                the constraints as the final database read them
-==============================  ==================================================
+==================================  ==================================================
+File                                Contents
+==================================  ==================================================
+makatite_mds.gds                    layout, no shape above M7, with the SRAMs as empty
+                                    cells
+makatite_mds.lef                    seven-layer abstract, obstructed on M1 to M7
+makatite_mds_SS.lib, _TT, _FF       timing models, written one corner a session and
+                                    without a driving cell on the ports
+makatite_mds_SS.spef, _TT, _FF      extracted parasitics
+makatite_mds.v                      netlist without fill and tap cells
+makatite_mds_func.sdc, _shift.sdc   the constraints of each mode as the final database
+                                    read them
+scan chain list                     ports, clock domain, length and register order of
+                                    every chain
+==================================  ==================================================
 
-The die is 211.680 x 142.560 um, with the core 4.32 um inside each edge.
-Read the block's technology from the technology set-up script above, not
-from the platform's nine-layer files. The reference model in ``model/`` is
-the untimed, bit-exact behaviour of the block for chip-level simulation.
+The reference model in ``model/`` gives the untimed, bit-exact behaviour of
+the block for chip-level simulation.
 
-The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pin. At SS the registers see each clock 350.6 ps
-(core_clk), 394.9 ps (ctrl_clk) and 319.5 ps (fmt_clk) after its pin (run
-F7), so the chip's registers that talk to the block's ports should be
-clocked about that much after the block's clock pins. Hold inside a block
-can read a few picoseconds worse in flat chip timing than alone. The block
-keeps 0.2 ps of hold at FF alone (run F7), so leave margin for that in the
-chip's timing.
+Pins
+----
+
+Every signal pin lies on the die edge, on M4 on the west and east edges and
+on M5 on the south edge. The north edge has none. Offsets are measured from
+the south-west corner of the die.
+
+===============  ==============================  ==========  ===================  ======================
+Interface        Ports                           Edge        Offset (um), run F7  Order
+===============  ==============================  ==========  ===================  ======================
+read channel     ``rc_*`` (56)                   west, M4    y 8.268 to 52.044    pin placer
+sector bus in    ``fmt_in_data[255:0]``,         west, M4    y 54.444 to 137.388  data, parity, valid,
+                 ``fmt_in_parity[31:0]``,                                         bit 0 first from the
+                 ``fmt_in_valid``                                                 south, 0.288 um apart
+sector bus out   ``fmt_out_*`` (289)             east, M4    y 54.444 to 137.388  as the input bits
+record stream    ``rec_*`` (67)                  east, M4    y 43.596 to 52.044   pin placer
+AXI4-Lite        ``s_axi_*`` but the responses   south, M5   x 55.116 to 67.020   pin placer
+clocks           ``ctrl_clk``, ``fmt_clk``,      south, M5   x 59.820, 65.676,    as listed
+                 ``core_clk``                                66.540
+resets           ``fmt_rst_n``, ``ctrl_rst_n``,  south, M5   x 62.508, 63.468,    as listed
+                 ``core_rst_n``                              64.140
+scan in          ``scan_en``, ``scan_in[15:0]``  south, M5   x 64.236 to 66.924   pin placer
+scan out         ``scan_out[15:0]``,             south, M5   x 154.764 to         pin placer
+                 ``s_axi_bresp``,                            156.588
+                 ``s_axi_rresp``
+===============  ==============================  ==========  ===================  ======================
+
+Pins on M4 are 0.024 um wide, 0.300 um deep for the sector bus and 0.084 um
+deep for the others. Pins on M5 are 0.024 um wide and 0.084 um deep. Where
+the order reads "pin placer", the flow's pin placer chose it after a first
+global placement to suit the logic inside, and it interleaves the groups on
+the south edge, so take each pin's exact place from the abstract. The sector
+bus pins are placed by script and keep their places from run to run.
+
+Clocks
+------
+
+==========  ==========  =========  ======================================================
+Pin         Function    Shift      Requirement at the pin
+==========  ==========  =========  ======================================================
+core_clk    1.25 ns     10 ns      running whenever ``core_rst_n`` is low or released
+ctrl_clk    2.5 ns      10 ns      ``core_clk`` divided by two, rising on every second rising
+                                   edge of ``core_clk``, within 30 ps of ``core_clk``
+fmt_clk     1.6667 ns   10 ns      asynchronous to the other two
+==========  ==========  =========  ======================================================
+
+The SDC times ``core_clk`` and ``ctrl_clk`` as synchronous and adds a 30 ps
+pin-skew allowance to the setup and hold uncertainty between them in both
+directions. You must keep the skew between the two pins within 30 ps as
+delivered by the chip's clock tree, because a larger skew can break hold on
+the paths between the two domains, and a hold failure cannot be cured by
+slowing the clock.
+
+==========  =========================  =========================  ====================
+Run F7      Insertion delay (ps),      Pin transition (ps),       Widest port register
+            SS / TT / FF               SS / TT / FF               offset (ps), SS
+==========  =========================  =========================  ====================
+core_clk    350.6 / 252.9 / 199.0      127.9 / 82.2 / 58.2        27.1
+ctrl_clk    394.9 / 288.8 / 226.9      19.3 / 12.5 / 9.0          4.0
+fmt_clk     319.5 / 238.5 / 193.6      37.4 / 24.1 / 17.4         59.9
+==========  =========================  =========================  ====================
+
+The insertion delay is the mean clock arrival at the block's registers after
+the pin, and the port register offset is the widest distance of a register
+on a port path from that mean, both from the sign-off ``clocks`` check.
+Every port budget counts from the mean, not from the pin. Balance the chip's
+tree so that the registers that exchange data with the block's ports are
+clocked that much after the block's clock pin. Note that inside the block
+``ctrl_clk`` reaches its registers about 44 ps after ``core_clk`` at SS (run
+F7). The block's own timing covers that, and the 30 ps limit above applies
+to the pins only.
+
+The block was timed with a ``BUFx2_ASAP7_75t_R`` driving every input pin,
+clocks included. The pin transitions in the table are what that driver gives
+on the routed block, read with the final SPEF of each corner. Deliver each
+clock with a transition no slower than that, because the insertion delays
+and the hold margins were measured with it. The Liberty views were written
+without a driving cell, so chip-level timing with them uses your tree's own
+transition.
+
+Resets
+------
+
+Each clock has its own active-low reset pin. A reset pin is asynchronous,
+passes a two-register synchronizer and then resets its domain synchronously,
+so its clock must run during the reset. The resets may be applied alone or
+together, in any order.
+
+============  ======================  ===============================================================
+Pin           Minimum low time        What a reset of this domain alone does at the ports
+============  ======================  ===============================================================
+core_rst_n    4 ``core_clk`` cycles   ``rc_*`` pairs are not taken. ``rec_valid`` drops at once, and a
+                                      list in progress ends without ``rec_last``. AXI keeps working,
+                                      status reads its reset values, and commands wait until the
+                                      reset ends.
+ctrl_rst_n    4 ``ctrl_clk`` cycles   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+                                      ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. The register
+                                      file returns to its reset values and pending commands are
+                                      dropped. The core keeps running on its own copy of the settings.
+fmt_rst_n     4 ``fmt_clk`` cycles    ``fmt_out_valid`` is low, and the bus data holds its last word.
+============  ======================  ===============================================================
+
+The internal reset follows its pin by two or three cycles of its clock. When
+a control reset overlaps a core reset, the core stays in reset until the
+control reset has ended too.
+
+Power
+-----
+
+VDD and VSS reach the block only at its core ring. The ring is 0.544 um wide
+on each rail, with VDD outside (centred 2.46 um inside each die edge) and
+VSS inside it (centred 3.548 um inside). Its north and south sides are on M6
+and its west and east sides on M7, and the block's own M6 and M7 straps end
+on it.
+
+Join the ring to the chip's M6 and M7 grid on all four sides, at least at
+the points that the IR check feeds. These are about 10 um apart, 21 on each
+of the north and south sides and 14 on each of the west and east sides, 70 a
+rail. Their coordinates are the ``sources`` tables in the ``[power]``
+section of ``signoff/makatite_mds.toml``. ``make ring-sources`` writes them
+from the power grid database with ``scripts/ring_sources.tcl``, and ``make
+signoff`` fails if one is off the ring. Fewer or sparser joins give a larger
+drop than the one measured.
+
+The block's share of the IR-drop budget is the specification's 3% a rail,
+from the ring inward. The chip's own drop up to the ring adds to it, so
+budget the chip's grid to the ring with the block's 3% taken out of the
+total. The measured drop and power are in the figures below. Both rest on
+the SRAMs' power (see SRAMs), so they are estimates.
+
+Routing over the block
+----------------------
+
+The abstract obstructs every layer from M1 to M7 over the whole block, and
+the stack has no layer above M7, so no chip wire can cross the block. Route
+around it. The formatter's sector bus crosses the block inside, from
+``fmt_in_*`` on the west edge to ``fmt_out_*`` on the east edge, through two
+registers on ``fmt_clk``.
+
+Scan
+----
+
+Every register is a scan flop on one of 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. Each chain stays within one clock domain, so the block
+needs no lockup latches. The scan flops have an inverted output only, so the
+data inverts at every flop. The scan chain list among the views gives the
+domain, length and register order of each chain for your pattern generator.
+
+In shift, ``scan_en`` is high throughout and all three clocks run at 10 ns
+(100 MHz) from their own pins. ``scan_en`` is a static mode pin, timed under
+case analysis in both modes, so hold it low in functional operation and
+change it only while the clocks are stopped, since no path from it is
+timed. The SDC gives the tester 40% of the shift period on each side, so
+``scan_in`` is timed with a 4 ns input delay and ``scan_out`` with a 4 ns
+output delay, both counted from the mean clock arrival at the registers of
+the chain's domain. In functional mode the scan ports keep 40% of the
+functional period.
+
+SRAMs
+-----
+
+==================  =========  ==========================================================
+Macro               Count      Instances
+==================  =========  ==========================================================
+fakeram_256x128     4          ``u_bitmap.u_bitmap0.u_sram`` to ``u_bitmap.u_bitmap3.u_sram``
+fakeram_256x64      2          ``u_merge.u_list0.u_sram``, ``u_merge.u_list1.u_sram``
+fakeram7_128x64     1          ``u_rle.u_stage.u_sram``
+==================  =========  ==========================================================
+
+The macros are the kit's abstracts. In the block's GDS they are empty cells
+under their own names, so merge them with their own layouts when you build
+the chip's GDS. The block's DRC and LVS took them as black boxes with their
+LEF pins.
+
+Their Liberty is a typical view only, which every corner reads. The SDC
+derates their cell delays by 10% (0.90 early, 1.10 late) at every corner to
+cover that. Every figure of a path into or out of an SRAM is therefore an
+estimate, in this note, in the block's reports and in its Liberty views.
+Their power is only what that Liberty and the specification's macro
+estimates (6 mW for a 256x128, 4 mW for a 256x64, 3 mW for the 128x64) give,
+so the block's power and IR drop are estimates too. Time and analyse the
+block again when the SRAMs' corner views and power models are available.
+
+Figures
+-------
+
+=========================  ==========================================================  ==============================
+Figure                     Run F7                                                      Source
+=========================  ==========================================================  ==============================
+setup slack                +26.7 ps (func, SS), +1,193.9 ps (shift, SS)                sign-off ``slack``
+hold slack                 +0.2 ps (FF), +16.6 ps (SS), both modes                     sign-off ``slack``
+static IR drop             2.29% on VDD (16.0 mV) and 1.98% on VSS (13.8 mV),          sign-off ``ir``, 70 points a
+                           estimate                                                    rail on the ring
+power                      61.9 mW, estimate, of which 51.0 mW in the SRAMs            sign-off ``power``,
+                                                                                       ``test=workload``, func, TT
+scan chains                16: 580 registers on ``fmt_clk``, 528 on ``ctrl_clk``,      scan stitch
+                           and 14 of 408 or 409 on ``core_clk``
+=========================  ==========================================================  ==============================
+
+The slacks cover every path of the block, and those through an SRAM carry
+the 10% derate and are estimates. The power comes from the testbench's
+sustained workload with activity from a simulation without cell delays, so
+it leaves out glitch power. Hold inside a block can read a few picoseconds
+worse in flat chip timing than in the block alone, and the block keeps only
+0.2 ps at FF (run F7). Time the chip flat with the block's netlist and SPEF
+at the fast corner before you rely on the Liberty view's hold figures.

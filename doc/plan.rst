@@ -156,6 +156,11 @@ east bus register columns. SRAM clock pins are disconnected before clock tree
 synthesis and hung on the register tree afterwards, so that no macro is
 clocked far ahead of the registers that feed it.
 
+The SRAMs have a typical-only Liberty view, which every corner reads, so the
+SDC derates their cell delays by 10% (0.90 early, 1.10 late). Every timing
+figure of a path into or out of an SRAM is an estimate that carries this
+derate.
+
 Resets
 ------
 
@@ -283,7 +288,10 @@ V = J / (8 / (1.19 W^2) + 8 / (0.80 H^2)), about 1,400 J with J in A/um2.
 At 100 mW and 0.7 V (143 mA a rail over 27,200 um2, J = 5.3 uA/um2) this is
 7 mV, 1% of the supply, before the via stacks and rails down to M1. The
 sign-off ``ir`` check with sources along the ring gives the real figure; the
-grid is resized from it and from the placed power estimate.
+grid is resized from it and from the placed power estimate. Both rest on the
+SRAMs' power, which comes only from their typical-only Liberty and the
+specification's macro estimates, so the block's power and IR-drop figures
+are estimates.
 
 Tap count
 ---------

@@ -28,14 +28,14 @@ frozen at commit 707f4d2 (TAPS = 9), and the outline with it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +26.7 ps at SS (func); shift +1,193.9 ps | F7, sign-off |
+| Core clock | 800 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +26.7 ps at SS (func); shift +1,193.9 ps; SRAM paths are estimates (typical-only Liberty, 10% derate) | F7, sign-off |
 | Control and formatter clocks | 400 MHz and 600 MHz | met in every mode and corner | F7, sign-off |
-| Hold | met at SS, TT and FF in both modes | +0.2 ps at FF, +10.5 ps at TT, +16.6 ps at SS | F7, sign-off |
+| Hold | met at SS, TT and FF in both modes | +0.2 ps at FF, +10.5 ps at TT, +16.6 ps at SS; SRAM paths are estimates (typical-only Liberty, 10% derate) | F7, sign-off |
 | Throughput | 2.0 samples a cycle | 2.0000 (`FIGURE samples_per_cycle`) | bench, test=workload |
 | Size | about 48,000 placed cells, TAPS 8 to 16 | 47,961 placed at TAPS = 9 (39,354 at synthesis) | F7, sign-off `placed_cells` |
 | Outline | 3:2 at 48% starting utilization | core 203.040 x 133.920 um, 48.0% at the floorplan, 52.0% routed | F7 |
-| Static IR drop | at most 3% a rail, fed at the ring only | 2.29% on VDD (16.0 mV), 1.98% on VSS, fed at 70 ring points a rail | F7, sign-off `ir` |
-| Power | estimate for the record | 61.9 mW in the workload at TT, 51.0 mW of it in the SRAMs (their Liberty and the locked estimates) | F7, sign-off `power` |
+| Static IR drop | at most 3% a rail, fed at the ring only | estimate: 2.29% on VDD (16.0 mV), 1.98% on VSS, fed at 70 ring points a rail, with the SRAM power below | F7, sign-off `ir` |
+| Power | estimate for the record | estimate: 61.9 mW in the workload at TT, 51.0 mW of it in the SRAMs (their typical-only Liberty and the locked estimates) | F7, sign-off `power` |
 | Vt mix | SLVT at most 32% | 15.2% SLVT | F7, `scripts/vt_mix.tcl` |
 | Grid track share | at most 35% of M6 and of M7 | 28.9% and 28.9% | F7, `scripts/grid_share.tcl` |
 | Slew, capacitance, fanout | Liberty limits | open: 2 sector-bus wires over 320 ps, worst 0.400 ns at SS; capacitance and fanout pass | F7, sign-off `electrical` |
@@ -48,8 +48,9 @@ frozen at commit 707f4d2 (TAPS = 9), and the outline with it.
 | Equivalence | netlists against the RTL | equiv, rtl (6 of 6 items) and gatesim (24 of 24 runs) pass | F7, sign-off `equiv`, `rtl`, `gatesim` |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, failed: electrical; SIGNOFF OPEN with the pending row, on the recording run | F7 |
 
-The locked planned size in `signoff/makatite_mds.limits.toml` is 96,000
-cells, twice the specification's 48,000.
+The locked `cells` setting of 96,000 is the planned size for the sign-off
+size check, which allows up to 1.5 times that many synthesized cells, while
+the specification's size is about 48,000 placed cells.
 
 ## Closed and open
 
