@@ -222,8 +222,11 @@ die (4.32 um margin)                   211.680 x 142.560 um (30,177 um2)
 The core height is a multiple of 2.16 um (eight rows, 45 M4 tracks), so that
 the bitmap SRAMs, placed flush with the north edge, keep their M4 pins on
 track. The figures above come from the synthesis of the RTL at TAPS = 9
-(39,354 cells with every register kept, runs F5 to F7). The flow derives the outline from
-the netlist in the same way on every run; the outline is fixed with the RTL.
+(39,354 cells with every register kept, runs F5 to F7). Since the RTL
+freeze the die and core are fixed settings of the flow, so a later netlist
+change cannot move them. The floorplan stage prints the starting
+utilization of the netlist against the fixed core and stops outside 46% to
+50%, and the placed-design check holds the die and core to the settings.
 
 .. code-block:: text
 
@@ -249,10 +252,15 @@ the staging SRAM are stacked at the north-east with their pins facing west
 to the merge sorter. Every macro has a 2.16 um halo for hold buffers on its
 inputs. F1 and F2 are the bus register columns at the west and east edges,
 each register in the row of its pin. Each first-stage register drives its
-200 um wire over the bitmap row to the second stage without a repeater,
-through an INVx13. Extracted, such a wire is about 2.8 kohm and 54 fF, and
-an INVx6 left far-end slews of up to 0.37 ns at SS against the 320 ps limit
-(run F3).
+200 um wire over the bitmap row through an INVx13. Extracted, such a wire is
+about 2.8 kohm and 54 fF, and unrepeated it left far-end slews of up to
+0.40 ns at SS against the 320 ps limit, with 24 of the 288 wires over 80% of
+it (run F7). Each wire is therefore split by one BUFx4f in channel c0, which
+lies at the middle of the block, in the channel row nearest the wire's
+track. A half-length segment has a quarter of the wire delay. The repeater
+is a buffer, not a register stage: the bus keeps exactly two stages, and no
+logic of the block touches it. Both halves of every wire are held, so that
+repair neither buffers nor resizes them.
 No signal may use M1 to M5 in the margin beyond the north edge, which has
 no pins: the router had taken the top bus wires along it on M2, and their
 far-end slews reached 0.49 ns. The obstructions are dropped before the

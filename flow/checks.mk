@@ -35,6 +35,7 @@ own-checks:
 	$(call run_check,utilization,DATABASE=$(DB) $(CHECK_OPENROAD) scripts/utilization.tcl)
 	$(call run_check,ring_sources,DATABASE=$(DB) $(CHECK_OPENROAD) scripts/ring_sources.tcl)
 	$(call run_check,gds_layers,$(PYTHON_EXE) scripts/gds_layers.py $(GDS))
+	$(call run_check,check_views,$(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --database $(DB) --work $(CHECKS_DIR)/$@/check_views)
 	$(call report_checks)
 
 own-checks-placed:

@@ -150,3 +150,20 @@ sources.VSS = [
     ["M7", 208.132, 86.742], ["M7", 208.132, 97.051], ["M7", 208.132, 107.359], ["M7", 208.132, 117.667],
     ["M7", 208.132, 127.976], ["M7", 208.132, 138.284],
 ]
+
+# committed release views against the ones just built
+[[rebuilt]]
+committed = "views/makatite_mds.lef"
+built = "build/views/makatite_mds.lef"
+
+[[rebuilt]]
+committed = "views/makatite_mds_*.lib"
+built = "build/views/makatite_mds_*.lib"
+
+[[rebuilt]]
+committed = "views/makatite_mds_*.sdc"
+built = "build/views/makatite_mds_*.sdc"
+
+[[rebuilt]]
+committed = "views/makatite_mds_scan_chains.txt"
+built = "build/views/makatite_mds_scan_chains.txt"
