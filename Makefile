@@ -31,3 +31,12 @@ check-placed: place
 	DATABASE=$(PLACED_DB) openroad -no_init -exit scripts/ring_sources.tcl
 
 ci: function early check-placed
+
+# Sign off the routed block
+# The own checks run even when the sign-off command fails, so that one run
+# gives every verdict.
+.PHONY: signoff
+signoff: $(GDS_STAMP) $(VIEWS_STAMP)
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) own-checks DB=$(PNR_DIR)/6_final.odb GDS=$(FINAL_GDS) || status=1; \
+	exit $$status

@@ -323,20 +323,39 @@ proc place_cells {block insts x y direction} {
 # Place the bus pins
 # Bit i of fmt_in and of fmt_out share one M4 track, so that each bit
 # crosses the block as one straight wire, and the bits spread evenly over
-# the height of the bitmap row.
+# the height of the bitmap row. The bits go lane by lane, each lane's data
+# bits followed by its parity bits, so that the registers behind one lane's
+# clock gates stand together. With parity above all the data, a lane's
+# second-stage clock reached 55.8 ps of slew at TT against 60 (run F8).
 proc bus_ports {block prefix} {
     set ports {}
     foreach bterm [$block getBTerms] {
         set name [string map {\\ {}} [$bterm getName]]
-        if {[regexp "^${prefix}(\[a-z\]+)(\\\[(\[0-9\]+)\\\])?\$" $name -> base -> bit]} {
-            lappend ports [list $base [expr {$bit eq "" ? 0 : $bit}] $bterm]
+        if {![regexp "^${prefix}(\[a-z\]+)(\\\[(\[0-9\]+)\\\])?\$" $name -> base -> bit]} {
+            continue
         }
+        set bit [expr {$bit eq "" ? 0 : $bit}]
+        if {[dict exists $::bus_lane_bits $base]} {
+            set width [dict get $::bus_lane_bits $base]
+            set key [list [expr {$bit / $width}] [lsearch [dict keys $::bus_lane_bits] $base] [expr {$bit % $width}]]
+        } else {
+            set key [list 1000000 0 $bit]
+        }
+        lappend ports [list $key $bterm]
     }
     set bterms {}
-    foreach port [lsort -index 0 [lsort -integer -index 1 $ports]] {
-        lappend bterms [lindex $port 2]
+    foreach port [lsort -command compare_keys $ports] {
+        lappend bterms [lindex $port 1]
     }
     return $bterms
+}
+proc compare_keys {a b} {
+    foreach x [lindex $a 0] y [lindex $b 0] {
+        if {$x != $y} {
+            return [expr {$x < $y ? -1 : 1}]
+        }
+    }
+    return 0
 }
 set bus_inputs [bus_ports $block fmt_in_]
 set bus_outputs [bus_ports $block fmt_out_]

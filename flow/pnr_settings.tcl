@@ -52,6 +52,7 @@ set ::bus_column_width 5.4
 set ::bus_driver_strength 13
 set ::bus_repeater_cell BUFx4f_ASAP7_75t_L
 set ::bus_repeater_channel c0
+set ::bus_lane_bits {data 32 parity 4}
 
 # Pins
 # The sector bus takes the upper part of the west and east edges, beside

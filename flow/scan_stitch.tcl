@@ -224,6 +224,20 @@ foreach chain $chain_list port $indices {
     $driver setLocation {*}[$last getLocation]
     $driver setPlacementStatus PLACED
 
+    # Buffer scan_out again at its pin
+    # A chain can end up to 150 um from the south edge. Left on the port net,
+    # that wire is a lumped load in the timing model, whose clock-to-output
+    # then came out 7% later than flat timing at FF (run F7's database).
+    set pin_buffer [odb::dbInst_create $block $buffer "scan_out_pin_buffer_$index"]
+    set pin_net [odb::dbNet_create $block "scan_out_${index}_pin"]
+    $scan_out disconnect
+    $scan_out connect $pin_net
+    [$pin_buffer findITerm A] connect $port_net
+    [$pin_buffer findITerm Y] connect $pin_net
+    set box [[lindex [$scan_out getBPins] 0] getBBox]
+    $pin_buffer setLocation [$box xMin] [$box yMin]
+    $pin_buffer setPlacementStatus PLACED
+
     puts $report "$index $domain [llength $order] [$scan_in getName] [[lindex $order 0] getName] [$last getName] [$scan_out getName]"
     puts [format "Chain %2d: %-8s %4d flops, scan_in\[%d\] to scan_out\[%d\]" $index $domain [llength $order] $index $index]
 }

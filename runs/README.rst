@@ -162,3 +162,13 @@ tap cells.
      - 0
      - 47,961 placed cells, 52.0% utilization, IR 2.29%
      - ``routed-f6-f7.rst``, ``paths-f7.txt``
+   * - F8
+     - 949264f working tree, ``make signoff`` in a copy of F7's build
+     - sign-off (SIGNOFF FAIL, 27 passed; hold at FF, stale pending row, views not rebuilt)
+     - +10.7 (sign-off, SS)
+     - 0
+     - -2.6 (sign-off, FF), 12 endpoints
+     - 0
+     - 0
+     - 52.2% utilization, IR 2.30%, bus slew 144.5 ps worst
+     - ``routed-f8.rst``
