@@ -69,42 +69,42 @@ from a register. Every input goes straight into a register, except
 ``rec_ready``, ``s_axi_bready`` and ``s_axi_rready``, which drive the load
 enable of their output registers.
 
-================================  ====  ========  ====  =================================================
-Port                              Dir   Width     Edge  Description
-================================  ====  ========  ====  =================================================
-core_clk, ctrl_clk, fmt_clk       in    1         S     clocks
-core_rst_n, ctrl_rst_n, fmt_rst_n in    1         S     asynchronous active-low resets
-rc_sample0                        in    8         W     earlier sample of the pair, two's complement
-rc_sample1                        in    8         W     later sample of the pair
-rc_read_gate                      in    1         W     the pair is valid
-rc_cylinder                       in    20        W     cylinder tag of the pair
-rc_head                           in    4         W     head tag
-rc_segment                        in    15        W     segment index within the track
-fmt_in_data                       in    256       W     sector bus data (``fmt_clk``)
-fmt_in_parity                     in    32        W     sector bus parity
-fmt_in_valid                      in    1         W     sector bus valid
-fmt_out_data                      out   256       E     ``fmt_in_data`` two ``fmt_clk`` cycles later
-fmt_out_parity                    out   32        E     ``fmt_in_parity`` two cycles later
-fmt_out_valid                     out   1         E     ``fmt_in_valid`` two cycles later
-rec_data                          out   64        E     defect record
-rec_last                          out   1         E     last record of a list
-rec_valid                         out   1         E     record valid
-rec_ready                         in    1         E     buffer manager takes the record
-s_axi_awaddr, s_axi_araddr        in    12        S     byte address (``ctrl_clk``)
-s_axi_awvalid, s_axi_awready      in/o  1         S     write address handshake
-s_axi_wdata                       in    32        S     write data
-s_axi_wstrb                       in    4         S     byte strobes
-s_axi_wvalid, s_axi_wready        in/o  1         S     write data handshake
-s_axi_bresp                       out   2         S     always OKAY (0)
-s_axi_bvalid, s_axi_bready        o/in  1         S     write response handshake
-s_axi_arvalid, s_axi_arready      in/o  1         S     read address handshake
-s_axi_rdata                       out   32        S     read data
-s_axi_rresp                       out   2         S     always OKAY (0)
-s_axi_rvalid, s_axi_rready        o/in  1         S     read data handshake
-scan_en                           in    1         S     scan shift enable, also the clock gates' test enable
-scan_in                           in    16        S     scan chain inputs
-scan_out                          out   16        S     scan chain outputs, low in the RTL until the chains are stitched
-================================  ====  ========  ====  =================================================
+==================================  ====  ========  ====  =================================================
+Port                                Dir   Width     Edge  Description
+==================================  ====  ========  ====  =================================================
+core_clk, ctrl_clk, fmt_clk         in    1         S     clocks
+core_rst_n, ctrl_rst_n, fmt_rst_n   in    1         S     asynchronous active-low resets
+rc_sample0                          in    8         W     earlier sample of the pair, two's complement
+rc_sample1                          in    8         W     later sample of the pair
+rc_read_gate                        in    1         W     the pair is valid
+rc_cylinder                         in    20        W     cylinder tag of the pair
+rc_head                             in    4         W     head tag
+rc_segment                          in    15        W     segment index within the track
+fmt_in_data                         in    256       W     sector bus data (``fmt_clk``)
+fmt_in_parity                       in    32        W     sector bus parity
+fmt_in_valid                        in    1         W     sector bus valid
+fmt_out_data                        out   256       E     ``fmt_in_data`` two ``fmt_clk`` cycles later
+fmt_out_parity                      out   32        E     ``fmt_in_parity`` two cycles later
+fmt_out_valid                       out   1         E     ``fmt_in_valid`` two cycles later
+rec_data                            out   64        E     defect record
+rec_last                            out   1         E     last record of a list
+rec_valid                           out   1         E     record valid
+rec_ready                           in    1         E     buffer manager takes the record
+s_axi_awaddr, s_axi_araddr          in    12        S     byte address (``ctrl_clk``)
+s_axi_awvalid, s_axi_awready        in/o  1         S     write address handshake
+s_axi_wdata                         in    32        S     write data
+s_axi_wstrb                         in    4         S     byte strobes
+s_axi_wvalid, s_axi_wready          in/o  1         S     write data handshake
+s_axi_bresp                         out   2         S     always OKAY (0)
+s_axi_bvalid, s_axi_bready          o/in  1         S     write response handshake
+s_axi_arvalid, s_axi_arready        in/o  1         S     read address handshake
+s_axi_rdata                         out   32        S     read data
+s_axi_rresp                         out   2         S     always OKAY (0)
+s_axi_rvalid, s_axi_rready          o/in  1         S     read data handshake
+scan_en                             in    1         S     scan shift enable, also the clock gates' test enable
+scan_in                             in    16        S     scan chain inputs
+scan_out                            out   16        S     scan chain outputs, low in the RTL until the chains are stitched
+==================================  ====  ========  ====  =================================================
 
 Sample pipeline
 ---------------

@@ -22,7 +22,7 @@ mds_tracker         baseline and envelope estimators, adaptation hold           
 mds_classifier      segment and track detection, asperity and dropout tests     core
 mds_bitmap          word assembly, ring of four bitmap SRAMs, clearing,         core
                     channels, task queue
-mds_dilate          back-end sequencer, dilation of one track word by word     core
+mds_dilate          back-end sequencer, dilation of one track word by word      core
 mds_rle             run-length encoder and the staging SRAM                     core
 mds_merge           merge into the list SRAMs, flush stream                     core
 mds_regs            AXI4-Lite slave, register file, commands, core copies,      ctrl, core
@@ -209,15 +209,15 @@ Floorplan
 The outline follows from the synthesized area at 48% starting utilization
 and a 3:2 rectangle, wide along the bus:
 
-=====================================  ========================
-Item                                   Value
-=====================================  ========================
-standard cells (flops counted as SDFH) 5,673 um2
-macros (4 + 2 + 1)                     7,384 um2
-core area at 48%                       27,202 um2
-core, rounded to the row and site grid 203.040 x 133.920 um (27,191 um2)
-die (4.32 um margin)                   211.680 x 142.560 um (30,177 um2)
-=====================================  ========================
+=======================================  ========================
+Item                                     Value
+=======================================  ========================
+standard cells (flops counted as SDFH)   5,673 um2
+macros (4 + 2 + 1)                       7,384 um2
+core area at 48%                         27,202 um2
+core, rounded to the row and site grid   203.040 x 133.920 um (27,191 um2)
+die (4.32 um margin)                     211.680 x 142.560 um (30,177 um2)
+=======================================  ========================
 
 The core height is a multiple of 2.16 um (eight rows, 45 M4 tracks), so that
 the bitmap SRAMs, placed flush with the north edge, keep their M4 pins on

@@ -5,18 +5,18 @@ Placement run P2
 43,797 cells, 7,245 flops, 18.1% SLVT), at 4 threads. This is the placed
 database that CI rebuilds and that the clock tree runs start from.
 
-=========================  =========================================
-Item                       Result
-=========================  =========================================
-core, die                  206.064 x 138.240 um, 214.704 x 146.880 um
-utilization after repair   49%
-grid share M6, M7          29.0%, 29.0% (limit 35%)
-scan chains                14 core (438 or 439), ctrl 531, fmt 580
-WNS core_clk               +217.8 ps
-WNS ctrl_clk               +899.0 ps
-WNS fmt_clk                +665.4 ps
-worst hold before the tree -6.6 ps on input ports (ideal clocks)
-=========================  =========================================
+==========================  ==========================================
+Item                        Result
+==========================  ==========================================
+core, die                   206.064 x 138.240 um, 214.704 x 146.880 um
+utilization after repair    49%
+grid share M6, M7           29.0%, 29.0% (limit 35%)
+scan chains                 14 core (438 or 439), ctrl 531, fmt 580
+WNS core_clk                +217.8 ps
+WNS ctrl_clk                +899.0 ps
+WNS fmt_clk                 +665.4 ps
+worst hold before the tree  -6.6 ps on input ports (ideal clocks)
+==========================  ==========================================
 
 The worst core path now runs from the core reset synchronizer's output to
 the enable of a clock gate in the equalizer's update cells, through a

@@ -51,29 +51,29 @@ Misses, causes and fixes
    fail registers: 1177 of 6950 registers' next states differ from the RTL:
         u_dilate.arrival_index[0], ...
 
-============  =================================================  ===================================================
-Check         Cause                                              Fix that followed
-============  =================================================  ===================================================
-electrical    The global-route estimate had no slew miss, but    Repair at global route keeps a 30% slew margin.
+============  ===================================================  ===================================================
+Check         Cause                                                Fix that followed
+============  ===================================================  ===================================================
+electrical    The global-route estimate had no slew miss, but      Repair at global route keeps a 30% slew margin.
               the extraction put the word buffer and
               store-select nets, which now reach both
               channels, at up to 0.43 ns.
-electrical    The bus wires (2.8 kohm and 54 fF extracted)       The floorplan sizes the wire driver to INVx13.
+electrical    The bus wires (2.8 kohm and 54 fF extracted)         The floorplan sizes the wire driver to INVx13.
               reached 0.37 ns at SS behind an INVx6.
-slack         The extracted mean core_clk arrival at SS was      Hold margin 12 to 25 ps, which failed in run F4
-              349.5 ps against the flow's estimate of 376.8,     (``cts-f4.rst``); then a routed ECO stage on the
-              so port and scan-input hold came out up to 23 ps   extracted routing.
+slack         The extracted mean core_clk arrival at SS was        Hold margin 12 to 25 ps, which failed in run F4
+              349.5 ps against the flow's estimate of 376.8,       (``cts-f4.rst``); then a routed ECO stage on the
+              so port and scan-input hold came out up to 23 ps     extracted routing.
               below the flow's figure; the rest were 2 to 3 ps
               misses from u_regs snapshots into s_axi_rdata.
-clocks        The builder put a leaf buffer of the clear-address Each leaf buffer more than 30 um from its
-              gate on a branch point over the bitmap row, and    registers moves to them with its dummy loads. On
-              legalization left it 108 um east of its nine       F3's placement the worst register clock slew
-              registers.                                         estimate fell from 147 to 51 ps at TT.
-rtl           Synthesis merged equal registers (the tracker's    Synthesis keeps every register. The comparison
-              valid1 and the equalizer's valid[6]), and the      then passed on the synthesized netlist (6 of 6
-              comparison paired neither, so every register       items, 51 s), run against a floorplan database.
+clocks        The builder put a leaf buffer of the clear-address   Each leaf buffer more than 30 um from its
+              gate on a branch point over the bitmap row, and      registers moves to them with its dummy loads. On
+              legalization left it 108 um east of its nine         F3's placement the worst register clock slew
+              registers.                                           estimate fell from 147 to 51 ps at TT.
+rtl           Synthesis merged equal registers (the tracker's      Synthesis keeps every register. The comparison
+              valid1 and the equalizer's valid[6]), and the        then passed on the synthesized netlist (6 of 6
+              comparison paired neither, so every register         items, 51 s), run against a floorplan database.
               behind them failed.
-============  =================================================  ===================================================
+============  ===================================================  ===================================================
 
 The IR drop, measured here for the first time with the rails fed only at the
 ring, is 2.30%, within the 3% limit, so the grid stays as planned (M6 and M7
