@@ -172,3 +172,13 @@ tap cells.
      - 0
      - 52.2% utilization, IR 2.30%, bus slew 144.5 ps worst
      - ``routed-f8.rst``
+   * - F9
+     - ff4d277, ``make signoff`` in a copy of F8's build, ECO held back
+     - sign-off (SIGNOFF FAIL, 26 passed; hold, stale pending row, views of another run)
+     - +29.8 (sign-off, SS)
+     - 0
+     - -4.9 (sign-off, FF), 4 endpoints; -0.2 (SS), 8 endpoints
+     - 0
+     - 0
+     - 52.2% utilization, IR 2.30%, clock slew 45.1 ps
+     - ``routed-f9.rst``
