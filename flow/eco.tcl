@@ -12,7 +12,8 @@ foreach corner {slow fast} {
         read_liberty -corner $corner $lib
     }
 }
-read_db [file join $::pnr_dir 5_2_detail_route.odb]
+set routed_db [file join $::pnr_dir 5_2_detail_route.odb]
+read_db $routed_db
 set ::clock_tree_built 1
 set ::scan_enable_free 1
 read_sdc $::sdc_file
@@ -22,95 +23,160 @@ set_dont_use $::dont_use
 
 set block [ord::get_db_block]
 
-# Set the repair margins and rounds
+# Set the repair margins
 # Sign-off's extracted hold slack came out up to 23 ps below the flow's
 # global-route estimate on port and scan paths (run F3), and a hold margin
 # of 25 ps at repair took 11,743 hold buffers where 12 ps took 5,382 (run
 # F4), so the last misses are repaired on the extracted routing instead.
-# A second round stopped in repair_design with RSZ-0074 on the global
-# routes of a rerouted net (run F5), so one round is made.
 set eco_hold_margin 6
 set eco_slew_margin 10
-set eco_rounds 1
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 set_routing_layers -clock $::min_clock_routing_layer-$::max_routing_layer
 foreach {layer adjustment} $::route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Keep a copy of every routed wire and the pins of every net
+# Extraction rewrites the wires that it reads and drops the router's patch
+# shapes, and the database written after it carried 15,812 M2 minimum-area
+# and 18,156 V1 enclosure errors into sign-off (run F6). The copies go back
+# on every net that the repair leaves alone.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+            [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set saved_pins($name) [net_pins $net]
+    if {[$net getWire] ne "NULL"} {
+        set saved_wire($name) [odb::dbWire_create $block]
+        $saved_wire($name) append [$net getWire]
+    }
+}
+puts "ECO: kept [array size saved_wire] routed wires"
+
 # Extract the routed wires
 # The global-route estimate put the mean clock arrival some 27 ps late and
 # long channel nets 35% under their slew (run F3), so the last misses are
 # judged and repaired on the extraction, with the rules that sign-off uses.
-# The cut resistances come from the platform's RC script, in kohm.
-set channel [open $::rc_tcl]
-foreach line [split [read $channel] \n] {
-    if {[regexp {^set_layer_rc -via (V[0-9]) -resistance ([0-9.Ee+-]+)} $line -> via kohm]} {
-        [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohm * 1000.0}]
-    }
-}
-close $channel
 define_process_corner -ext_model_index 0 X
-proc extract_both {name} {
+proc extract_and_report {spef label} {
     extract_parasitics -ext_model_file $::rcx_rules
-    set spef [file join $::pnr_dir $name.spef]
     write_spef $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
+    puts [format "ECO: %s, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    report_stage_timing
+}
+extract_and_report [file join $::pnr_dir 5_3_eco_before.spef] "extracted before repair"
+
+# Repair slew, setup and hold
+set cells_before [llength [$block getInsts]]
+set_dont_use [get_lib_cells $::hold_cells]
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
+
+# Free the delay cells for hold repair alone
+# Slew repair took HB1xp67 as a buffer on the reset fanout, 199 ps a
+# stage (the routed ECO on run F3's database).
+unset_dont_use [get_lib_cells $::hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $::hold_buffer_percent
+legalize $block
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file [file join $::pnr_dir 5_3_eco_congestion.rpt]
+
+# Find the nets whose pins the repair added, moved or swapped
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![info exists saved_pins($name)] || $saved_pins($name) ne [net_pins $net]} {
+        set reroute($name) 1
+        incr changed
+    }
+    unset -nocomplain saved_pins($name)
+}
+set removed [array size saved_pins]
+puts "ECO: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells,\
+    changed $changed nets and removed $removed"
+
+# Unroute the nets of pins that stopped the router before
+# On run F8's database the router stopped with DRT-1231 (a pin without
+# access point) on an untouched net that had kept its wire. A second
+# detailed_route in the same session kept the first one's state and ended
+# with 239 violations, so make runs the stage again and names those pins.
+if {[info exists ::env(ECO_UNROUTE_PINS)]} {
+    foreach pin [split [string trim $::env(ECO_UNROUTE_PINS)]] {
+        if {$pin eq ""} {
+            continue
+        }
+        set net [[$block findITerm $pin] getNet]
+        set reroute([$net getName]) 1
+        incr changed
+        puts "ECO: unrouting [$net getName] for its pin $pin"
+    }
 }
 
-# Repair and route again until the extraction is clean
-for {set round 1} {1} {incr round} {
-    extract_both 5_3_eco_round$round
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set slews [sta::max_slew_violation_count]
-    set caps [sta::max_capacitance_violation_count]
-    puts [format "ECO: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-        $round $setup $hold $slews $caps]
-    report_stage_timing
-    if {($setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0) || $round > $eco_rounds} {
-        break
+# Keep the detailed route as it is when the repair did nothing
+set eco_db [file join $::pnr_dir 5_3_eco.odb]
+if {$changed == 0 && $removed == 0} {
+    puts "ECO: nothing changed, so the detailed route is written unchanged"
+    file copy -force $routed_db $eco_db
+    puts "Route: 0 violations after the ECO, nothing rerouted"
+    exit
+}
+
+# Put the kept wires back and unroute the changed nets
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
     }
-
-    # Repair slew, setup and hold
-    set cells_before [llength [$block getInsts]]
-    set_dont_use [get_lib_cells $::hold_cells]
-    global_route -start_incremental
-    repair_design -slew_margin $eco_slew_margin
-    repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
-
-    # Free the delay cells for hold repair alone
-    # Slew repair took HB1xp67 as a buffer on the reset fanout, 199 ps a
-    # stage (the routed ECO on run F3's database).
-    unset_dont_use [get_lib_cells $::hold_cells]
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $::hold_buffer_percent
-    legalize $block
-    check_placement -verbose
-    global_connect
-    puts "ECO: round $round added [expr {[llength [$block getInsts]] - $cells_before}] cells"
-    global_route -end_incremental -congestion_report_file [file join $::pnr_dir 5_3_eco_congestion.rpt]
-
-    # Unroute every net and keep the guides
-    # Routing only the changed nets beside the old wires started at 1.3
-    # million violations on run F3's database, so every wire is routed again
-    # along its guides, which takes as long as the first detailed route.
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set name [$net getName]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {[info exists saved_wire($name)]} {
+        $saved_wire($name) attach $net
+        unset saved_wire($name)
+        if {[info exists reroute($name)]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    detailed_route \
-        -output_drc [file join $::pnr_dir 5_3_eco_drc.rpt] \
-        -droute_end_iter $::droute_end_iterations \
-        -verbose 1
-    set violations [detailed_route_num_drvs]
-    puts "ECO: round $round routed with $violations violations"
-    if {$violations} {
-        break
-    }
 }
+foreach {name wire} [array get saved_wire] {
+    odb::dbWire_destroy $wire
+}
+
+# Route the changed nets
+# The router keeps the wires put back and repairs what the new and moved
+# cells disturb around them.
+detailed_route \
+    -output_drc [file join $::pnr_dir 5_3_eco_drc.rpt] \
+    -droute_end_iter $::droute_end_iterations \
+    -verbose 1
 puts "Route: [detailed_route_num_drvs] violations after the ECO"
 
-write_db [file join $::pnr_dir 5_3_eco.odb]
+# Write the database ahead of the extraction
+# Extraction drops the patch shapes again, so nothing may be written after it.
+write_db $eco_db
+
+# Report the repaired routing on a new extraction
+extract_and_report [file join $::pnr_dir 5_3_eco.spef] "extracted after repair"
