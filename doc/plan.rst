@@ -301,6 +301,19 @@ SRAMs' power, which comes only from their typical-only Liberty and the
 specification's macro estimates, so the block's power and IR-drop figures
 are estimates.
 
+Routed ECO
+----------
+
+The last slew, setup and hold misses are repaired on the extracted routing,
+in the stage between detailed routing and fill (``flow/eco.tcl``). It
+extracts the routed database with the sign-off extraction rules, repairs
+with a 6 ps hold margin and a 10% slew margin, and routes only the nets
+whose pins changed. Extraction rewrites every wire that it reads and drops
+the router's patch shapes, so the stage keeps a copy of every wire, puts it
+back on each net that the repair left alone, and writes its database before
+the extraction that reports the result. With nothing to repair, it writes
+the detailed route unchanged.
+
 Tap count
 ---------
 

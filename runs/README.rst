@@ -182,3 +182,23 @@ tap cells.
      - 0
      - 52.2% utilization, IR 2.30%, clock slew 45.1 ps
      - ``routed-f9.rst``
+   * - D1
+     - routed ECO of 44a109b's working tree on F6's detailed route, ``THREADS=4``
+     - routing, DRC and LVS checks of sign-off
+     - +27.0 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0 (F6's ECO: 15,812 M2 min-area, 18,156 V1 enclosure)
+     - 330 nets rerouted
+     - ``eco-d1.rst``
+   * - D2
+     - routed ECO of the same stage on F8's detailed route, ``THREADS=4``
+     - routing, DRC and LVS checks of sign-off
+     - +10.3 (sign-off, SS)
+     - 0
+     - +6.6 (sign-off, FF)
+     - 0
+     - 0
+     - one DRT-1231 pin unrouted by hand
+     - ``eco-d1.rst``
