@@ -8,9 +8,9 @@ feed its supply at its core ring, clock it from three pins and route around
 it. What it does at its ports and registers is in the interface
 specification, and how it is built is in the implementation plan.
 
-The measured figures in this note come from run F7, the last routed run, and
-stand in the tables marked with it. The block is not yet signed off, and the
-README lists what is open.
+The measured figures in this note come from run F10, the last routed run,
+and stand in the tables marked with it. The block is not yet signed off, and
+the README lists what is open.
 
 Technology set-up
 -----------------
@@ -52,24 +52,46 @@ the block's views with these files, not with the platform's nine-layer ones.
 Hand-off views
 --------------
 
-``make views``, which ``make signoff`` runs, writes the views from the final
-database into ``build/views``:
+The final database is the detailed route after the routed ECO stage
+(``flow/eco.tcl``) and fill. The ECO stage repairs the last slew, setup and
+hold misses on the extracted wiring. ``make views``, which ``make signoff``
+runs, writes the views from the final database into ``build/views``:
 
-==================================  ==================================================
-File                                Contents
-==================================  ==================================================
-makatite_mds.gds                    layout, no shape above M7, with the SRAMs as empty
-                                    cells
-makatite_mds.lef                    seven-layer abstract, obstructed on M1 to M7
-makatite_mds_SS.lib, _TT, _FF       timing models, written one corner a session and
-                                    without a driving cell on the ports
-makatite_mds_SS.spef, _TT, _FF      extracted parasitics
-makatite_mds.v                      netlist without fill and tap cells
-makatite_mds_func.sdc, _shift.sdc   the constraints of each mode as the final database
-                                    read them
-scan chain list                     ports, clock domain, length and register order of
-                                    every chain
-==================================  ==================================================
+============================  =========  ==================================================
+File                          In views/  Contents
+============================  =========  ==================================================
+makatite_mds.gds              no         layout, no shape above M7, with the SRAMs as empty
+                                         cells
+makatite_mds.lef              yes        seven-layer abstract, obstructed on M1 to M7 over
+                                         the whole die
+makatite_mds_SS.lib           yes        timing model at SS, written in a session of its
+                                         own, without a driving cell on the inputs and with
+                                         each output's own wire as its load
+makatite_mds_TT.lib           yes        the same at TT
+makatite_mds_FF.lib           yes        the same at FF
+makatite_mds_SS.spef          no         extracted parasitics, the same values in all three
+                                         files, since the kit has one set of extraction rules
+makatite_mds_TT.spef          no         the same for TT
+makatite_mds_FF.spef          no         the same for FF
+makatite_mds_func.sdc         yes        the constraints of func mode as the final database
+                                         read them
+makatite_mds_shift.sdc        yes        the same for shift mode
+makatite_mds_scan_chains.txt  yes        clock, length, polarity and register order of
+                                         every scan chain
+makatite_mds.v                no         netlist without fill and tap cells
+============================  =========  ==================================================
+
+``make release-views`` copies the files marked in the second column into
+``views/`` in the repository, and each of them starts with a line that names
+the commit that it was built from. Take the views from there unless you
+rebuild the block. ``make check-views`` holds the views to the routed
+database with ``scripts/check_views.py``: every signal pin must lie on its
+edge and layer, and the abstract must obstruct M1 to M7 over the block. In
+each Liberty model, every port's related clock, setup, hold and
+clock-to-output figures and every clock pin's latency must agree with flat
+timing of the routed database without derates to within 3 ps or 5%,
+whichever is larger. The models carry no OCV derate, so your chip timing
+applies its own to their arcs.
 
 The reference model in ``model/`` gives the untimed, bit-exact behaviour of
 the block for chip-level simulation.
@@ -81,25 +103,34 @@ Every signal pin lies on the die edge, on M4 on the west and east edges and
 on M5 on the south edge. The north edge has none. Offsets are measured from
 the south-west corner of the die.
 
-===============  ==============================  ==========  ===================  ======================
-Interface        Ports                           Edge        Offset (um), run F7  Order
-===============  ==============================  ==========  ===================  ======================
-read channel     ``rc_*`` (56)                   west, M4    y 8.268 to 52.044    pin placer
-sector bus in    ``fmt_in_data[255:0]``,         west, M4    y 54.444 to 137.388  data, parity, valid,
-                 ``fmt_in_parity[31:0]``,                                         bit 0 first from the
-                 ``fmt_in_valid``                                                 south, 0.288 um apart
-sector bus out   ``fmt_out_*`` (289)             east, M4    y 54.444 to 137.388  as the input bits
-record stream    ``rec_*`` (67)                  east, M4    y 43.596 to 52.044   pin placer
-AXI4-Lite        ``s_axi_*`` but the responses   south, M5   x 55.116 to 67.020   pin placer
-clocks           ``ctrl_clk``, ``fmt_clk``,      south, M5   x 59.820, 65.676,    as listed
-                 ``core_clk``                                66.540
-resets           ``fmt_rst_n``, ``ctrl_rst_n``,  south, M5   x 62.508, 63.468,    as listed
+===============  ==============================  ==========  ====================  ======================
+Interface        Ports                           Edge        Offset (um), run F10  Order
+===============  ==============================  ==========  ====================  ======================
+read channel     ``rc_*`` (56)                   west, M4    y 7.788 to 52.044     pin placer
+sector bus in    ``fmt_in_data[255:0]``,         west, M4    y 54.444 to 137.388   lane by lane from the
+                 ``fmt_in_parity[31:0]``,                                          south, 0.288 um apart,
+                 ``fmt_in_valid``                                                  valid last (see below)
+sector bus out   ``fmt_out_*`` (289)             east, M4    y 54.444 to 137.388   as the input bits
+record stream    ``rec_*`` (67)                  east, M4    y 43.596 to 52.044    pin placer
+AXI4-Lite        ``s_axi_*`` but the responses   south, M5   x 55.116 to 67.020    pin placer
+clocks           ``ctrl_clk``, ``fmt_clk``,      south, M5   x 62.508, 65.580,     as listed
+                 ``core_clk``                                66.924
+resets           ``fmt_rst_n``, ``ctrl_rst_n``,  south, M5   x 60.972, 64.044,     as listed
                  ``core_rst_n``                              64.140
-scan in          ``scan_en``, ``scan_in[15:0]``  south, M5   x 64.236 to 66.924   pin placer
-scan out         ``scan_out[15:0]``,             south, M5   x 154.764 to         pin placer
+scan in          ``scan_en``, ``scan_in[15:0]``  south, M5   x 64.236 to 66.828    pin placer
+scan out         ``scan_out[15:0]``,             south, M5   x 154.764 to          pin placer
                  ``s_axi_bresp``,                            156.588
                  ``s_axi_rresp``
-===============  ==============================  ==========  ===================  ======================
+===============  ==============================  ==========  ====================  ======================
+
+The sector bus is split into eight lanes of 32 data bits and 4 parity bits.
+From the south, the pins of lane l (0 to 7) are ``fmt_in_data[32l]`` to
+``fmt_in_data[32l+31]`` and then ``fmt_in_parity[4l]`` to
+``fmt_in_parity[4l+3]``, and ``fmt_in_valid`` comes last, at the top. Pin n
+in this order (n = 0 to 288) is centred at y = 54.444 + 0.288 n um, so lane l
+starts at y = 54.444 + 10.368 l um. The ``fmt_out_*`` pins on the east edge
+follow the same order, and each output bit lies on the same M4 track as its
+input bit.
 
 Pins on M4 are 0.024 um wide, 0.300 um deep for the sector bus and 0.084 um
 deep for the others. Pins on M5 are 0.024 um wide and 0.084 um deep. Where
@@ -128,31 +159,32 @@ the paths between the two domains, and a hold failure cannot be cured by
 slowing the clock.
 
 ==========  =========================  =========================  ====================
-Run F7      Insertion delay (ps),      Pin transition (ps),       Widest port register
+Run F10     Insertion delay (ps),      Pin transition (ps),       Widest port register
             SS / TT / FF               SS / TT / FF               offset (ps), SS
 ==========  =========================  =========================  ====================
-core_clk    350.6 / 252.9 / 199.0      127.9 / 82.2 / 58.2        27.1
-ctrl_clk    394.9 / 288.8 / 226.9      19.3 / 12.5 / 9.0          4.0
-fmt_clk     319.5 / 238.5 / 193.6      37.4 / 24.1 / 17.4         59.9
+core_clk    349.9 / 253.2 / 199.6      124.4 / 80.1 / 56.7        30.5
+ctrl_clk    395.0 / 289.0 / 227.1      20.1 / 13.0 / 9.3          3.6
+fmt_clk     375.2 / 270.8 / 214.2      172.8 / 110.3 / 76.6       67.0
 ==========  =========================  =========================  ====================
 
 The insertion delay is the mean clock arrival at the block's registers after
 the pin, and the port register offset is the widest distance of a register
-on a port path from that mean, both from the sign-off ``clocks`` check.
-Every port budget counts from the mean, not from the pin. Balance the chip's
-tree so that the registers that exchange data with the block's ports are
-clocked that much after the block's clock pin. Note that inside the block
-``ctrl_clk`` reaches its registers about 44 ps after ``core_clk`` at SS (run
-F7). The block's own timing covers that, and the 30 ps limit above applies
-to the pins only.
+on a port path from that mean, both from the sign-off ``clocks`` check. The
+offsets are within the check's limit of 5% of each clock's period at every
+corner. Every port budget counts from the mean, not from the pin. Balance
+the chip's tree so that the registers that exchange data with the block's
+ports are clocked that much after the block's clock pin. Note that inside
+the block ``ctrl_clk`` reaches its registers about 45 ps after ``core_clk``
+at SS (run F10). The block's own timing covers that, and the 30 ps limit
+above applies to the pins only.
 
 The block was timed with a ``BUFx2_ASAP7_75t_R`` driving every input pin,
-clocks included. The pin transitions in the table are what that driver gives
-on the routed block, read with the final SPEF of each corner. Deliver each
-clock with a transition no slower than that, because the insertion delays
-and the hold margins were measured with it. The Liberty views were written
-without a driving cell, so chip-level timing with them uses your tree's own
-transition.
+clocks included. The pin transitions in the table are the rising transitions
+that this driver gives at the pin of the routed block, read with the final
+SPEF and the Liberty of each corner. Deliver each clock with a transition no
+slower than that, because the insertion delays and the hold margins were
+measured with it. The Liberty views were written without a driving cell, so
+chip-level timing with them uses your tree's own transition.
 
 Resets
 ------
@@ -211,7 +243,10 @@ The abstract obstructs every layer from M1 to M7 over the whole block, and
 the stack has no layer above M7, so no chip wire can cross the block. Route
 around it. The formatter's sector bus crosses the block inside, from
 ``fmt_in_*`` on the west edge to ``fmt_out_*`` on the east edge, through two
-registers on ``fmt_clk``.
+registers on ``fmt_clk``. Each of the 288 data and parity wires between the
+two registers is split by one buffer (``BUFx4f_ASAP7_75t_L``) in a channel
+at the middle of the block. The buffer adds no register stage and changes
+nothing at the ports.
 
 Scan
 ----
@@ -219,8 +254,11 @@ Scan
 Every register is a scan flop on one of 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Each chain stays within one clock domain, so the block
 needs no lockup latches. The scan flops have an inverted output only, so the
-data inverts at every flop. The scan chain list among the views gives the
-domain, length and register order of each chain for your pattern generator.
+data inverts at every flop, and a chain with an odd number of registers
+inverts from ``scan_in`` to ``scan_out``. Every ``scan_out`` port is driven
+by a buffer at its pin. ``makatite_mds_scan_chains.txt`` among the views
+gives the ports, clock, length, polarity and register order of each chain
+for your pattern generator.
 
 In shift, ``scan_en`` is high throughout and all three clocks run at 10 ns
 (100 MHz) from their own pins. ``scan_en`` is a static mode pin, timed under
@@ -260,23 +298,27 @@ block again when the SRAMs' corner views and power models are available.
 Figures
 -------
 
-=========================  ==========================================================  ==============================
-Figure                     Run F7                                                      Source
-=========================  ==========================================================  ==============================
-setup slack                +26.7 ps (func, SS), +1,193.9 ps (shift, SS)                sign-off ``slack``
-hold slack                 +0.2 ps (FF), +16.6 ps (SS), both modes                     sign-off ``slack``
-static IR drop             2.29% on VDD (16.0 mV) and 1.98% on VSS (13.8 mV),          sign-off ``ir``, 70 points a
+=========================  ==========================================================  ==================================
+Figure                     Run F10                                                     Source
+=========================  ==========================================================  ==================================
+setup slack                +30.5 ps (func, SS), +1,183.0 ps (shift, SS)                sign-off ``slack``
+hold slack                 +6.0 ps (FF), +14.6 ps (TT), +13.8 ps (SS), both modes      sign-off ``slack``
+clock slew at registers    45.1 ps worst at TT, against 60 ps                          sign-off ``clocks``
+static IR drop             2.30% on VDD (16.1 mV) and 1.95% on VSS (13.6 mV),          sign-off ``ir``, 70 points a
                            estimate                                                    rail on the ring
-power                      61.9 mW, estimate, of which 51.0 mW in the SRAMs            sign-off ``power``,
+power                      62.1 mW, estimate, of which 51.0 mW in the SRAMs            sign-off ``power``,
                                                                                        ``test=workload``, func, TT
-scan chains                16: 580 registers on ``fmt_clk``, 528 on ``ctrl_clk``,      scan stitch
-                           and 14 of 408 or 409 on ``core_clk``
-=========================  ==========================================================  ==============================
+scan chains                16 with 6,833 registers (580 on ``fmt_clk``, 528 on         ``makatite_mds_scan_chains.txt``,
+                           ``ctrl_clk``, 13 of 409 and one of 408 on ``core_clk``).    ``scripts/scan_shift_sim.py``
+                           13 chains invert, and every chain shifts.                   (16 of 16)
+Liberty views              within tolerance of flat timing at SS, TT and FF, largest   ``make check-views``
+                           difference 25.1 ps (``s_axi_wready`` clock-to-output, SS)
+=========================  ==========================================================  ==================================
 
 The slacks cover every path of the block, and those through an SRAM carry
 the 10% derate and are estimates. The power comes from the testbench's
 sustained workload with activity from a simulation without cell delays, so
 it leaves out glitch power. Hold inside a block can read a few picoseconds
 worse in flat chip timing than in the block alone, and the block keeps only
-0.2 ps at FF (run F7). Time the chip flat with the block's netlist and SPEF
+6.0 ps at FF (run F10). Time the chip flat with the block's netlist and SPEF
 at the fast corner before you rely on the Liberty view's hold figures.

@@ -202,3 +202,13 @@ tap cells.
      - 0
      - one DRT-1231 pin unrouted by hand
      - ``eco-d1.rst``
+   * - F10
+     - 1cf1299, ``make signoff`` in F9's build (routed ECO, finish, GDS, views, sign-off)
+     - sign-off (28 passed; rebuilt failed on old views); then SIGNOFF PASS, 29 passed, on ``--record`` with the views released
+     - +30.5 (sign-off, SS)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 0
+     - 0
+     - 151 hold cells added by the ECO, 52.3% utilization, IR 2.30%
+     - ``routed-f10.rst``
