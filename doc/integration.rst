@@ -8,9 +8,11 @@ feed its supply at its core ring, clock it from three pins and route around
 it. What it does at its ports and registers is in the interface
 specification, and how it is built is in the implementation plan.
 
-The measured figures in this note come from run F10, the last routed run,
-and stand in the tables marked with it. The block is not yet signed off, and
-the README lists what is open.
+The measured figures in this note come from run F10 and stand in the
+tables marked with it. Release 1.0 was signed off by the release run R1,
+whose figures are in the README. Two runs of the same commit can differ
+slightly from detailed placement on, so R1's timing figures differ from
+F10's by a few picoseconds.
 
 Technology set-up
 -----------------

@@ -212,3 +212,13 @@ tap cells.
      - 0
      - 151 hold cells added by the ECO, 52.3% utilization, IR 2.30%
      - ``routed-f10.rst``
+   * - R1
+     - 099cc75, clean clone, empty build, ``make signoff THREADS=8`` (release run, 61.6 min)
+     - sign-off (29 passed; rebuilt failed on F10's views); SIGNOFF PASS, 29 passed, on ``--record`` with R1's views
+     - +35.2 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0
+     - 48,598 placed cells, 52.3% utilization, IR 2.30%
+     - ``release-r1.rst``, ``paths-r1.txt``
