@@ -45,7 +45,7 @@ typical-only Liberty view, which the SDC derates by 10%.
 | Power | estimate for the record | estimate: 62.1 mW in the workload at TT, 51.0 mW of it in the SRAMs | R1, sign-off `power` |
 | Vt mix | SLVT at most 32% | 15.0% SLVT | R1, `scripts/vt_mix.tcl` |
 | Grid track share | at most 35% of M6 and of M7 | 28.9% and 28.9% | R1, `scripts/grid_share.tcl` |
-| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations, 0 DRC markers judged, LVS clean | R1, sign-off |
+| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations; 0 DRC markers in the judged rules; LVS passes, with metal and vias traced to the cell pins, since the kit has no LVS deck | R1, sign-off `routing`, `drc`, `lvs` |
 | GDS | no shape above M7 | M7 the highest layer | R1, `scripts/gds_layers.py` |
 | Scan | full scan, chains within a domain, at most 800 flops | 16 chains, 6,833 flops, at most 580 a chain, every chain shifts | R1, `scripts/scan_shift_sim.py` |
 | Reset behaviour | no control output unknown after reset | 11 of 11 outputs known | R1, `scripts/reset_x_sim.py` |
@@ -69,7 +69,10 @@ both modes at SS, TT and FF; the project's own checks (scan shift through
 all 16 chains, four-state reset run, Vt mix, grid share, utilization, IR
 feed points on the ring, no GDS shape above M7, the views).
 
-Open: nothing fails. Antenna checks are not applicable, since the kit has
+Open: no check fails on R1's build. A fresh build of this commit may not
+reproduce the committed Liberty models and SDC files within the `rebuilt`
+check's tolerance, as R1 did not reproduce F10's, since detailed placement
+does not repeat exactly (see "Known limits"). Antenna checks are not applicable, since the kit has
 no antenna rules, and the SDC sets no clock-path slew limit, so clock slew
 is judged by the sign-off `clocks` check alone.
 
