@@ -95,6 +95,9 @@ sign-off's SPEF had given on F9's.
 What was not done
 -----------------
 
-The cause of the mirroring difference inside the placer was not looked
-into, and no second clean run was made to see how often the views of two
-builds of one commit differ.
+After R1, the detailed-placement stage ran twice side by side at 4 threads
+on R1's scan-stitched database, with identical inputs. The two runs
+mirrored 14,857 and 14,856 cells and wrote different databases, so the step
+does not repeat even from one input. Its cause inside the placer was not
+looked into, and no second clean run was made to see how often the views of
+two builds of one commit differ.

@@ -104,8 +104,9 @@ Known limits:
   models then differ by a few picoseconds (setup +30.5 ps in F10, +35.2 ps
   in R1), which is within the record check's 2% but outside the `rebuilt`
   check's 1% or 0.5 ps, so a fresh build of this commit may need `make
-  release-views` before `rebuilt` passes. The cause inside the placer was not
-  looked into.
+  release-views` before `rebuilt` passes. Two runs of the placement stage
+  on one input mirrored 14,857 and 14,856 cells, so the step itself does
+  not repeat; its cause inside the placer was not looked into.
 - With sign-off's BUFx2 driver, the `fmt_clk` port net reaches about
   173 ps of transition at SS at the pin, as the tree's root buffers stand
   away from it (run F10). No limit applies there.
