@@ -36,6 +36,90 @@ proc legalize {block} {
     detailed_placement -max_displacement $::max_displacement
 }
 
+# Mirror cells where it shortens their nets
+# optimize_mirroring breaks ties between nets of equal length by their heap
+# address, so its result changed from one run to the next. This pass visits
+# the cells in database order, measures nets by their pins alone and keeps a
+# flip only if it shortens the cell's nets, so it repeats exactly.
+proc net_length {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+proc total_length {block} {
+    set total 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            incr total [net_length $net]
+        }
+    }
+    return $total
+}
+
+proc mirror_cells {block} {
+    set flipped_orient {R0 MY MY R0 MX R180 R180 MX}
+    set flipped 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$net getITermCount] + [$net getBTermCount] <= $::mirror_max_pins} {
+                lappend nets $net
+            }
+        }
+        if {[llength $nets] == 0} {
+            continue
+        }
+        set before 0
+        foreach net $nets {
+            incr before [net_length $net]
+        }
+        set box [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        set orient [$inst getOrient]
+        $inst setOrient [dict get $flipped_orient $orient]
+        $inst setLocation $x $y
+        set after 0
+        foreach net $nets {
+            incr after [net_length $net]
+        }
+        if {$after < $before} {
+            incr flipped
+        } else {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+        }
+    }
+    return $flipped
+}
+
 # Buffer inputs that drive cells directly
 # Every switching port needs a buffer of its own at the pin; the reset pins
 # and some scan inputs reach their registers without one.
@@ -81,7 +165,13 @@ legalize $block
 estimate_parasitics -placement
 repair_design
 legalize $block
-optimize_mirroring
+
+# Mirror in two passes
+puts [format "Mirroring: wire length %.1f um before" [expr {double([total_length $block]) / [$block getDbUnitsPerMicron]}]]
+foreach pass {1 2} {
+    set flipped [mirror_cells $block]
+    puts [format "Mirroring: pass %d flipped %d cells, wire length %.1f um" $pass $flipped [expr {double([total_length $block]) / [$block getDbUnitsPerMicron]}]]
+}
 check_placement -verbose
 
 # Check the supply connections

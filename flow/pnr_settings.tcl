@@ -99,6 +99,9 @@ set ::v6_cut_pitch 0.078
 set ::place_density 0.60
 set ::max_displacement {60 90}
 
+# Nets with more pins than this barely change when one cell is mirrored
+set ::mirror_max_pins 64
+
 # Scan
 set ::clock_ports {core_clk ctrl_clk fmt_clk}
 set ::scan_chain_count 16

@@ -8,7 +8,7 @@ GROUTE_HASH    := $(call stage_hash,$(REPAIR_HASH),flow/global_route.tcl)
 DROUTE_HASH    := $(call stage_hash,$(GROUTE_HASH),flow/detail_route.tcl)
 ECO_HASH       := $(call stage_hash,$(DROUTE_HASH),flow/eco.tcl)
 FINISH_HASH    := $(call stage_hash,$(ECO_HASH),flow/finish.tcl)
-GDS_HASH       := $(call stage_hash,$(FINISH_HASH),scripts/gds_layers.py)
+GDS_HASH       := $(call stage_hash,$(FINISH_HASH),flow/gds_clear_dates.py scripts/gds_layers.py)
 
 CTS_STAMP      := $(STAMPS)/4_1_cts.$(CTS_HASH)
 REPAIR_STAMP   := $(STAMPS)/4_2_cts_repair.$(REPAIR_HASH)
@@ -81,5 +81,6 @@ $(GDS_STAMP): $(FINISH_STAMP)
 	    -rd tech_file=$(TECH_DIR)/klayout/asap7.lyt \
 	    -rd out_file=$(FINAL_GDS) \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_DIR)/6_gds.log
+	set -o pipefail; $(PYTHON_EXE) flow/gds_clear_dates.py $(FINAL_GDS) 2>&1 | tee -a $(PNR_DIR)/6_gds.log
 	set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py $(FINAL_GDS) 2>&1 | tee -a $(PNR_DIR)/6_gds.log
 	touch $@
