@@ -92,6 +92,38 @@ and the views within 3 ps or 5% of flat timing. The bus figures come from
 F10's database that SPEF gave the same worst bus slew, 142.7 ps, as
 sign-off's SPEF had given on F9's.
 
+Floorplan picture
+-----------------
+
+``floorplan-r1.png`` shows R1's routed block with its cells coloured by
+unit. It was written by the two steps of ``make pictures``, with
+``flow/unit_map.tcl`` on R1's ``6_final.odb`` and
+``flow/floorplan_image.py`` on the unit map and R1's ``6_final.def``. The
+target ran on links to R1's files, with the finish and GDS stamps taken as
+made. A cell without a unit in its name takes the unit of the nearest
+named register in its fan-out, or else of the nearest register in its
+fan-in, and every one of R1's cells found a unit:
+
+.. code-block:: text
+
+   Unit map: 48605 cells and macros, 5642 named by their unit
+   Unit map: 31733 cells assigned from their loads
+   Unit map: 9649 cells assigned from their drivers
+   Unit map: 3 cells assigned from their neighbours
+   Unit map: 196 cells assigned through scan pins and large nets
+   Floorplan picture: u_equalizer 16748, u_tracker 3010, u_classifier 1517, u_bitmap 5120,
+   u_dilate 3985, u_rle 5170, u_merge 4392, u_regs 4742, u_bus 1790, top 18, other 0,
+   clock 1382, repeater 288, port 436, spare 0
+
+.. image:: floorplan-r1.png
+
+Two runs on R1's files gave the same PNG. The same target draws
+``routed.png`` with ``flow/routed_image.py`` from the GDS, and from R1's
+GDS it gave the committed picture byte for byte. R1 has no spare cells.
+On a copy of R1's database with 150 cells renamed ``spare_*`` in small
+clusters, the picture marked every cluster and the map left them out of
+the units, but the spare cells of a real build have not been drawn yet.
+
 What was not done
 -----------------
 
