@@ -13,6 +13,7 @@ include flow/tech.mk
 include flow/synth.mk
 include flow/pnr.mk
 include flow/route.mk
+include flow/pictures.mk
 include flow/views.mk
 include flow/checks.mk
 
@@ -36,7 +37,7 @@ ci: function early check-placed
 # The own checks run even when the sign-off command fails, so that one run
 # gives every verdict.
 .PHONY: signoff
-signoff: $(GDS_STAMP) $(VIEWS_STAMP)
+signoff: $(GDS_STAMP) $(VIEWS_STAMP) $(FLOORPLAN_PICTURE_STAMP) $(ROUTED_PICTURE_STAMP)
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) own-checks DB=$(PNR_DIR)/6_final.odb GDS=$(FINAL_GDS) || status=1; \
 	exit $$status
