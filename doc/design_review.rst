@@ -7,8 +7,8 @@ concrete case, the plan was fixed, and the fix is covered by the testbench
 run, flow run or check named in the last column. Testbench runs are named by
 their plusargs (``test=NAME``) and run in CI through the sign-off bench
 check. A second round of cases (R2-1 to R2-5) was found later by reading the
-plan and the requirements, and G-1 by the gate-level runs of the sign-off
-command.
+plan and the requirements, G-1 by the gate-level runs of the sign-off
+command, and M-1 by its mutants check.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,21 @@ command.
        so the core copies load the register file's reset values.
      - Sign-off ``gatesim`` on the synthesized netlist from three random
        starts and all ones; ``test=reset_all``.
+   * - M-1
+     - With ``request_enable`` in ``mds_bitmap`` stuck at 1, the bitmaps that
+       the last dilation selected are read at its last address in every cycle
+       without a clear or word write, and the channel registers load those
+       words.
+     - minor
+     - None, because no port can see it. ``mds_dilate`` uses the channel
+       registers only in the cycle in which a requested word arrives, and the
+       request of that word set ``request_enable`` two cycles earlier in the
+       design too, so the same word arrives. Clears and word writes do not
+       depend on ``request_enable``, so the bitmaps hold the same flags. Only
+       the read power grows. A check on the SRAM pins would have to reach
+       inside the design, which the sign-off bench rules do not allow
+       (``bench/inside``).
+     - Not covered. The sign-off ``mutants`` check at commit 9a0064e lists
+       it as its one survivor (19 of 20 control mutants caught). Its own
+       test for RAM reads that no output uses, which sets such a mutant
+       aside, stopped undecided at its 15 s processor-time limit.

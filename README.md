@@ -112,10 +112,11 @@ Known limits:
   away from it (run F10). No limit applies there.
 - One control mutant survives the testbench (95% of control mutants are
   caught, against the 70% bar): `request_enable` in `mds_bitmap` stuck at 1.
-  Read from `rtl/mds_bitmap.sv` alone, it adds bitmap reads on cycles when
-  the SRAM is otherwise idle and loads their data into the channel
-  registers, which no test showed at a port. Whether any port can see it
-  was not proven, and no better test was written.
+  It adds bitmap reads in idle cycles and loads their words into the
+  channel registers, which dilation uses only when a requested word
+  arrives, so no port can see it and only the read power changes. A check
+  on the SRAM pins would reach inside the design, which the sign-off bench
+  rules do not allow. The design review (finding M-1) gives the argument.
 - The routed ECO's router can stop on a pin without access point
   (DRT-1231) on a net that the repair did not touch. make then runs the
   stage again with that net unrouted, three times at most. F10 and R1
