@@ -301,6 +301,33 @@ SRAMs' power, which comes only from their typical-only Liberty and the
 specification's macro estimates, so the block's power and IR-drop figures
 are estimates.
 
+Repeatable build
+----------------
+
+A build must give the same bytes from the same commit at the same thread
+count, so that the views committed from one build match every later build
+of that commit, and sign-off's ``rebuilt`` check holds on a clean checkout.
+Each stage is stamped by the content of its inputs and of the stages before
+it, not by file dates, and runs at the thread count that ``THREADS`` pins
+(8 for release builds). The multi-threaded steps may divide their work by
+the thread count, so builds are compared only at one count.
+
+Two steps did not repeat, and both were replaced:
+
+- OpenROAD's ``optimize_mirroring`` collects its nets in a hash map keyed by
+  their heap address and sorts them by length alone, so nets of equal
+  length kept the order of their addresses. Two runs on one input mirrored
+  14,857 and 14,859 cells, and the same input from a checkout at another
+  path 14,855, even with address randomization turned off. Detailed
+  placement now mirrors in a pass of its own that visits the cells in
+  database order and keeps a flip only if it shortens the cell's nets. Two
+  passes shorten the placed wire length by 1.1%, as the tool's pass did.
+- KLayout stamps the GDS library and each cell with the time of writing.
+  The GDS stage writes the stream again with zero dates.
+
+Every other stage gave equal databases in two builds from checkouts at
+different paths (runs S1, S2).
+
 Routed ECO
 ----------
 
