@@ -301,6 +301,85 @@ SRAMs' power, which comes only from their typical-only Liberty and the
 specification's macro estimates, so the block's power and IR-drop figures
 are estimates.
 
+Spare cells
+-----------
+
+The next change of the block is planned as a metal-only ECO, so the layout
+carries spare gates near the logic that late changes touch most: the
+register file and its status read-back, the status counters, the command
+and stream control, and the merge control. The gates come in clusters of
+one mix each, and every cluster has its own tie-low cell (``TIELOx1`` of
+the flow's primary Vt, L). The tie cell's output holds every gate input of
+its cluster low, and the gate outputs are left unconnected. No spare is a
+register, because equivalence checking would count it as one.
+
+Two mixes cover the expected changes. A change in control logic is most
+often a new term of up to four signals in an enable or a state transition,
+or one more bit in a read-back multiplexer. A 4-input gate, a 2-input gate
+and an inverter build one such term, and an AO22 or AOI22 with an
+inverter builds a multiplexer bit (the kit's libraries in this flow have no
+multiplexer cell). The control mix holds two terms and two multiplexer
+bits on a shared select, with a buffer for a longer wire. A change in a counter is typically
+to make it saturate instead of wrapping. For a 32-bit counter that takes
+eight NAND4 on the bits, two NOR4 on their outputs, a NAND2 that is low
+when all 32 bits are one, and a NAND2 with an inverter that gates the
+increment, 13 gates in all. The counter mix holds them with three gates
+to spare.
+
+=======  =====================================================================  ==========
+Mix      Gates                                                                  Area (um2)
+=======  =====================================================================  ==========
+control  3 INVx1, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 NAND4xp25, 1 NOR4xp25,        1.181
+         1 AOI22xp5, 1 OAI22xp5, 1 AO22x1, 1 OA22x2 (14 gates)
+counter  2 INVx1, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, 8 NAND4xp25, 2 NOR4xp25         1.298
+         (16 gates)
+=======  =====================================================================  ==========
+
+The xp gates are on the flow's don't-use list, which only keeps repair
+from choosing them. The clusters of a unit are spread over its registers,
+about one cluster for every 40 to 100 control registers. The counters get
+one cluster for each of the nine 32-bit status counters (SAMPLE_COUNT to
+RECORDS_SENT), so that every one of them can be made to saturate, and
+LIST_LENGTH shares them.
+
+==========  ===========================================  =========  ========  =======  ==========
+Unit        Registers, by name                           Registers  Clusters  Mix      Area (um2)
+==========  ===========================================  =========  ========  =======  ==========
+regs        ``u_regs.*``, ``s_axi_*``                    610        6         control  7.35
+counters    the status counters of the register map      296        9         counter  12.07
+command     ``cmd_*``, the flush and merge handshakes,   142        3         control  3.67
+            ``task_*``, ``u_bitmap.u_queue.*``
+stream      ``streaming``, ``rec_*``, ``u_merge.out_*``  87         2         control  2.45
+merge       the other control registers of ``u_merge``   123        3         control  3.67
+total                                                               23                 29.22
+==========  ===========================================  =========  ========  =======  ==========
+
+Each area counts the tie cell, so the block gets 340 gates and 23 tie
+cells. The register counts are those of run P3. The floorplan stage adds
+the spares' area, taken from the settings and the masters, to the starting
+utilization, which rises from 48.0% to 48.1% of the fixed core.
+
+The spares are created after global placement. For each unit, the flow
+takes the placed registers by name, sorts them by x, then y, then name,
+cuts them into as many equal groups as the unit has clusters, and lays
+cluster k out in rows of at most nine cells centred on the median register
+of group k. Cells are named ``spare_UNIT_K_KIND_I`` (for example
+``spare_counters_4_nand4_3``), the tie cell ``spare_UNIT_K_tie`` and its
+net ``spare_UNIT_K_low``. The gates, tie cells and tie nets are held
+(DoNotTouch), so that repair neither removes the unloaded gates nor buffers
+the tie nets, and only legalization moves them. The supplies are joined
+before the cells are held, because ``global_connect`` skips a held cell.
+To use a spare in an ECO, you release the gate and its tie net, move the
+inputs that you need to their new nets and connect the output.
+
+The placed-design check ``spare_cells`` counts the spares of each unit by
+master against the settings. It also requires every gate input on its own
+cluster's tie cell, every gate output free, every cell held, and every
+cell within 5 um (centre to centre, x plus y) of a register of its unit.
+In run P3, legalization moved no spare more than 0.97 um, the farthest
+spare lay 2.0 um from a register of its unit, and the placed timing did not
+change.
+
 Routed ECO
 ----------
 

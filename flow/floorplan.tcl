@@ -42,6 +42,31 @@ foreach inst [$block getInsts] {
 }
 puts [format "Area: cells %.0f um2 (%d flops as SDFH), macros %.0f um2" $cell_area $flop_count $macro_area]
 
+# Add the spare cells
+# The spares are created after global placement, so their area comes from
+# the settings.
+set spare_area 0.0
+set spare_count 0
+set cluster_count 0
+dict for {unit setting} $::spare_units {
+    set clusters [dict get $setting clusters]
+    set cells [list $::spare_tie_cell 1]
+    foreach {cell number} [dict get $::spare_mixes [dict get $setting mix]] {
+        lappend cells ${cell}_ASAP7_75t_$::primary_vt $number
+    }
+    foreach {cell number} $cells {
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL"} {
+            puts "Error: no master $cell for spare cells"
+            exit 1
+        }
+        incr spare_count [expr {$clusters * $number}]
+        set spare_area [expr {$spare_area + $clusters * $number * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    incr cluster_count $clusters
+}
+puts [format "Area: %d spare and tie cells in %d clusters, %.1f um2" $spare_count $cluster_count $spare_area]
+
 # Check the starting utilization
 # The outline is fixed with the RTL, so a later netlist is held to it and
 # not sized to it.
@@ -49,7 +74,7 @@ lassign $::core_area core_x0 core_y0 core_x1 core_y1
 lassign $::die_area die_x0 die_y0 die_x1 die_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set utilization [expr {($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
 lassign $::start_utilization_band low high
 puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%, band %.0f%% to %.0f%%" \
     $core_width $core_height [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \

@@ -68,4 +68,7 @@ foreach blockage [$block getBlockages] {
     incr channels
 }
 
+# Add the spare cells
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 write_db [file join $::pnr_dir 3_2_global_place.odb]

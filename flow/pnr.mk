@@ -23,7 +23,7 @@ stage_hash    = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
 FLOORPLAN_HASH := $(call stage_hash,$(NETLIST_KEY) $(TECH_HASH),$(PNR_SETTINGS) flow/floorplan.tcl)
 PDN_HASH       := $(call stage_hash,$(FLOORPLAN_HASH),flow/pdn.tcl)
 SWAP_HASH      := $(call stage_hash,$(PDN_HASH),flow/scan_swap.tcl)
-GLOBAL_HASH    := $(call stage_hash,$(SWAP_HASH),flow/global_place.tcl)
+GLOBAL_HASH    := $(call stage_hash,$(SWAP_HASH),flow/global_place.tcl flow/spare_cells.tcl)
 STITCH_HASH    := $(call stage_hash,$(GLOBAL_HASH),flow/scan_stitch.tcl)
 DETAIL_HASH    := $(call stage_hash,$(STITCH_HASH) $(SIGNOFF_MODE),flow/detail_place.tcl flow/layout_image.py $(SDC_FILE))
 

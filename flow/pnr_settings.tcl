@@ -102,6 +102,44 @@ set ::max_displacement {60 90}
 # Nets with more pins than this barely change when one cell is mirrored
 set ::mirror_max_pins 64
 
+# Spare cells
+# Each cluster is one mix of gates with its own tie-low cell, and sits among
+# the registers of a unit that late changes often touch. A counter cluster
+# holds the ten 4-input gates, two NAND2 and the inverter that make one
+# 32-bit counter saturate. The xp gates are on the don't-use list, which
+# only keeps repair from choosing them.
+set ::spare_tie_cell $::tie_low_cell
+set ::spare_mixes {
+    control {INVx1 3 BUFx2 1 NAND2x1 2 NOR2x1 2 NAND4xp25 1 NOR4xp25 1 AOI22xp5 1 OAI22xp5 1 AO22x1 1 OA22x2 1}
+    counter {INVx1 2 BUFx2 1 NAND2x1 2 NOR2x1 1 NAND4xp25 8 NOR4xp25 2}
+}
+set ::spare_units {
+    regs {
+        clusters 6 mix control
+        registers {u_regs.* s_axi_*}
+    }
+    counters {
+        clusters 9 mix counter
+        registers {sample_count* segment_count* asperity_segments* dropout_segments* track_count*
+                   track_drops* run_drops* record_drops* records_sent* list_length*}
+    }
+    command {
+        clusters 3 mix control
+        registers {cmd_* flush_start* flush_done* merge_start* merge_done* task_* u_bitmap.u_queue.*}
+    }
+    stream {
+        clusters 2 mix control
+        registers {streaming* rec_valid* rec_last* rec_data* u_merge.out_* u_merge.sent_toggle*}
+    }
+    merge {
+        clusters 3 mix control
+        registers {u_merge.*}
+        except {u_merge.gen_* u_merge.list_write_data* u_merge.out_* u_merge.sent_toggle*}
+    }
+}
+set ::spare_cells_per_row 9
+set ::spare_max_distance 5.0
+
 # Scan
 set ::clock_ports {core_clk ctrl_clk fmt_clk}
 set ::scan_chain_count 16
