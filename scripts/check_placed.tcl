@@ -258,6 +258,128 @@ foreach inst [$block getInsts] {
 result bus_repeaters [expr {$bus_bits > 0 && $repeated == $bus_bits && [llength $faults] == 0}] \
     "$repeated repeaters of $bus_bits bus wires, [llength $faults] faults [lrange $faults 0 3]"
 
+# Check the spare cells
+# Each cluster of the settings holds its mix of gates and one tie-low cell,
+# all held. Every gate input is on the output of its own cluster's tie
+# cell, every gate output is free, and every cell lies within the stated
+# distance of a register of its unit.
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Count the cells that the settings ask for
+set expected {}
+dict for {unit setting} $::spare_units {
+    set clusters [dict get $setting clusters]
+    dict incr expected [list $unit $::spare_tie_cell] $clusters
+    foreach {cell number} [dict get $::spare_mixes [dict get $setting mix]] {
+        dict incr expected [list $unit ${cell}_ASAP7_75t_$::primary_vt] [expr {$clusters * $number}]
+    }
+}
+
+# Find the registers of each unit
+set unit_registers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![is_register [$inst getMaster]] || ![$inst isPlaced]} {
+        continue
+    }
+    set name [name_of $inst]
+    dict for {unit setting} $::spare_units {
+        set except [expr {[dict exists $setting except] ? [dict get $setting except] : {}}]
+        if {[matches_any $name [dict get $setting registers]] && ![matches_any $name $except]} {
+            set box [$inst getBBox]
+            dict lappend unit_registers $unit [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+}
+
+# Check each spare and tie cell
+set found {}
+set spare_faults {}
+set farthest 0
+foreach inst [$block getInsts] {
+    set name [name_of $inst]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    set master [$inst getMaster]
+    if {![regexp {^spare_([a-z]+)_([0-9]+)_} $name -> unit cluster] || ![dict exists $::spare_units $unit]} {
+        lappend spare_faults "$name belongs to no unit"
+        continue
+    }
+    dict incr found [list $unit [$master getName]]
+    if {![$inst isDoNotTouch]} {
+        lappend spare_faults "$name not held"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            set driver NULL
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+            }
+            if {$driver eq "NULL" || [name_of $driver] ne "spare_${unit}_${cluster}_tie" ||
+                [[$driver getMaster] getName] ne $::spare_tie_cell} {
+                lappend spare_faults "$name [[$iterm getMTerm] getName] not tied"
+            }
+        } elseif {[$iterm isOutputSignal] && [$master getName] ne $::spare_tie_cell} {
+            if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+                lappend spare_faults "$name [[$iterm getMTerm] getName] drives [$net getName]"
+            }
+        }
+    }
+    if {![$inst isPlaced] || ![dict exists $unit_registers $unit]} {
+        lappend spare_faults "$name unplaced or its unit has no registers"
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest {}
+    foreach point [dict get $unit_registers $unit] {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    set nearest [expr {double($nearest) / $dbu}]
+    set farthest [expr {max($farthest, $nearest)}]
+    if {$nearest > $::spare_max_distance} {
+        lappend spare_faults [format "%s %.1f um from the registers of %s" $name $nearest $unit]
+    }
+}
+
+# Compare the counts by unit and master
+set miscounted {}
+foreach key [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
+    set want [expr {[dict exists $expected $key] ? [dict get $expected $key] : 0}]
+    set have [expr {[dict exists $found $key] ? [dict get $found $key] : 0}]
+    if {$want != $have} {
+        lappend miscounted "[lindex $key 0] [lindex $key 1] $have of $want"
+    }
+}
+set spare_total 0
+set expected_total 0
+dict for {key count} $found {
+    incr spare_total $count
+}
+dict for {key count} $expected {
+    incr expected_total $count
+}
+result spare_cells [expr {[llength $miscounted] == 0 && [llength $spare_faults] == 0}] \
+    [format "%d of %d spare and tie cells, %d counts off %s, farthest %.1f um from its unit's registers (limit %.1f), %d faults %s" \
+        $spare_total $expected_total [llength $miscounted] [lrange $miscounted 0 3] $farthest $::spare_max_distance \
+        [llength $spare_faults] [lrange $spare_faults 0 3]]
+
 # Check the pin sides
 # The bus and its neighbours split each side edge at the bitmap row.
 set split [$core yMax]
