@@ -222,3 +222,13 @@ tap cells.
      - 0
      - 48,598 placed cells, 52.3% utilization, IR 2.30%
      - ``release-r1.rst``, ``paths-r1.txt``
+   * - P3
+     - spare cells on 9a0064e, ``make place THREADS=4`` in the release build's folder
+     - detailed placement, ``make check-placed``, ``make early``
+     - +49.2 (core), +907.4 (ctrl), +723.1 (fmt), ideal clocks, as before the spares
+     - 0
+     - +14.0, ideal clocks, before the tree
+     - not run
+     - not run
+     - 45,673 cells incl. taps (363 spare and tie), 49.4% utilization
+     - ``placement-p3.rst``
