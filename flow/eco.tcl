@@ -73,7 +73,7 @@ puts "ECO: kept [array size saved_wire] routed wires"
 define_process_corner -ext_model_index 0 X
 proc extract_and_report {spef label} {
     extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $spef
+    write_spef_undated $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }

@@ -67,3 +67,17 @@ set ::view_dir [file join $::build_dir views]
 if {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne ""} {
     set ::view_dir [file normalize $::env(VIEW_DIR)]
 }
+
+# Write a SPEF without its date
+# OpenROAD stamps the SPEF header with the time of writing, so two equal
+# extractions gave different files. The date is written empty instead.
+proc write_spef_undated {path} {
+    write_spef $path
+    set file [open $path r]
+    set text [read $file]
+    close $file
+    regsub -line {^\*DATE .*$} $text {*DATE ""} text
+    set file [open $path w]
+    puts -nonewline $file $text
+    close $file
+}

@@ -36,7 +36,7 @@ if {$mode ne ""} {
 # The timer sees none of them until the SPEF is read back. Without it the
 # timing model of run F7 was written without wires.
 extract_parasitics -ext_model_file $::rcx_rules
-write_spef $spef
+write_spef_undated $spef
 read_spef $spef
 
 # Load each output with its own wire
