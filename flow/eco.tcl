@@ -72,7 +72,7 @@ puts "ECO: kept [array size saved_wire] routed wires"
 # judged and repaired on the extraction, with the rules that sign-off uses.
 define_process_corner -ext_model_index 0 X
 proc extract_and_report {spef label} {
-    extract_parasitics -ext_model_file $::rcx_rules
+    extract_routing
     write_spef_undated $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef

@@ -81,3 +81,14 @@ proc write_spef_undated {path} {
     puts -nonewline $file $text
     close $file
 }
+
+# Extract from the technology folder
+# The database keeps the rules file's path as given, so an absolute path
+# made databases of one design differ between checkouts. The rules are
+# read by a bare file name instead.
+proc extract_routing {} {
+    set here [pwd]
+    cd [file dirname $::rcx_rules]
+    extract_parasitics -ext_model_file [file tail $::rcx_rules]
+    cd $here
+}

@@ -35,7 +35,7 @@ if {$mode ne ""} {
 # Extract parasitics
 # The timer sees none of them until the SPEF is read back. Without it the
 # timing model of run F7 was written without wires.
-extract_parasitics -ext_model_file $::rcx_rules
+extract_routing
 write_spef_undated $spef
 read_spef $spef
 
