@@ -232,3 +232,13 @@ tap cells.
      - not run
      - 45,673 cells incl. taps (363 spare and tie), 49.4% utilization
      - ``placement-p3.rst``
+   * - S1
+     - 9a0064e, two checkouts at different paths, ``make views THREADS=8`` side by side, R1's netlist
+     - views; products compared by checksum
+     - +33.3 (ECO's own extraction, SS)
+     - 0
+     - +5.5 (ECO's own extraction, FF)
+     - 0
+     - 0
+     - every product equal but the extraction rules' path in two databases and the SPEF dates
+     - ``repeat-s1.rst``
