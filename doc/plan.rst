@@ -391,21 +391,26 @@ it, not by file dates, and runs at the thread count that ``THREADS`` pins
 (8 for release builds). The multi-threaded steps may divide their work by
 the thread count, so builds are compared only at one count.
 
-Two steps did not repeat, and both were replaced:
+Four things did not repeat, and each was removed at its cause:
 
-- OpenROAD's ``optimize_mirroring`` collects its nets in a hash map keyed by
-  their heap address and sorts them by length alone, so nets of equal
-  length kept the order of their addresses. Two runs on one input mirrored
-  14,857 and 14,859 cells, and the same input from a checkout at another
-  path 14,855, even with address randomization turned off. Detailed
-  placement now mirrors in a pass of its own that visits the cells in
-  database order and keeps a flip only if it shortens the cell's nets. Two
-  passes shorten the placed wire length by 1.1%, as the tool's pass did.
+- OpenROAD's ``optimize_mirroring`` sorts nets by length alone and breaks
+  ties by heap address, so two runs on one input mirrored 14,857 and
+  14,859 cells, and a run from a checkout at another path 14,855, even
+  with address randomization turned off. Detailed placement now mirrors in
+  two passes of its own, which visit the cells in database order and keep
+  a flip only if it shortens the cell's nets. They shorten the placed wire
+  length by 1.1%, as the tool's pass did.
 - KLayout stamps the GDS library and each cell with the time of writing.
   The GDS stage writes the stream again with zero dates.
+- OpenROAD writes the time into the SPEF header. The routed ECO and the
+  views write it empty.
+- The routed databases kept the extraction rules' path, which named the
+  checkout. Extraction now reads the rules by file name.
 
-Every other stage gave equal databases in two builds from checkouts at
-different paths (runs S1, S2).
+Run S1 compared every stage of two builds from checkouts at different
+paths and found the last two. With all four fixes, the two release builds
+B1 and B2 gave equal products, and ``scripts/build_checksums.sh`` lists the
+checksums to compare.
 
 Routed ECO
 ----------
