@@ -28,7 +28,30 @@ if {$mode ne ""} {
     set ::clock_tree_built 1
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $::sdc_file
-    write_sdc -no_timestamp [file join $::view_dir ${::design}_$mode.sdc]
+    set sdc [file join $::view_dir ${::design}_$mode.sdc]
+    write_sdc -no_timestamp $sdc
+
+    # Sort each run of derates
+    # write_sdc lists the SRAM masters' derates in heap-address order, so
+    # two builds wrote them in different orders (runs B1 and B2). Their
+    # order has no meaning, so each run of them is sorted.
+    set file [open $sdc r]
+    set lines [split [read $file] "\n"]
+    close $file
+    set sorted {}
+    set run {}
+    foreach line $lines {
+        if {[string match "set_timing_derate *" $line]} {
+            lappend run $line
+            continue
+        }
+        lappend sorted {*}[lsort $run] $line
+        set run {}
+    }
+    lappend sorted {*}[lsort $run]
+    set file [open $sdc w]
+    puts -nonewline $file [join $sorted "\n"]
+    close $file
     exit
 }
 
