@@ -391,7 +391,7 @@ it, not by file dates, and runs at the thread count that ``THREADS`` pins
 (8 for release builds). The multi-threaded steps may divide their work by
 the thread count, so builds are compared only at one count.
 
-Four things did not repeat, and each was removed at its cause:
+Five things did not repeat, and each was removed at its cause:
 
 - OpenROAD's ``optimize_mirroring`` sorts nets by length alone and breaks
   ties by heap address, so two runs on one input mirrored 14,857 and
@@ -406,11 +406,14 @@ Four things did not repeat, and each was removed at its cause:
   views write it empty.
 - The routed databases kept the extraction rules' path, which named the
   checkout. Extraction now reads the rules by file name.
+- ``write_sdc`` lists the SRAM masters' derates in heap-address order. The
+  views stage sorts each run of derate lines, whose order has no meaning.
 
 Run S1 compared every stage of two builds from checkouts at different
-paths and found the last two. With all four fixes, the two release builds
-B1 and B2 gave equal products, and ``scripts/build_checksums.sh`` lists the
-checksums to compare.
+paths and found the third and fourth. The release builds B1 and B2 found
+the fifth, and the release runs R2 and R3, two clean builds of the release
+commit side by side, gave equal products. ``scripts/build_checksums.sh``
+lists the checksums to compare.
 
 Routed ECO
 ----------
