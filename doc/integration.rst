@@ -8,11 +8,13 @@ feed its supply at its core ring, clock it from three pins and route around
 it. What it does at its ports and registers is in the interface
 specification, and how it is built is in the implementation plan.
 
-The measured figures in this note come from run F10 and stand in the
-tables marked with it. Release 1.0 was signed off by the release run R1,
-whose figures are in the README. Two runs of the same commit can differ
-slightly from detailed placement on, so R1's timing figures differ from
-F10's by a few picoseconds.
+The measured figures in this note come from the release run R2 of release
+1.0.1, which signed the block off, and stand in the tables marked with it.
+A clean build of the release commit gives the same layout and views byte
+for byte (run R3), so the figures hold for any such build. The block also
+carries 340 spare gates for a later metal-only ECO. Their inputs are tied
+low inside the block and their outputs are free, so they do not change
+anything at the ports.
 
 Technology set-up
 -----------------
@@ -106,7 +108,7 @@ on M5 on the south edge. The north edge has none. Offsets are measured from
 the south-west corner of the die.
 
 ===============  ==============================  ==========  ====================  ======================
-Interface        Ports                           Edge        Offset (um), run F10  Order
+Interface        Ports                           Edge        Offset (um), run R2   Order
 ===============  ==============================  ==========  ====================  ======================
 read channel     ``rc_*`` (56)                   west, M4    y 7.788 to 52.044     pin placer
 sector bus in    ``fmt_in_data[255:0]``,         west, M4    y 54.444 to 137.388   lane by lane from the
@@ -161,12 +163,12 @@ the paths between the two domains, and a hold failure cannot be cured by
 slowing the clock.
 
 ==========  =========================  =========================  ====================
-Run F10     Insertion delay (ps),      Pin transition (ps),       Widest port register
+Run R2      Insertion delay (ps),      Pin transition (ps),       Widest port register
             SS / TT / FF               SS / TT / FF               offset (ps), SS
 ==========  =========================  =========================  ====================
-core_clk    349.9 / 253.2 / 199.6      124.4 / 80.1 / 56.7        30.5
-ctrl_clk    395.0 / 289.0 / 227.1      20.1 / 13.0 / 9.3          3.6
-fmt_clk     375.2 / 270.8 / 214.2      172.8 / 110.3 / 76.6       67.0
+core_clk    351.3 / 254.2 / 200.5      127.4 / 82.0 / 57.9        27.4
+ctrl_clk    395.4 / 289.3 / 227.3      20.5 / 13.2 / 9.5          4.3
+fmt_clk     373.2 / 269.8 / 213.1      177.4 / 113.3 / 78.4       65.3
 ==========  =========================  =========================  ====================
 
 The insertion delay is the mean clock arrival at the block's registers after
@@ -176,14 +178,14 @@ offsets are within the check's limit of 5% of each clock's period at every
 corner. Every port budget counts from the mean, not from the pin. Balance
 the chip's tree so that the registers that exchange data with the block's
 ports are clocked that much after the block's clock pin. Note that inside
-the block ``ctrl_clk`` reaches its registers about 45 ps after ``core_clk``
-at SS (run F10). The block's own timing covers that, and the 30 ps limit
+the block ``ctrl_clk`` reaches its registers about 44 ps after ``core_clk``
+at SS (run R2). The block's own timing covers that, and the 30 ps limit
 above applies to the pins only.
 
 The block was timed with a ``BUFx2_ASAP7_75t_R`` driving every input pin,
 clocks included. The pin transitions in the table are the rising transitions
 that this driver gives at the pin of the routed block, read with the final
-SPEF and the Liberty of each corner. Deliver each clock with a transition no
+SPEF and the Liberty of each corner (``scripts/clock_pin_report.tcl``). Deliver each clock with a transition no
 slower than that, because the insertion delays and the hold margins were
 measured with it. The Liberty views were written without a driving cell, so
 chip-level timing with them uses your tree's own transition.
@@ -301,12 +303,12 @@ Figures
 -------
 
 =========================  ==========================================================  ==================================
-Figure                     Run F10                                                     Source
+Figure                     Run R2                                                      Source
 =========================  ==========================================================  ==================================
-setup slack                +30.5 ps (func, SS), +1,183.0 ps (shift, SS)                sign-off ``slack``
-hold slack                 +6.0 ps (FF), +14.6 ps (TT), +13.8 ps (SS), both modes      sign-off ``slack``
-clock slew at registers    45.1 ps worst at TT, against 60 ps                          sign-off ``clocks``
-static IR drop             2.30% on VDD (16.1 mV) and 1.95% on VSS (13.6 mV),          sign-off ``ir``, 70 points a
+setup slack                +36.5 ps (func, SS), +1,177.6 ps (shift, SS)                sign-off ``slack``
+hold slack                 +2.1 ps (FF), +15.7 ps (TT), +19.6 ps (SS), both modes      sign-off ``slack``
+clock slew at registers    45.4 ps worst at TT, against 60 ps                          sign-off ``clocks``
+static IR drop             2.30% on VDD (16.1 mV) and 1.89% on VSS (13.3 mV),          sign-off ``ir``, 70 points a
                            estimate                                                    rail on the ring
 power                      62.1 mW, estimate, of which 51.0 mW in the SRAMs            sign-off ``power``,
                                                                                        ``test=workload``, func, TT
@@ -314,7 +316,7 @@ scan chains                16 with 6,833 registers (580 on ``fmt_clk``, 528 on  
                            ``ctrl_clk``, 13 of 409 and one of 408 on ``core_clk``).    ``scripts/scan_shift_sim.py``
                            13 chains invert, and every chain shifts.                   (16 of 16)
 Liberty views              within tolerance of flat timing at SS, TT and FF, largest   ``make check-views``
-                           difference 25.1 ps (``s_axi_wready`` clock-to-output, SS)
+                           difference 25.5 ps (``s_axi_wready`` clock-to-output, SS)
 =========================  ==========================================================  ==================================
 
 The slacks cover every path of the block, and those through an SRAM carry
@@ -322,5 +324,5 @@ the 10% derate and are estimates. The power comes from the testbench's
 sustained workload with activity from a simulation without cell delays, so
 it leaves out glitch power. Hold inside a block can read a few picoseconds
 worse in flat chip timing than in the block alone, and the block keeps only
-6.0 ps at FF (run F10). Time the chip flat with the block's netlist and SPEF
+2.1 ps at FF (run R2). Time the chip flat with the block's netlist and SPEF
 at the fast corner before you rely on the Liberty view's hold figures.

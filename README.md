@@ -11,17 +11,23 @@ buffer manager over a 64-bit stream. It also carries the disk formatter's
 it over AXI4-Lite. The block is closed flat as `makatite_mds` on a
 seven-metal ASAP7 stack (M8 and M9 removed) at the SS corner.
 
-![Routed layout, release run R1](runs/routed.png)
+![Floorplan of the routed block by unit, release run R2](runs/floorplan.png)
 
-**Release 1.0 is signed off.** The release run R1 was `make signoff` with
-8 threads on a clean clone of commit 099cc75 with an empty build folder
-(62 minutes). Every sign-off check passed except `rebuilt`: its Liberty
-models and SDC files differed from the views committed from run F10,
-because detailed placement does not repeat exactly from run to run (see
-"Known limits"), and every project check passed. The views of R1 were then
-committed with `make release-views`, and `signoff run --record` on R1's
-build ended SIGNOFF PASS with 29 checks passed and none pending, and wrote
-`runs/signoff.csv`. `signoff/pending` is empty. The figures below are R1's.
+The picture shows the routed block of release 1.0.1 by unit: the four
+bitmap SRAMs (B0 to B3) along the north edge with channels c0 and c1, the
+list SRAMs (L0, L1) and the staging SRAM (S) at the north-east, the sector
+bus register columns at the west and east edges with the repeater column in
+c0, and the spare-cell clusters in black. `runs/routed.png` shows every wire
+of the same layout. Both are drawn by `make signoff` (`flow/pictures.mk`).
+
+**Release 1.0.1 is signed off.** The release run R2 was `make signoff` with
+8 threads on a clean clone of commit dfd4a1a, with an empty build folder
+and an empty HOME. It ended SIGNOFF PASS at `makatite_mds` with 30 checks
+passed, `rebuilt` among them, and every project check passed, with no step
+between the build and the verdict. Run R3, a second clean clone of the same
+commit built side by side, gave the same products, byte for byte
+(`runs/release-r2.rst`). `signoff/pending` is empty. The figures below are
+R2's. Later commits change only the README, `doc/` and `runs/`.
 
 ## Targets and results
 
@@ -32,27 +38,28 @@ typical-only Liberty view, which the SDC derates by 10%.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +35.2 ps at SS (func), +1,182.7 ps (shift) | R1, sign-off `slack` |
-| Control and formatter clocks | 400 MHz and 600 MHz | met in both modes at SS, TT and FF | R1, sign-off `slack` |
-| Hold | met at SS, TT and FF in both modes | +4.6 ps at FF, +16.0 ps at TT, +15.7 ps at SS | R1, sign-off `slack` |
-| Throughput | 2.0 samples a cycle | 2.0 | R1, sign-off `bench` |
-| Size | about 48,000 placed cells, TAPS 8 to 16 | 48,598 placed at TAPS = 9 (39,354 at synthesis) | R1, sign-off `placement`, `size` |
-| Outline | 3:2 at 48% starting utilization, fixed at RTL freeze | die 211.680 x 142.560 um (30,177.1 um2), core 203.040 x 133.920 um; 48.0% at the floorplan, 52.3% routed | R1, sign-off `goals`, `scripts/utilization.tcl` |
-| Sector bus | two register stages, 320 ps slew limit | one repeater a wire; far-end slew 141.4 ps worst, 85.2 ps median at SS, none over 256 ps | R1, `scripts/bus_wire_report.tcl` |
-| Slew, capacitance, fanout | Liberty limits | worst slew 0.279 ns of 0.32, no pin over its capacitance limit | R1, sign-off `electrical` |
-| Clock slew | 60 ps at the register pins | 45.0 ps | R1, sign-off `clocks` |
-| Static IR drop | at most 3% a rail, fed at the ring only | estimate: 2.30% on VDD (16.1 mV), 1.95% on VSS | R1, sign-off `ir` |
-| Power | estimate for the record | estimate: 62.1 mW in the workload at TT, 51.0 mW of it in the SRAMs | R1, sign-off `power` |
-| Vt mix | SLVT at most 32% | 15.0% SLVT | R1, `scripts/vt_mix.tcl` |
-| Grid track share | at most 35% of M6 and of M7 | 28.9% and 28.9% | R1, `scripts/grid_share.tcl` |
-| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations; 0 DRC markers in the judged rules; LVS passes, with metal and vias traced to the cell pins, since the kit has no LVS deck | R1, sign-off `routing`, `drc`, `lvs` |
-| GDS | no shape above M7 | M7 the highest layer | R1, `scripts/gds_layers.py` |
-| Scan | full scan, chains within a domain, at most 800 flops | 16 chains, 6,833 flops, at most 580 a chain, every chain shifts | R1, `scripts/scan_shift_sim.py` |
-| Reset behaviour | no control output unknown after reset | 11 of 11 outputs known | R1, `scripts/reset_x_sim.py` |
-| Function | bench, coverage 90%, mutants | 12 runs pass; 97.8% of lines, 98.2% of branches; mutants 100% and 95% | R1, sign-off |
-| Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | R1, sign-off |
-| Hand-off views | committed views equal the rebuilt ones | 7 of 7 on the recording run; Liberty within 25.3 ps (3 ps or 5%) of flat timing | R1, sign-off `rebuilt`, `scripts/check_views.py` |
-| Sign-off | SIGNOFF PASS | R1: 29 passed, `rebuilt` failed on F10's views; recording run on R1's build with R1's views: SIGNOFF PASS, 29 passed | R1 |
+| Core clock | 800 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +36.5 ps at SS (func), +1,177.6 ps (shift) | R2, sign-off `slack` |
+| Control and formatter clocks | 400 MHz and 600 MHz | met in both modes at SS, TT and FF | R2, sign-off `slack` |
+| Hold | met at SS, TT and FF in both modes | +2.1 ps at FF, +15.7 ps at TT, +19.6 ps at SS | R2, sign-off `slack` |
+| Throughput | 2.0 samples a cycle | 2.0 | R2, sign-off `bench` |
+| Size | about 48,000 placed cells, TAPS 8 to 16 | 49,098 placed at TAPS = 9, 363 of them spare gates and their tie cells (39,354 at synthesis) | R2, sign-off `placement`, `size` |
+| Outline | 3:2 at 48% starting utilization, fixed at RTL freeze | die 211.680 x 142.560 um (30,177.1 um2), core 203.040 x 133.920 um; 48.1% at the floorplan with the spares, 52.4% routed | R2, sign-off `goals`, `scripts/utilization.tcl` |
+| Sector bus | two register stages, 320 ps slew limit | one repeater a wire; far-end slew 156.6 ps worst, 82.8 ps median at SS, none over 256 ps | R2, `scripts/bus_wire_report.tcl` |
+| Slew, capacitance, fanout | Liberty limits | worst slew 0.272 ns of 0.32, no pin over its capacitance limit | R2, sign-off `electrical` |
+| Clock slew | 60 ps at the register pins | 45.4 ps | R2, sign-off `clocks` |
+| Static IR drop | at most 3% a rail, fed at the ring only | estimate: 2.30% on VDD (16.1 mV), 1.89% on VSS | R2, sign-off `ir` |
+| Power | estimate for the record | estimate: 62.1 mW in the workload at TT, 51.0 mW of it in the SRAMs | R2, sign-off `power` |
+| Vt mix | SLVT at most 32% | 14.9% SLVT | R2, `scripts/vt_mix.tcl` |
+| Grid track share | at most 35% of M6 and of M7 | 28.9% | R2, `scripts/grid_share.tcl` |
+| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations; 0 DRC markers in the judged rules; LVS passes, with metal and vias traced to the cell pins, since the kit has no LVS deck | R2, sign-off `routing`, `drc`, `lvs` |
+| GDS | no shape above M7 | M7 the highest layer | R2, `scripts/gds_layers.py` |
+| Scan | full scan, chains within a domain, at most 800 flops | 16 chains, 6,833 flops, at most 580 a chain, every chain shifts | R2, `scripts/scan_shift_sim.py` |
+| Reset behaviour | no control output unknown after reset | 11 of 11 outputs known | R2, `scripts/reset_x_sim.py` |
+| Function | bench, coverage 90%, mutants | 12 runs pass; 97.8% of lines, 98.2% of branches; mutants 100% and 95% | R2, sign-off |
+| Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | R2, sign-off |
+| Hand-off views | committed views equal the rebuilt ones | 7 of 7; Liberty within 25.5 ps (3 ps or 5%) of flat timing | R2, sign-off `rebuilt`, `scripts/check_views.py` |
+| Repeatable build | a clean build reproduces the committed views | R2 and R3 equal in every database, DEF, GDS, picture and view | R2, R3, `scripts/build_checksums.sh` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | R2 |
 
 The locked `cells` setting of 96,000 is the planned size of the sign-off
 size check, which allows up to 1.5 times that many synthesized cells; the
@@ -63,53 +70,61 @@ specification's size is about 48,000 placed cells.
 Closed: the specification, reference model, RTL (frozen at 707f4d2) and
 testbench; the bench, coverage and mutant checks, which CI runs; synthesis,
 the fixed floorplan with one repeater on each sector-bus wire, power grid,
-scan, placement, clock trees, routing, the routed ECO stage, fill, GDS and
-the hand-off views, all built by `make signoff`; every sign-off check in
-both modes at SS, TT and FF; the project's own checks (scan shift through
-all 16 chains, four-state reset run, Vt mix, grid share, utilization, IR
-feed points on the ring, no GDS shape above M7, the views).
+scan, placement with spare cells, clock trees, routing, the routed ECO
+stage, fill, GDS, the pictures and the hand-off views, all built by `make
+signoff`, which repeats exactly from a clean checkout; every sign-off check
+in both modes at SS, TT and FF; the project's own checks (scan shift
+through all 16 chains, four-state reset run, Vt mix, grid share,
+utilization, IR feed points on the ring, no GDS shape above M7, the views).
 
-Open: no check fails on R1's build. A fresh build of this commit may not
-reproduce the committed Liberty models and SDC files within the `rebuilt`
-check's tolerance, as R1 did not reproduce F10's, since detailed placement
-does not repeat exactly (see "Known limits"). Antenna checks are not applicable, since the kit has
+Open: nothing fails. Antenna checks are not applicable, since the kit has
 no antenna rules, and the SDC sets no clock-path slew limit, so clock slew
-is judged by the sign-off `clocks` check alone.
+is judged by the sign-off `clocks` check alone. One control mutant
+survives (see "Known limits").
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 contains the RTL and testbench, the reference model, the
+Release 1.0.1 contains the RTL and testbench, the reference model, the
 constraints, the flow that rebuilds the block from this checkout, the
 sign-off configuration, the documents in `doc/` (interface specification,
 plan, design review, integration notes), the run records in `runs/`, and
 the committed hand-off views in `views/`: the seven-layer abstract LEF,
 Liberty models at SS, TT and FF, the SDC of each mode and the scan chain
-list, each headed with the make target and commit that wrote it. `make
+list, each headed with the make target and commit that wrote it. These
+views belong to release 1.0.1 and replace those of release 1.0. `make
 signoff` writes the GDS, netlist and SPEF of each corner into
 `build/views/`. See `doc/integration.rst` for how to place the block.
+
+Changes from release 1.0, with the same RTL, constraints, outline and pins:
+
+- The build repeats. Two clean builds of one commit give the same bytes in
+  every database, DEF, GDS, picture and view, so `make signoff` on a clean
+  checkout passes `rebuilt` on its own. Release 1.0's run R1 had failed it,
+  because OpenROAD's cell mirroring broke ties by heap address. The plan
+  ("Repeatable build") lists the five causes and their fixes, and
+  `runs/repeat-s1.rst` and `runs/release-r2.rst` record the comparisons.
+- 340 spare gates in 23 clusters, each with a tie-low cell, stand near the
+  register block, the status counters, the command and stream control and
+  the merge control, for a metal-only ECO (plan, "Spare cells").
+  `scripts/check_placed.tcl` counts them.
+- The README opens with a floorplan picture by unit.
+- The design review explains why the one surviving mutant cannot be seen
+  at a port (finding M-1).
 
 Known limits:
 
 - The SRAMs are the kit's abstract macros, with typical-only timing and an
   empty layout. SRAM-path timing, the power and the IR drop are estimates,
   and the GDS must be merged with the SRAMs' own layouts.
+- Hold at FF has 2.1 ps to spare inside the block (4.6 ps in release 1.0).
+  Flat timing of a chip can read a few picoseconds worse than the block
+  alone.
 - The Liberty models carry no OCV, and each output has one clock-to-output
   table. The largest difference from flat timing is the clock-to-output of
-  `s_axi_wready` at SS, about 25 ps (4.8%) earlier in the model.
-- Hold at FF has 4.6 ps to spare inside the block. Flat timing of a chip
-  can read a few picoseconds worse than the block alone.
-- Two runs of the same commit differ slightly from detailed placement on:
-  its cell mirroring flipped 14,857 cells in run F9 and 14,859 in R1, with
-  every earlier stage's database identical. The timing and the Liberty
-  models then differ by a few picoseconds (setup +30.5 ps in F10, +35.2 ps
-  in R1), which is within the record check's 2% but outside the `rebuilt`
-  check's 1% or 0.5 ps, so a fresh build of this commit may need `make
-  release-views` before `rebuilt` passes. Two runs of the placement stage
-  on one input mirrored 14,857 and 14,856 cells, so the step itself does
-  not repeat; its cause inside the placer was not looked into.
-- With sign-off's BUFx2 driver, the `fmt_clk` port net reaches about
-  173 ps of transition at SS at the pin, as the tree's root buffers stand
-  away from it (run F10). No limit applies there.
+  `s_axi_wready` at SS, about 25.5 ps (4.9%) earlier in the model.
+- With sign-off's BUFx2 driver, the `fmt_clk` port net reaches 177.4 ps of
+  transition at SS at the pin, as the tree's root buffers stand away from
+  it (R2, `scripts/clock_pin_report.tcl`). No limit applies there.
 - One control mutant survives the testbench (95% of control mutants are
   caught, against the 70% bar): `request_enable` in `mds_bitmap` stuck at 1.
   It adds bitmap reads in idle cycles and loads their words into the
@@ -119,8 +134,11 @@ Known limits:
   rules do not allow. The design review (finding M-1) gives the argument.
 - The routed ECO's router can stop on a pin without access point
   (DRT-1231) on a net that the repair did not touch. make then runs the
-  stage again with that net unrouted, three times at most. F10 and R1
-  each needed one retry, which cost 6 to 9 minutes.
+  stage again with that net unrouted, three times at most. R2 needed one
+  retry, which cost about 12 minutes.
+- Repeatability was shown at 8 threads on this machine with its installed
+  tools. Another thread count, machine or tool version may give another
+  layout, which then needs `make release-views`.
 
 ## Layout of the repository
 
