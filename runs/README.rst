@@ -242,3 +242,13 @@ tap cells.
      - 0
      - every product equal but the extraction rules' path in two databases and the SPEF dates
      - ``repeat-s1.rst``
+   * - B1, B2
+     - 41e7ab4, two clean clones side by side, ``make signoff THREADS=8`` (79 min each)
+     - sign-off (29 passed; rebuilt failed on release 1.0's views); every project check passes
+     - +36.5 (sign-off, SS)
+     - 0
+     - +2.1 (sign-off, FF)
+     - 0
+     - 0
+     - 49,098 placed cells (363 spare and tie), 52.4% utilization; products equal but the SDC derate order
+     - ``release-r2.rst``

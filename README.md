@@ -174,7 +174,7 @@ This runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the RTL, and beside them takes the block through synthesis,
 floorplan, scan insertion and placement, runs `signoff run --early` on the
 placed database, and holds the placed design to the fixed outline, the
-floorplan, the bus repeaters and the scan targets with
+floorplan, the bus repeaters, the spare cells and the scan targets with
 `scripts/check_placed.tcl` and the IR feed points to the core ring with
 `scripts/ring_sources.tcl`. `.ci/run` installs what it needs, calls it and
 prints the verdicts that it counted.
@@ -184,8 +184,9 @@ Other targets: `make synth`, `make place`, `make groute`, `make route`,
 own checks on the placed database), `make ring-sources` (writes the IR feed
 points after an outline change), `make views` and `make check-views` (the
 hand-off views and their check), `make release-views` (copies the views to
-`views/`), and `make signoff`, which builds everything from the checkout to
-GDS and the hand-off views in `build/views/`, then runs the sign-off command
-in both modes and the project's own checks. The release run R1 took
-62 minutes at 8 threads, 18 of them in detailed routing and 18 in the routed
-ECO with its retry.
+`views/`), `make pictures` (the floorplan and routed pictures), and `make
+signoff`, which builds everything from the checkout to GDS, the pictures
+and the hand-off views in `build/views/`, then runs the sign-off command in
+both modes and the project's own checks. To compare two builds, run
+`scripts/build_checksums.sh` on each build folder and diff the lists. The
+release run R2 took RUNTIME at 8 threads beside run R3.
