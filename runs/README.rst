@@ -252,3 +252,13 @@ tap cells.
      - 0
      - 49,098 placed cells (363 spare and tie), 52.4% utilization; products equal but the SDC derate order
      - ``release-r2.rst``
+   * - R2, R3
+     - dfd4a1a, two clean clones side by side, ``make signoff THREADS=8`` (release runs of 1.0.1, 80 min each)
+     - sign-off: SIGNOFF PASS, 30 passed, ``rebuilt`` passing; every project check passes; products equal
+     - +36.5 (sign-off, SS)
+     - 0
+     - +2.1 (sign-off, FF)
+     - 0
+     - 0
+     - 49,098 placed cells (363 spare and tie), 52.4% utilization, IR 2.30%
+     - ``release-r2.rst``, ``paths-r2.txt``

@@ -135,7 +135,7 @@ Known limits:
 - The routed ECO's router can stop on a pin without access point
   (DRT-1231) on a net that the repair did not touch. make then runs the
   stage again with that net unrouted, three times at most. R2 needed one
-  retry, which cost about 12 minutes.
+  retry: its failed first attempt cost 12 minutes.
 - Repeatability was shown at 8 threads on this machine with its installed
   tools. Another thread count, machine or tool version may give another
   layout, which then needs `make release-views`.
@@ -189,4 +189,5 @@ signoff`, which builds everything from the checkout to GDS, the pictures
 and the hand-off views in `build/views/`, then runs the sign-off command in
 both modes and the project's own checks. To compare two builds, run
 `scripts/build_checksums.sh` on each build folder and diff the lists. The
-release run R2 took RUNTIME at 8 threads beside run R3.
+release run R2 took 80 minutes at 8 threads beside run R3, 20 of them in
+detailed routing and 26 in the routed ECO with its retry.
