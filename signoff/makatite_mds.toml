@@ -1,16 +1,14 @@
 # Makatite-MDS sign-off configuration
 
-include = "signoff/makatite_mds.limits.toml"
-design = "design.json"
+include = ["signoff/makatite_mds.limits.toml", "signoff/release-$release.toml"]
 patience = 4
 
 # core_clk and ctrl_clk come from one source, ctrl_clk divided by two
 related_clocks = [["core_clk", "ctrl_clk"]]
 
-[files]
-synth = "build/synth/makatite_mds.v"
-odb = "build/pnr/6_final.odb"
-gds = "build/pnr/6_final.gds"
+# Release to sign off, chosen with -D release=1.1
+[vars]
+release = "1.0.1"
 
 # seven-layer views derived by make tech
 [platform]
@@ -150,20 +148,3 @@ sources.VSS = [
     ["M7", 208.132, 86.742], ["M7", 208.132, 97.051], ["M7", 208.132, 107.359], ["M7", 208.132, 117.667],
     ["M7", 208.132, 127.976], ["M7", 208.132, 138.284],
 ]
-
-# committed release views against the ones just built
-[[rebuilt]]
-committed = "views/makatite_mds.lef"
-built = "build/views/makatite_mds.lef"
-
-[[rebuilt]]
-committed = "views/makatite_mds_*.lib"
-built = "build/views/makatite_mds_*.lib"
-
-[[rebuilt]]
-committed = "views/makatite_mds_*.sdc"
-built = "build/views/makatite_mds_*.sdc"
-
-[[rebuilt]]
-committed = "views/makatite_mds_scan_chains.txt"
-built = "build/views/makatite_mds_scan_chains.txt"
