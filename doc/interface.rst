@@ -349,9 +349,9 @@ Settings are read-write and belong to the control domain. Status registers
 are read-only and belong to the core domain. While the core is in reset,
 status registers read their reset values.
 
-======  ==================  ====  ===========  =========================================================
+======  ==================  ====  ===========  ==================================================================
 Offset  Name                Type  Reset        Fields
-======  ==================  ====  ===========  =========================================================
+======  ==================  ====  ===========  ==================================================================
 0x000   ID                  RO    0x4D445331   block identifier
 0x004   COMMAND             W/R   0            write 1 to bit 0 STOP, bit 1 FLUSH, bit 2 LOAD_WEIGHTS;
                                                reads the same bits as pending (not yet taken by the core)
@@ -373,12 +373,12 @@ Offset  Name                Type  Reset        Fields
 0x108   ASPERITY_SEGMENTS   RO    0            segments closed with the asperity flag
 0x10C   DROPOUT_SEGMENTS    RO    0            segments closed with the dropout flag
 0x110   TRACK_COUNT         RO    0            tracks that took a bitmap, counted when they take it
-0x114   TRACK_DROPS         RO    0            tracks dropped for want of a clean bitmap
-0x118   RUN_DROPS           RO    0            runs discarded past 128 in a track
-0x11C   RECORD_DROPS        RO    0            records discarded past 256 in the list
+0x114   TRACK_DROPS         RO    0            tracks dropped for want of a clean bitmap, stops at 0xFFFFFFFF
+0x118   RUN_DROPS           RO    0            runs discarded past 128 in a track, stops at 0xFFFFFFFF
+0x11C   RECORD_DROPS        RO    0            records discarded past 256 in the list, stops at 0xFFFFFFFF
 0x120   LIST_LENGTH         RO    0            records in the list, 0 to 256
 0x124   RECORDS_SENT        RO    0            records transferred on the stream, markers included
-======  ==================  ====  ===========  =========================================================
+======  ==================  ====  ===========  ==================================================================
 
 A setting reaches the core copy within two ``core_clk`` cycles of the write
 response, and the stages of the sample pipeline use it from then on, so a
@@ -386,7 +386,7 @@ setting changed while pairs are in flight applies to some of them at one
 stage and not at another. Write settings with the read gate low and the
 pipeline drained (8 idle cycles) when results must be exact.
 
-Unused bits read 0. Counters are 32 bits and wrap. STATUS reads 0x1 while
+Unused bits read 0. Counters are 32 bits. STATUS reads 0x1 while
 the core is in reset. TRACK_OPEN is set while the classifier holds an open
 segment, BACKEND_BUSY while a dilation, merge or stream is running or
 requested or a bitmap is being cleared, and STREAMING while a flush is
@@ -395,3 +395,32 @@ only with the pipeline drained.
 
 Values outside the stated ranges: TRACK_SEGMENTS of 0 discards every flag,
 and values above 32,768 act as 32,768.
+
+Counter limits
+~~~~~~~~~~~~~~
+
+Firmware reads the three drop counters as the health of a certification
+scan, so in release 1.1 they stop at 0xFFFFFFFF instead of wrapping, and
+hold that value until the next core reset. A merge that would take
+RECORD_DROPS past 0xFFFFFFFF leaves it at exactly 0xFFFFFFFF, as does a merge
+that lands on it. Every other counter wraps. The table gives what each
+counter adds at one event (a pair, a closed segment, a track, a run, a merge
+or a transfer).
+
+==================  ===========  ======================================
+Counter             Adds         At the top
+==================  ===========  ======================================
+SAMPLE_COUNT        2            wraps from 0xFFFFFFFE to 0
+SEGMENT_COUNT       1            wraps from 0xFFFFFFFF to 0
+ASPERITY_SEGMENTS   0 or 1       wraps from 0xFFFFFFFF to 0
+DROPOUT_SEGMENTS    0 or 1       wraps from 0xFFFFFFFF to 0
+TRACK_COUNT         1            wraps from 0xFFFFFFFF to 0
+TRACK_DROPS         1            stays at 0xFFFFFFFF
+RUN_DROPS           1            stays at 0xFFFFFFFF
+RECORD_DROPS        0 to 128     stays at 0xFFFFFFFF
+RECORDS_SENT        1            wraps from 0xFFFFFFFF to 0
+==================  ===========  ======================================
+
+Releases 1.0 and 1.0.1 wrapped every counter, the three drop counters
+included, so a drop count read from those releases is exact only modulo
+2^32.
