@@ -262,3 +262,13 @@ tap cells.
      - 0
      - 49,098 placed cells (363 spare and tie), 52.4% utilization, IR 2.30%
      - ``release-r2.rst``, ``paths-r2.txt``
+   * - V1
+     - 69490e7, fresh clone, ``make eco-function`` and ``make synth-netlist eco-synth``, ``THREADS=4`` (release 1.1)
+     - function checks of sign-off on the patched RTL, and the saturation testbench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 39,412 synthesized cells, +51 against 1.0.1
+     - ``function-v1.rst``
