@@ -20,7 +20,6 @@ passing:
 .. code-block:: text
 
    signoff 1.6d: makatite_mds-1.1 (block, asap7); logs in build/signoff/eco-function
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 5 s
    PASS  bench        17 of 17 items passed, 62 s
    PASS  coverage     3 of 3 items passed, 80 s
@@ -30,8 +29,9 @@ passing:
    PASS saturate 31/31 checks
    eco-synth: 39412 cells, +51 against 39361 in build/synth/makatite_mds.v
 
-The lock check has nothing to compare in a clone under ``/tmp``. In the
-working build it passed, 2 of 2 items.
+The lock check, left out above, had no locked copy to compare with from a
+clone under ``/tmp`` and said N/A. In the working build it passed, 2 of 2
+items.
 
 ================================  ===================  ===================
 Figure                            Release 1.0.1        Release 1.1
