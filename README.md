@@ -176,8 +176,11 @@ floorplan, scan insertion and placement, runs `signoff run --early` on the
 placed database, and holds the placed design to the fixed outline, the
 floorplan, the bus repeaters, the spare cells and the scan targets with
 `scripts/check_placed.tcl` and the IR feed points to the core ring with
-`scripts/ring_sources.tcl`. `.ci/run` installs what it needs, calls it and
-prints the verdicts that it counted.
+`scripts/ring_sources.tcl`. It also runs `make eco-function`, the same
+function checks on the patched sources of release 1.1 followed by their
+saturation testbench (`tests/README.rst` describes these targets).
+`.ci/run` installs what it needs, calls it and prints the verdicts that it
+counted.
 
 Other targets: `make synth`, `make place`, `make groute`, `make route`,
 `make eco` (the routed ECO stage), `make own-checks-placed` (the project's
