@@ -1,0 +1,154 @@
+# Release 1.1 layout steps
+
+ECO_PNR         := $(ECO_DIR)/pnr
+ECO_STAMPS      := $(ECO_PNR)/stamps
+ECO_VIEW_DIR    := $(ECO_DIR)/views
+ECO_CHECKS_DIR  := $(ECO_DIR)/checks
+ECO_GDS         := $(ECO_PNR)/6_final.gds
+ECO_COUNTERS    := eco/counters.txt
+ECO_RELEASE_DIR := views/1.1
+ECO_OPENROAD    := openroad -no_init -no_splash -exit
+
+# Stamp each step by its inputs and the released database
+ECO_CHANGED_HASH := $(call stage_hash,$(SYNTH_HASH) $(ECO_SYNTH_HASH),eco/changed_registers.tcl)
+ECO_CONES_HASH   := $(call stage_hash,$(FINISH_HASH),eco/cone_dump.tcl $(ECO_COUNTERS))
+ECO_MAP_HASH     := $(call stage_hash,$(ECO_CHANGED_HASH) $(ECO_CONES_HASH),eco/map_spares.py)
+ECO_ROUTE_HASH   := $(call stage_hash,$(ECO_MAP_HASH),eco/edit.tcl eco/route.tcl eco/layout.mk)
+ECO_GDS_HASH     := $(call stage_hash,$(ECO_ROUTE_HASH) $(GDS_HASH),flow/gds_clear_dates.py scripts/gds_layers.py)
+ECO_VIEWS_HASH   := $(call stage_hash,$(ECO_GDS_HASH) $(VIEWS_HASH),flow/views.tcl scripts/scan_chain_list.tcl)
+
+ECO_CHANGED_STAMP := $(ECO_STAMPS)/0_changed.$(ECO_CHANGED_HASH)
+ECO_CONES_STAMP   := $(ECO_STAMPS)/1_cones.$(ECO_CONES_HASH)
+ECO_MAP_STAMP     := $(ECO_STAMPS)/2_map.$(ECO_MAP_HASH)
+ECO_ROUTE_STAMP   := $(ECO_STAMPS)/3_route.$(ECO_ROUTE_HASH)
+ECO_GDS_STAMP     := $(ECO_STAMPS)/6_gds.$(ECO_GDS_HASH)
+ECO_VIEWS_STAMP   := $(ECO_STAMPS)/7_views.$(ECO_VIEWS_HASH)
+
+.PHONY: eco-changed eco-map eco-route eco-gds eco-views eco-layout eco-signoff release-views-1.1
+eco-changed: $(ECO_CHANGED_STAMP)
+eco-map: $(ECO_MAP_STAMP)
+eco-route: $(ECO_ROUTE_STAMP)
+eco-gds: $(ECO_GDS_STAMP)
+eco-views: $(ECO_VIEWS_STAMP)
+eco-layout: $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP)
+
+# Find the registers whose next state the patch changes
+# Yosys pairs the released and the patched synthesis register by register,
+# and every register that it cannot prove equal is listed.
+$(ECO_CHANGED_STAMP): $(SYNTH_STAMP) $(ECO_SYNTH_STAMP)
+	mkdir -p $(ECO_STAMPS)
+	rm -f $(ECO_STAMPS)/0_changed.*
+	BASE_NETLIST=$(RELEASE_NETLIST) PATCHED_NETLIST=$(ECO_SYNTH_DIR)/makatite_mds.v \
+	    UNPROVEN=$(ECO_PNR)/0_unproven.txt /usr/bin/time -f "Step 0_changed: %e s, %M KB" \
+	    yosys -q -l $(ECO_PNR)/0_changed.log -c eco/changed_registers.tcl
+	touch $@
+
+# Write the cones of the changed registers and the spares
+$(ECO_CONES_STAMP): $(FINISH_STAMP)
+	mkdir -p $(ECO_STAMPS)
+	rm -f $(ECO_STAMPS)/1_cones.*
+	set -o pipefail; BASE_DB=$(PNR_DIR)/6_final.odb CONE_FILE=$(ECO_PNR)/1_cones.txt \
+	    CHANGED_REGISTERS="$$(awk '!/^#/ && NF {print $$1}' $(ECO_COUNTERS))" \
+	    $(ECO_OPENROAD) eco/cone_dump.tcl 2>&1 | tee $(ECO_PNR)/1_cones.log
+	touch $@
+
+# Map the change onto spare cells
+$(ECO_MAP_STAMP): $(ECO_CHANGED_STAMP) $(ECO_CONES_STAMP)
+	rm -f $(ECO_STAMPS)/2_map.*
+	set -o pipefail; $(PYTHON_EXE) eco/map_spares.py --cones $(ECO_PNR)/1_cones.txt --counters $(ECO_COUNTERS) \
+	    --changed $(ECO_PNR)/0_unproven.txt --library $(PLATFORM_DIR)/lib/NLDM \
+	    --edits $(ECO_PNR)/2_edits.tcl --report $(ECO_PNR)/2_spares.csv 2>&1 | tee $(ECO_PNR)/2_map.log
+	touch $@
+
+# Edit the 1.0.1 database and route the touched nets
+# The other wires are held, so a wire that blocks the new ones is only
+# released on the next attempt, three at most.
+$(ECO_ROUTE_STAMP): $(ECO_MAP_STAMP)
+	rm -f $(ECO_STAMPS)/3_route.* $(ECO_PNR)/3_released.txt
+	touch $(ECO_PNR)/3_released.txt
+	set -o pipefail; for attempt in 1 2 3; do \
+	    BASE_DB=$(PNR_DIR)/6_final.odb EDITS=$(ECO_PNR)/2_edits.tcl RELEASED_NETS=$(ECO_PNR)/3_released.txt \
+	        TOUCHED_NETS=$(ECO_PNR)/3_touched.txt EDIT_DB=$(ECO_PNR)/3_edit.odb EDIT_DEF=$(ECO_PNR)/3_edit.def \
+	        $(ECO_OPENROAD) eco/edit.tcl 2>&1 | tee $(ECO_PNR)/3_edit.log || exit 1; \
+	    BASE_DB=$(PNR_DIR)/6_final.odb EDIT_DEF=$(ECO_PNR)/3_edit.def TOUCHED_NETS=$(ECO_PNR)/3_touched.txt ROUTE_DRC=$(ECO_PNR)/3_route_drc.rpt \
+	        BLOCKING_NETS=$(ECO_PNR)/3_blocking.txt ROUTED_DB=$(ECO_PNR)/6_final.odb ROUTED_DEF=$(ECO_PNR)/6_final.def \
+	        /usr/bin/time -f "Step 3_route: %e s, %M KB" \
+	        $(ECO_OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_PNR)/3_route.log || exit 1; \
+	    grep -q "^Route: 0 violations" $(ECO_PNR)/3_route.log && break; \
+	    test -s $(ECO_PNR)/3_blocking.txt || exit 1; \
+	    cp $(ECO_PNR)/3_route.log $(ECO_PNR)/3_route.$$attempt.log; \
+	    { cat $(ECO_PNR)/3_released.txt; echo; cat $(ECO_PNR)/3_blocking.txt; } | sed '/^$$/d' | sort -u > $(ECO_PNR)/3_released.new; \
+	    mv $(ECO_PNR)/3_released.new $(ECO_PNR)/3_released.txt; \
+	done
+	grep -q "^Route: 0 violations" $(ECO_PNR)/3_route.log
+	touch $@
+
+# Stream the GDS as the release does
+$(ECO_GDS_STAMP): $(ECO_ROUTE_STAMP) $(TECH_STAMP)
+	rm -f $(ECO_STAMPS)/6_gds.*
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	    -rd design_name=makatite_mds \
+	    -rd in_def=$(ECO_PNR)/6_final.def \
+	    -rd in_files="$(CELL_GDS)" \
+	    -rd seal_file= \
+	    -rd layer_map= \
+	    -rd tech_file=$(TECH_DIR)/klayout/asap7.lyt \
+	    -rd out_file=$(ECO_GDS) \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_PNR)/6_gds.log
+	set -o pipefail; $(PYTHON_EXE) flow/gds_clear_dates.py $(ECO_GDS) 2>&1 | tee -a $(ECO_PNR)/6_gds.log
+	set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py $(ECO_GDS) 2>&1 | tee -a $(ECO_PNR)/6_gds.log
+	touch $@
+
+# Write the hand-off views of release 1.1
+# The release's own view scripts run on the ECO database, one session a
+# corner and one a mode.
+ECO_VIEW_SOURCES := $(VIEW_SOURCES) GNUmakefile eco
+$(ECO_VIEWS_STAMP): $(ECO_GDS_STAMP)
+	rm -f $(ECO_STAMPS)/7_views.*
+	rm -rf $(ECO_VIEW_DIR)
+	mkdir -p $(ECO_VIEW_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	    set -o pipefail; SDC_FILE=$(SDC_FILE) PNR_DIR=$(ECO_PNR) SIGNOFF_MODE=$(SIGNOFF_MODE) VIEW_DIR=$(ECO_VIEW_DIR) \
+	        VIEW_CORNER=$$corner openroad -no_init -exit flow/views.tcl 2>&1 | tee $(ECO_PNR)/7_views_$$corner.log || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+	    set -o pipefail; SDC_FILE=$(SDC_FILE) PNR_DIR=$(ECO_PNR) SIGNOFF_MODE=$(SIGNOFF_MODE) VIEW_DIR=$(ECO_VIEW_DIR) \
+	        VIEW_MODE=$$mode openroad -no_init -exit flow/views.tcl 2>&1 | tee $(ECO_PNR)/7_views_$$mode.log || exit 1; \
+	done
+	set -o pipefail; PNR_DIR=$(ECO_PNR) VIEW_DIR=$(ECO_VIEW_DIR) openroad -no_init -exit scripts/scan_chain_list.tcl 2>&1 \
+	    | tee $(ECO_PNR)/7_views_scan_chains.log
+	cp $(ECO_GDS) $(ECO_VIEW_DIR)/makatite_mds.gds
+	commit=$$(git log -1 --format=%h -- $(ECO_VIEW_SOURCES) 2>/dev/null); \
+	git diff --quiet HEAD -- $(ECO_VIEW_SOURCES) 2>/dev/null || commit="$${commit:-unknown}-modified"; \
+	for view in $(RELEASE_VIEWS); do \
+	    case $$view in *.lib) open='/*'; close=' */';; *) open='#'; close='';; esac; \
+	    { echo "$$open Generated by make eco-views for release 1.1, committed by make release-views-1.1, at commit $$commit. Do not edit.$$close"; \
+	      cat $(ECO_VIEW_DIR)/$$view; } > $(ECO_VIEW_DIR)/$$view.headed && mv $(ECO_VIEW_DIR)/$$view.headed $(ECO_VIEW_DIR)/$$view || exit 1; \
+	done
+	touch $@
+
+# Copy the 1.1 views from the build
+release-views-1.1: $(ECO_VIEWS_STAMP)
+	mkdir -p $(ECO_RELEASE_DIR)
+	cd $(ECO_VIEW_DIR) && cp $(RELEASE_VIEWS) $(CURDIR)/$(ECO_RELEASE_DIR)/
+
+# Sign off release 1.1 with its own checks
+# The project's scripts read the ECO database, GDS and views, and write
+# beside them. Their reset check reads the released RTL, so it runs once
+# more on the patched copy.
+eco-signoff: $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP)
+	status=0; signoff run $(SIGNOFF_CONFIG) -D release=1.1 || status=1; \
+	$(MAKE) --no-print-directory own-checks DB=$(ECO_PNR)/6_final.odb GDS=$(ECO_GDS) \
+	    CHECKS_DIR=$(ECO_CHECKS_DIR) VIEW_DIR=$(ECO_VIEW_DIR) || status=1; \
+	set -o pipefail; $(PYTHON_EXE) scripts/reset_x_sim.py --root $(ECO_SRC) --work $(ECO_CHECKS_DIR)/reset_x_sim_patched \
+	    2>&1 | tee $(ECO_CHECKS_DIR)/reset_x_sim_patched.log || status=1; \
+	exit $$status
+
+# Sign off both releases
+# This recipe takes the place of Makefile's, which signs off 1.0.1 alone, so
+# make warns that it overrides it.
+signoff: $(GDS_STAMP) $(VIEWS_STAMP) $(FLOORPLAN_PICTURE_STAMP) $(ROUTED_PICTURE_STAMP) $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP)
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks DB=$(PNR_DIR)/6_final.odb GDS=$(FINAL_GDS) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
