@@ -83,10 +83,10 @@ index 3b498f6..30217de 100644
          end
 diff --git a/tb/mds_saturate_tb.sv b/tb/mds_saturate_tb.sv
 new file mode 100644
-index 0000000..e9689b4
+index 0000000..8f389b2
 --- /dev/null
 +++ b/tb/mds_saturate_tb.sv
-@@ -0,0 +1,523 @@
+@@ -0,0 +1,547 @@
 +// Drop counter saturation testbench
 +
 +`timescale 1ns/1ps
@@ -578,6 +578,29 @@ index 0000000..e9689b4
 +    // Main
 +    //------------------------------------------------------------------
 +
++    // Clear the saturated counters by a core reset
++    // A control reset alone leaves the status counters as they are.
++    task automatic test_resets();
++        note("resets: a control reset keeps the saturated counters, a core reset clears them");
++        @(negedge ctrl_clk);
++        ctrl_rst_n = 1'b0;
++        repeat (8) @(negedge ctrl_clk);
++        ctrl_rst_n = 1'b1;
++        repeat (8) @(negedge ctrl_clk);
++        expect_register(TRACK_DROPS, "TRACK_DROPS", TOP, "after a control reset alone");
++        expect_register(RUN_DROPS, "RUN_DROPS", TOP, "after a control reset alone");
++        expect_register(RECORD_DROPS, "RECORD_DROPS", TOP, "after a control reset alone");
++        @(negedge core_clk);
++        core_rst_n = 1'b0;
++        repeat (8) @(negedge core_clk);
++        core_rst_n = 1'b1;
++        repeat (8) @(negedge core_clk);
++        wait_idle("core reset");
++        expect_register(TRACK_DROPS, "TRACK_DROPS", 32'd0, "after a core reset");
++        expect_register(RUN_DROPS, "RUN_DROPS", 32'd0, "after a core reset");
++        expect_register(RECORD_DROPS, "RECORD_DROPS", 32'd0, "after a core reset");
++    endtask
++
 +    initial begin : main
 +        $timeformat(-9, 3, " ns", 0);
 +        note("reset all three domains");
@@ -599,6 +622,7 @@ index 0000000..e9689b4
 +        test_record_drops();
 +        test_track_drops();
 +        test_other_counters_wrap();
++        test_resets();
 +
 +        if (failures == 0) begin
 +            $display("PASS saturate %0d/%0d checks", checks, checks);

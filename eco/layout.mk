@@ -10,7 +10,7 @@ ECO_RELEASE_DIR := views/1.1
 ECO_OPENROAD    := openroad -no_init -no_splash -exit
 
 # Stamp each step by its inputs and the released database
-ECO_CHANGED_HASH := $(call stage_hash,$(SYNTH_HASH) $(ECO_SYNTH_HASH),eco/changed_registers.tcl)
+ECO_CHANGED_HASH := $(call stage_hash,$(SYNTH_HASH) $(ECO_SYNTH_HASH),eco/changed_registers.py eco/map_spares.py)
 ECO_CONES_HASH   := $(call stage_hash,$(FINISH_HASH),eco/cone_dump.tcl $(ECO_COUNTERS))
 ECO_MAP_HASH     := $(call stage_hash,$(ECO_CHANGED_HASH) $(ECO_CONES_HASH),eco/map_spares.py)
 ECO_ROUTE_HASH   := $(call stage_hash,$(ECO_MAP_HASH),eco/edit.tcl eco/route.tcl eco/layout.mk)
@@ -33,14 +33,14 @@ eco-views: $(ECO_VIEWS_STAMP)
 eco-layout: $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP)
 
 # Find the registers whose next state the patch changes
-# Yosys pairs the released and the patched synthesis register by register,
-# and every register that it cannot prove equal is listed.
+# Both syntheses are simulated from the same register states and inputs,
+# and every register whose next state differs is listed. A proof of the
+# final netlist against the patched synthesis is sign-off's equiv check.
 $(ECO_CHANGED_STAMP): $(SYNTH_STAMP) $(ECO_SYNTH_STAMP)
 	mkdir -p $(ECO_STAMPS)
 	rm -f $(ECO_STAMPS)/0_changed.*
-	BASE_NETLIST=$(RELEASE_NETLIST) PATCHED_NETLIST=$(ECO_SYNTH_DIR)/makatite_mds.v \
-	    UNPROVEN=$(ECO_PNR)/0_unproven.txt /usr/bin/time -f "Step 0_changed: %e s, %M KB" \
-	    yosys -q -l $(ECO_PNR)/0_changed.log -c eco/changed_registers.tcl
+	set -o pipefail; $(PYTHON_EXE) eco/changed_registers.py $(RELEASE_NETLIST) $(ECO_SYNTH_DIR)/makatite_mds.v \
+	    --library $(PLATFORM_DIR)/lib/NLDM --output $(ECO_PNR)/0_changed.txt 2>&1 | tee $(ECO_PNR)/0_changed.log
 	touch $@
 
 # Write the cones of the changed registers and the spares
@@ -56,7 +56,7 @@ $(ECO_CONES_STAMP): $(FINISH_STAMP)
 $(ECO_MAP_STAMP): $(ECO_CHANGED_STAMP) $(ECO_CONES_STAMP)
 	rm -f $(ECO_STAMPS)/2_map.*
 	set -o pipefail; $(PYTHON_EXE) eco/map_spares.py --cones $(ECO_PNR)/1_cones.txt --counters $(ECO_COUNTERS) \
-	    --changed $(ECO_PNR)/0_unproven.txt --library $(PLATFORM_DIR)/lib/NLDM \
+	    --changed $(ECO_PNR)/0_changed.txt --library $(PLATFORM_DIR)/lib/NLDM \
 	    --edits $(ECO_PNR)/2_edits.tcl --report $(ECO_PNR)/2_spares.csv 2>&1 | tee $(ECO_PNR)/2_map.log
 	touch $@
 

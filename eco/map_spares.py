@@ -287,7 +287,7 @@ def saturate_step(design, functions, patch, counter, registers, step_register, p
     bits = [patterns.bits(0.5) for _ in registers]
     for index, register in enumerate(registers):
         values[design.pin_net(register, "QN")] = ~bits[index] & MASK
-    for net in sources:
+    for net in sorted(sources):
         if net not in values:
             values[net] = patterns.bits(0.5)
     step = ~values[step_net] & MASK
@@ -353,7 +353,7 @@ def saturate_add(design, functions, patch, counter, registers, operand, patterns
         values[design.pin_net(register, "QN")] = ~bits[index] & MASK
     for index, register in enumerate(operands):
         values[design.pin_net(register, "QN")] = ~operand_bits[index] & MASK
-    for net in sources:
+    for net in sorted(sources):
         if net not in values:
             values[net] = patterns.bits(0.5)
     result = simulate(design, functions, values, [design.pin_net(r, "D") for r in registers])
@@ -528,7 +528,7 @@ def check_patch(design, functions, patch, placed, counters, patterns):
         values = dict(ties)
         near_top = patterns.bits(0.5)
         bits = [patterns.bits(0.5) | (near_top if index >= 3 else 0) for index in range(32)]
-        for net in sources:
+        for net in sorted(sources):
             if net not in values:
                 values[net] = patterns.bits(0.5)
         for index, register in enumerate(registers):
@@ -582,8 +582,7 @@ def main():
 
     # The counters must be exactly the registers that the patch changes
     changed = defaultdict(set)
-    for match in re.finditer(r"\\?([^\s\\]+?)\.IQN_gold", open(args.changed).read()):
-        name = match.group(1)
+    for name in open(args.changed).read().split():
         changed[re.sub(r"\[\d+\]$", "", name)].add(name)
     listed = [line.split()[0] for line in open(args.counters) if line.split() and not line.startswith("#")]
     print("map_spares: the patch changes " + ", ".join(f"{base} ({len(bits)} bits)" for base, bits in sorted(changed.items())))

@@ -85,9 +85,15 @@ foreach {layer adjustment} $::route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations $::congestion_iterations -verbose
+
+# Stop early on a violation against a held wire
+# The router cannot move a held wire, so such a violation stays through
+# every later iteration (five of them through 64 on the first attempt).
+# The wire is released for the next attempt instead.
+set eco_end_iterations 16
 detailed_route \
     -output_drc $::env(ROUTE_DRC) \
-    -droute_end_iter $::droute_end_iterations \
+    -droute_end_iter $eco_end_iterations \
     -verbose 1
 set violations [detailed_route_num_drvs]
 puts "Route: $violations violations after the ECO route"

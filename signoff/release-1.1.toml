@@ -9,8 +9,41 @@ synth = "build/eco/synth/makatite_mds.v"
 odb = "build/eco/pnr/6_final.odb"
 gds = "build/eco/pnr/6_final.gds"
 
-# Frozen cells and ECO goals
-# The physical ECO adds its [frozen] table and [[goal]] entries here.
+# metal-only ECO on the routed 1.0.1 database
+[frozen]
+start = "build/pnr/6_final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# the ECO uses spares in place, so no cell is added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# touched nets of the spare edits and the blocking wires the route released
+[[goal]]
+figure = "nets_rerouted"
+max = 181
+
+# setup within 5 ps and hold within 1 ps of release 1.0.1 (run R2)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0315
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0011
 
 # committed release views against the ones just built
 [[rebuilt]]
