@@ -186,3 +186,128 @@ command, and M-1 by its mutants check.
        it as its one survivor (19 of 20 control mutants caught). Its own
        test for RAM reads that no output uses, which sets such a mutant
        aside, stopped undecided at its 15 s processor-time limit.
+
+Release 1.1 review
+------------------
+
+The change of release 1.1 (TRACK_DROPS, RUN_DROPS and RECORD_DROPS stop at
+0xFFFFFFFF, as a metal-only ECO on the 1.0.1 database) was reviewed before
+the patch was written by one reader who had only the interface
+specification, the implementation plan and the text of the change. Each
+finding below (E-1 to E-12) is covered by the test, run or check in the
+last column. The saturation testbench is ``tb/mds_saturate_tb.sv`` of the
+patched copy (``make eco-saturate``), and the spare mapping is
+``eco/map_spares.py``, which simulates the patched cones of the 1.0.1
+database against the saturating count before it writes any edit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Forcing only the low byte of RECORD_DROPS on an overflow leaves the
+       upper 24 bits to wrap, so 0xFFFFFF80 + 128 would read 0x000000FF. An
+       all-ones test of the new value would also stop 0xFFFFFEFF + 1 early.
+     - serious
+     - The RTL takes a 33-bit sum and selects all ones on its carry. In the
+       ECO the carry out of the low byte is ANDed with "upper 24 bits of the
+       register not all ones" before it reaches the upper bits, and the low
+       byte is forced to ones only when that carry meets all-ones upper
+       bits. The test reads the register, not the sum.
+     - Saturation testbench (steps of 20 and 128 across the top, a step
+       that ends on it, a step below it), the mapping's simulation of
+       every RECORD_DROPS bit, sign-off ``equiv`` and ``rtl``.
+   * - E-2
+     - One spare cluster of 16 gates cannot carry RECORD_DROPS, and the
+       clusters are placed by register groups, not one for each counter.
+     - serious
+     - Each gate takes the nearest free spare that can serve it, by query,
+       within 40 um. The run record lists the gates and clusters that each
+       counter uses.
+     - Run record of release 1.1 (spare table), sign-off ``frozen`` with no
+       cell added, removed, moved or resized.
+   * - E-3
+     - A saturation gate after the OR with reset, on the event nets or on a
+       shared clock gate would stop the reset, the dropping itself or the
+       other counters.
+     - serious
+     - The gated step enters only cells that feed the counter alone, and the
+       step register still drives the dropping logic and the clock gate as
+       before. The RECORD_DROPS force is qualified by "not in reset", so a
+       reset still wins.
+     - Saturation testbench (drops go on at the top, a core reset clears
+       the counters, a control reset alone does not), the mapping's check
+       that each entry cell feeds the counter alone, sign-off ``equiv``
+       (every other register as in the patched synthesis).
+   * - E-4
+     - RUN_DROPS might add more than one at a time.
+     - minor
+     - RUN_DROPS adds one in a cycle with a valid event past 128 runs. The
+       mapping checks by simulation that the counter holds or adds exactly
+       one, and stops otherwise.
+     - Mapping log (``count by one`` line), saturation testbench (two drops
+       from 0xFFFFFFFE).
+   * - E-5
+     - The interface specification still says that counters wrap.
+     - serious
+     - The interface specification, Counter limits, gives each counter's
+       step and behaviour at the top, and that 1.0 and 1.0.1 wrapped.
+     - Interface specification, Registers and Counter limits.
+   * - E-6
+     - Firmware that subtracts two reads sees no new drops once a counter is
+       at the top, and cannot tell 1.1 from 1.0.1 by a register.
+     - minor
+     - The interface specification tells firmware to treat 0xFFFFFFFF as
+       overflowed, to reset the core between passes, and to tell the
+       releases apart by the chip revision.
+     - Interface specification, Counter limits.
+   * - E-7
+     - Saturating the read-back multiplexer instead of the counter would
+       show 0xFFFFFFFF while the count wraps inside.
+     - serious
+     - The counter registers themselves saturate, and the read-back path is
+       unchanged. There is one copy of each counter.
+     - Saturation testbench (every check reads through AXI4-Lite),
+       ``eco/changed_registers.py`` (only the 96 counter registers change).
+   * - E-8
+     - No port reaches 2^32 drops in a simulation of useful length.
+     - serious
+     - The saturation testbench preloads the counters inside the design,
+       which the sign-off testbench may not do, so it runs in
+       ``make eco-function`` and CI.
+     - Saturation testbench, 37 checks, failing 15 of them on the released
+       RTL. A formal proof of the RTL's next-state rule and a gate-level
+       run loaded through the scan chains were not written.
+   * - E-9
+     - Weak spare gates and long wires could break setup, slew or the 2.1 ps
+       of hold at FF, and a metal-only ECO cannot add buffers.
+     - serious
+     - Sign-off times the extracted ECO database at every corner in both
+       modes, with goals on setup and hold against 1.0.1.
+     - Sign-off ``slack``, ``electrical`` and ``goals`` of release 1.1.
+   * - E-10
+     - The new gates sit in capture paths that the 1.0.1 test patterns do
+       not cover.
+     - minor
+     - No register is added and the chains are unchanged.
+     - Scan shift check on the ECO database. ATPG is not part of this
+       project, so the coverage of the new gates is not measured.
+   * - E-11
+     - The placed-design check of the spares fails once spares are used,
+       and a rebuild from the patched RTL would re-place the block.
+     - minor
+     - The spare check stays on the 1.0.1 placement, where it holds. The
+       ECO is its own scripted stage that starts from the 1.0.1 database.
+     - Sign-off ``frozen`` (base layers, ports, pins, outline and clock tree
+       as in 1.0.1), two clean builds with equal ECO products.
+   * - E-12
+     - The integrator needs to know what 1.1 changes.
+     - minor
+     - The integration notes list what release 1.1 changes and which views
+       belong to it.
+     - Integration notes, Release 1.1.

@@ -424,3 +424,12 @@ RECORDS_SENT        1            wraps from 0xFFFFFFFF to 0
 Releases 1.0 and 1.0.1 wrapped every counter, the three drop counters
 included, so a drop count read from those releases is exact only modulo
 2^32.
+
+A drop counter that reads 0xFFFFFFFF has overflowed, and you cannot tell
+from it how many more drops followed. Read it as "at least 4,294,967,295
+since the last core reset". A count taken as the difference of two reads
+stops growing once the counter is at the top, so test for 0xFFFFFFFF before
+you subtract. Only a core reset clears the drop counters (a control reset
+leaves them as they are), so reset the core between certification passes.
+ID reads the same in every release, so tell release 1.1 from 1.0.1 by the
+chip's revision.

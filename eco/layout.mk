@@ -16,6 +16,7 @@ ECO_MAP_HASH     := $(call stage_hash,$(ECO_CHANGED_HASH) $(ECO_CONES_HASH),eco/
 ECO_ROUTE_HASH   := $(call stage_hash,$(ECO_MAP_HASH),eco/edit.tcl eco/route.tcl eco/layout.mk)
 ECO_GDS_HASH     := $(call stage_hash,$(ECO_ROUTE_HASH) $(GDS_HASH),flow/gds_clear_dates.py scripts/gds_layers.py)
 ECO_VIEWS_HASH   := $(call stage_hash,$(ECO_GDS_HASH) $(VIEWS_HASH),flow/views.tcl scripts/scan_chain_list.tcl)
+ECO_PICTURE_HASH := $(call stage_hash,$(ECO_ROUTE_HASH),eco/picture_shapes.tcl eco/picture.py)
 
 ECO_CHANGED_STAMP := $(ECO_STAMPS)/0_changed.$(ECO_CHANGED_HASH)
 ECO_CONES_STAMP   := $(ECO_STAMPS)/1_cones.$(ECO_CONES_HASH)
@@ -23,14 +24,16 @@ ECO_MAP_STAMP     := $(ECO_STAMPS)/2_map.$(ECO_MAP_HASH)
 ECO_ROUTE_STAMP   := $(ECO_STAMPS)/3_route.$(ECO_ROUTE_HASH)
 ECO_GDS_STAMP     := $(ECO_STAMPS)/6_gds.$(ECO_GDS_HASH)
 ECO_VIEWS_STAMP   := $(ECO_STAMPS)/7_views.$(ECO_VIEWS_HASH)
+ECO_PICTURE_STAMP := $(ECO_STAMPS)/8_picture.$(ECO_PICTURE_HASH)
 
-.PHONY: eco-changed eco-map eco-route eco-gds eco-views eco-layout eco-signoff release-views-1.1
+.PHONY: eco-changed eco-map eco-route eco-gds eco-views eco-picture eco-layout eco-signoff release-views-1.1
 eco-changed: $(ECO_CHANGED_STAMP)
 eco-map: $(ECO_MAP_STAMP)
 eco-route: $(ECO_ROUTE_STAMP)
 eco-gds: $(ECO_GDS_STAMP)
 eco-views: $(ECO_VIEWS_STAMP)
-eco-layout: $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP)
+eco-picture: $(ECO_PICTURE_STAMP)
+eco-layout: $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP) $(ECO_PICTURE_STAMP)
 
 # Find the registers whose next state the patch changes
 # Both syntheses are simulated from the same register states and inputs,
@@ -62,15 +65,16 @@ $(ECO_MAP_STAMP): $(ECO_CHANGED_STAMP) $(ECO_CONES_STAMP)
 
 # Edit the 1.0.1 database and route the touched nets
 # The other wires are held, so a wire that blocks the new ones is only
-# released on the next attempt, three at most.
+# released on the next attempt, four at most.
 $(ECO_ROUTE_STAMP): $(ECO_MAP_STAMP)
 	rm -f $(ECO_STAMPS)/3_route.* $(ECO_PNR)/3_released.txt
 	touch $(ECO_PNR)/3_released.txt
-	set -o pipefail; for attempt in 1 2 3; do \
+	set -o pipefail; for attempt in 1 2 3 4; do \
 	    BASE_DB=$(PNR_DIR)/6_final.odb EDITS=$(ECO_PNR)/2_edits.tcl RELEASED_NETS=$(ECO_PNR)/3_released.txt \
 	        TOUCHED_NETS=$(ECO_PNR)/3_touched.txt EDIT_DB=$(ECO_PNR)/3_edit.odb EDIT_DEF=$(ECO_PNR)/3_edit.def \
 	        $(ECO_OPENROAD) eco/edit.tcl 2>&1 | tee $(ECO_PNR)/3_edit.log || exit 1; \
 	    BASE_DB=$(PNR_DIR)/6_final.odb EDIT_DEF=$(ECO_PNR)/3_edit.def TOUCHED_NETS=$(ECO_PNR)/3_touched.txt ROUTE_DRC=$(ECO_PNR)/3_route_drc.rpt \
+	        CHECK_DRC=$(ECO_PNR)/3_check_drc.rpt \
 	        BLOCKING_NETS=$(ECO_PNR)/3_blocking.txt ROUTED_DB=$(ECO_PNR)/6_final.odb ROUTED_DEF=$(ECO_PNR)/6_final.def \
 	        /usr/bin/time -f "Step 3_route: %e s, %M KB" \
 	        $(ECO_OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_PNR)/3_route.log || exit 1; \
@@ -127,6 +131,16 @@ $(ECO_VIEWS_STAMP): $(ECO_GDS_STAMP)
 	done
 	touch $@
 
+# Draw the used spares and the new wires around the changed registers
+$(ECO_PICTURE_STAMP): $(ECO_ROUTE_STAMP)
+	rm -f $(ECO_STAMPS)/8_picture.*
+	set -o pipefail; ECO_DB=$(ECO_PNR)/6_final.odb TOUCHED_NETS=$(ECO_PNR)/3_touched.txt SHAPES=$(ECO_PNR)/8_picture_shapes.txt \
+	    CHANGED_REGISTERS="$$(awk '!/^#/ && NF {print $$1}' $(ECO_COUNTERS))" \
+	    $(ECO_OPENROAD) eco/picture_shapes.tcl 2>&1 | tee $(ECO_PNR)/8_picture.log
+	set -o pipefail; $(PYTHON_EXE) eco/picture.py $(ECO_PNR)/8_picture_shapes.txt $(ECO_PNR)/eco.png 2>&1 \
+	    | tee -a $(ECO_PNR)/8_picture.log
+	touch $@
+
 # Copy the 1.1 views from the build
 release-views-1.1: $(ECO_VIEWS_STAMP)
 	mkdir -p $(ECO_RELEASE_DIR)
@@ -136,7 +150,7 @@ release-views-1.1: $(ECO_VIEWS_STAMP)
 # The project's scripts read the ECO database, GDS and views, and write
 # beside them. Their reset check reads the released RTL, so it runs once
 # more on the patched copy.
-eco-signoff: $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP)
+eco-signoff: $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP) $(ECO_PICTURE_STAMP)
 	status=0; signoff run $(SIGNOFF_CONFIG) -D release=1.1 || status=1; \
 	$(MAKE) --no-print-directory own-checks DB=$(ECO_PNR)/6_final.odb GDS=$(ECO_GDS) \
 	    CHECKS_DIR=$(ECO_CHECKS_DIR) VIEW_DIR=$(ECO_VIEW_DIR) || status=1; \
@@ -147,7 +161,8 @@ eco-signoff: $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP)
 # Sign off both releases
 # This recipe takes the place of Makefile's, which signs off 1.0.1 alone, so
 # make warns that it overrides it.
-signoff: $(GDS_STAMP) $(VIEWS_STAMP) $(FLOORPLAN_PICTURE_STAMP) $(ROUTED_PICTURE_STAMP) $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP)
+signoff: $(GDS_STAMP) $(VIEWS_STAMP) $(FLOORPLAN_PICTURE_STAMP) $(ROUTED_PICTURE_STAMP) \
+         $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP) $(ECO_PICTURE_STAMP)
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks DB=$(PNR_DIR)/6_final.odb GDS=$(FINAL_GDS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \

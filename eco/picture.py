@@ -41,13 +41,14 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 index = view.load_layout(path, True)
+view.max_hier()
 view.clear_layers()
 for name, (number, colour) in styles.items():
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0@{index + 1}"
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 0 if name in ("cell", "spare", "register", "used") else 1
+    properties.dither_pattern = 1 if name in ("cell", "spare") else 0
     properties.name = name
     view.insert_layer(view.end_layers(), properties)
 margin = int(arguments.margin * 1000)

@@ -13,7 +13,7 @@ proc box_line {kind box {layer ""}} {
 }
 
 # Cells by their part in the ECO
-# A used spare is no longer DoNotTouch.
+# A used spare drives a net.
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
@@ -22,7 +22,12 @@ foreach inst [$block getInsts] {
     }
     set base [regsub {\[[0-9]+\]$} [string map {\\ ""} $name] ""]
     if {[string match spare_* $name] && ![string match *_tie $name]} {
-        set kind [expr {[$inst isDoNotTouch] ? "spare" : "used"}]
+        set kind spare
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set kind used
+            }
+        }
     } elseif {$base in $::env(CHANGED_REGISTERS)} {
         set kind register
     } else {

@@ -96,7 +96,7 @@ detailed_route \
     -droute_end_iter $eco_end_iterations \
     -verbose 1
 set violations [detailed_route_num_drvs]
-puts "Route: $violations violations after the ECO route"
+puts "ECO route: $violations router violations"
 
 # Put the held wires back
 foreach net [$block getNets] {
@@ -114,25 +114,58 @@ foreach net [$block getNets] {
 if {[array size saved]} {
     error "ECO route: [array size saved] held wires lost their nets"
 }
+# Check the routing with every wire back in place
+# The router did not hold its corner spacing rules against the held wires,
+# so four corner spacing errors between new and held wires reached sign-off
+# (run X1). The router's own check on the restored database finds them.
+drt::check_drc -output_file $::env(CHECK_DRC)
+
 # Name the held nets in the violations left
-# Make releases them for the next attempt.
+# Make releases them for the next attempt. A violation of a touched net on
+# its own was also in the 1.0.1 database's check, so it is left alone.
+proc violation_nets {report} {
+    set violations {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*srcs:} $line]} {
+            set nets {}
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                lappend nets $name
+            }
+            lappend violations $nets
+        }
+    }
+    close $file
+    return $violations
+}
 set blocking {}
-set file [open $::env(ROUTE_DRC)]
-foreach line [split [read $file] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} {
+set crossing 0
+foreach nets [concat [violation_nets $::env(ROUTE_DRC)] [violation_nets $::env(CHECK_DRC)]] {
+    set held {}
+    set new 0
+    foreach name $nets {
+        if {$name in $touched} {
+            set new 1
+        } else {
+            lappend held $name
+        }
+    }
+    if {!$new || ![llength $held]} {
         continue
     }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        if {$name ni $touched && $name ni $blocking} {
+    incr crossing
+    foreach name $held {
+        if {$name ni $blocking} {
             lappend blocking $name
         }
     }
 }
-close $file
 set file [open $::env(BLOCKING_NETS) w]
 puts -nonewline $file [join $blocking "\n"]
 close $file
-if {$violations > 0} {
+puts "Route: [expr {$violations + $crossing}] violations after the ECO route,\
+    $crossing of them between touched and held nets"
+if {[llength $blocking]} {
     puts "ECO route: held nets in the violations: $blocking"
 }
 
