@@ -13,7 +13,7 @@ ECO_OPENROAD    := openroad -no_init -no_splash -exit
 ECO_CHANGED_HASH := $(call stage_hash,$(SYNTH_HASH) $(ECO_SYNTH_HASH),eco/changed_registers.py eco/map_spares.py)
 ECO_CONES_HASH   := $(call stage_hash,$(FINISH_HASH),eco/cone_dump.tcl $(ECO_COUNTERS))
 ECO_MAP_HASH     := $(call stage_hash,$(ECO_CHANGED_HASH) $(ECO_CONES_HASH),eco/map_spares.py)
-ECO_ROUTE_HASH   := $(call stage_hash,$(ECO_MAP_HASH),eco/edit.tcl eco/route.tcl eco/layout.mk)
+ECO_ROUTE_HASH   := $(call stage_hash,$(ECO_MAP_HASH),eco/edit.tcl eco/route.tcl eco/check_route.tcl eco/layout.mk)
 ECO_GDS_HASH     := $(call stage_hash,$(ECO_ROUTE_HASH) $(GDS_HASH),flow/gds_clear_dates.py scripts/gds_layers.py)
 ECO_VIEWS_HASH   := $(call stage_hash,$(ECO_GDS_HASH) $(VIEWS_HASH),flow/views.tcl scripts/scan_chain_list.tcl)
 ECO_PICTURE_HASH := $(call stage_hash,$(ECO_ROUTE_HASH),eco/picture_shapes.tcl eco/picture.py)
@@ -65,26 +65,29 @@ $(ECO_MAP_STAMP): $(ECO_CHANGED_STAMP) $(ECO_CONES_STAMP)
 
 # Edit the 1.0.1 database and route the touched nets
 # The other wires are held, so a wire that blocks the new ones is only
-# released on the next attempt, four at most.
+# released on the next attempt, six at most.
 $(ECO_ROUTE_STAMP): $(ECO_MAP_STAMP)
 	rm -f $(ECO_STAMPS)/3_route.* $(ECO_PNR)/3_released.txt
 	touch $(ECO_PNR)/3_released.txt
-	set -o pipefail; for attempt in 1 2 3 4; do \
+	set -o pipefail; for attempt in 1 2 3 4 5 6; do \
 	    BASE_DB=$(PNR_DIR)/6_final.odb EDITS=$(ECO_PNR)/2_edits.tcl RELEASED_NETS=$(ECO_PNR)/3_released.txt \
 	        TOUCHED_NETS=$(ECO_PNR)/3_touched.txt EDIT_DB=$(ECO_PNR)/3_edit.odb EDIT_DEF=$(ECO_PNR)/3_edit.def \
 	        $(ECO_OPENROAD) eco/edit.tcl 2>&1 | tee $(ECO_PNR)/3_edit.log || exit 1; \
-	    BASE_DB=$(PNR_DIR)/6_final.odb EDIT_DEF=$(ECO_PNR)/3_edit.def TOUCHED_NETS=$(ECO_PNR)/3_touched.txt ROUTE_DRC=$(ECO_PNR)/3_route_drc.rpt \
-	        CHECK_DRC=$(ECO_PNR)/3_check_drc.rpt \
-	        BLOCKING_NETS=$(ECO_PNR)/3_blocking.txt ROUTED_DB=$(ECO_PNR)/6_final.odb ROUTED_DEF=$(ECO_PNR)/6_final.def \
+	    BASE_DB=$(PNR_DIR)/6_final.odb EDIT_DEF=$(ECO_PNR)/3_edit.def TOUCHED_NETS=$(ECO_PNR)/3_touched.txt \
+	        ROUTE_DRC=$(ECO_PNR)/3_route_drc.rpt ROUTED_DB=$(ECO_PNR)/6_final.odb ROUTED_DEF=$(ECO_PNR)/6_final.def \
 	        /usr/bin/time -f "Step 3_route: %e s, %M KB" \
 	        $(ECO_OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_PNR)/3_route.log || exit 1; \
-	    grep -q "^Route: 0 violations" $(ECO_PNR)/3_route.log && break; \
+	    ROUTED_DB=$(ECO_PNR)/6_final.odb TOUCHED_NETS=$(ECO_PNR)/3_touched.txt ROUTE_DRC=$(ECO_PNR)/3_route_drc.rpt \
+	        CHECK_DRC=$(ECO_PNR)/3_check_drc.rpt BLOCKING_NETS=$(ECO_PNR)/3_blocking.txt \
+	        $(ECO_OPENROAD) eco/check_route.tcl 2>&1 | tee $(ECO_PNR)/3_check.log || exit 1; \
+	    grep -q "^Route: 0 violations" $(ECO_PNR)/3_check.log && break; \
 	    test -s $(ECO_PNR)/3_blocking.txt || exit 1; \
 	    cp $(ECO_PNR)/3_route.log $(ECO_PNR)/3_route.$$attempt.log; \
+	    cp $(ECO_PNR)/3_check.log $(ECO_PNR)/3_check.$$attempt.log; \
 	    { cat $(ECO_PNR)/3_released.txt; echo; cat $(ECO_PNR)/3_blocking.txt; } | sed '/^$$/d' | sort -u > $(ECO_PNR)/3_released.new; \
 	    mv $(ECO_PNR)/3_released.new $(ECO_PNR)/3_released.txt; \
 	done
-	grep -q "^Route: 0 violations" $(ECO_PNR)/3_route.log
+	grep -q "^Route: 0 violations" $(ECO_PNR)/3_check.log
 	touch $@
 
 # Stream the GDS as the release does

@@ -114,60 +114,6 @@ foreach net [$block getNets] {
 if {[array size saved]} {
     error "ECO route: [array size saved] held wires lost their nets"
 }
-# Check the routing with every wire back in place
-# The router did not hold its corner spacing rules against the held wires,
-# so four corner spacing errors between new and held wires reached sign-off
-# (run X1). The router's own check on the restored database finds them.
-drt::check_drc -output_file $::env(CHECK_DRC)
-
-# Name the held nets in the violations left
-# Make releases them for the next attempt. A violation of a touched net on
-# its own was also in the 1.0.1 database's check, so it is left alone.
-proc violation_nets {report} {
-    set violations {}
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        if {[regexp {^\s*srcs:} $line]} {
-            set nets {}
-            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-                lappend nets $name
-            }
-            lappend violations $nets
-        }
-    }
-    close $file
-    return $violations
-}
-set blocking {}
-set crossing 0
-foreach nets [concat [violation_nets $::env(ROUTE_DRC)] [violation_nets $::env(CHECK_DRC)]] {
-    set held {}
-    set new 0
-    foreach name $nets {
-        if {$name in $touched} {
-            set new 1
-        } else {
-            lappend held $name
-        }
-    }
-    if {!$new || ![llength $held]} {
-        continue
-    }
-    incr crossing
-    foreach name $held {
-        if {$name ni $blocking} {
-            lappend blocking $name
-        }
-    }
-}
-set file [open $::env(BLOCKING_NETS) w]
-puts -nonewline $file [join $blocking "\n"]
-close $file
-puts "Route: [expr {$violations + $crossing}] violations after the ECO route,\
-    $crossing of them between touched and held nets"
-if {[llength $blocking]} {
-    puts "ECO route: held nets in the violations: $blocking"
-}
 
 write_db $::env(ROUTED_DB)
 write_def $::env(ROUTED_DEF)

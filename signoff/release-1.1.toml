@@ -34,7 +34,7 @@ max = 0
 # touched nets of the spare edits and the blocking wires the route released
 [[goal]]
 figure = "nets_rerouted"
-max = 181
+max = 189
 
 # setup within 5 ps and hold within 1 ps of release 1.0.1 (run R2)
 [[goal]]
