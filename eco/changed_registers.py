@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Registers whose next state a patch changes"""
+# Registers whose next state a patch changes
 
 import argparse
 import itertools

@@ -65,7 +65,8 @@ $(ECO_MAP_STAMP): $(ECO_CHANGED_STAMP) $(ECO_CONES_STAMP)
 
 # Edit the 1.0.1 database and route the touched nets
 # The other wires are held, so a wire that blocks the new ones is only
-# released on the next attempt, six at most.
+# released on the next attempt, six at most. The scan chains are those of
+# 1.0.1, so their list goes beside the database for the scan check.
 $(ECO_ROUTE_STAMP): $(ECO_MAP_STAMP)
 	rm -f $(ECO_STAMPS)/3_route.* $(ECO_PNR)/3_released.txt
 	touch $(ECO_PNR)/3_released.txt
@@ -88,6 +89,7 @@ $(ECO_ROUTE_STAMP): $(ECO_MAP_STAMP)
 	    mv $(ECO_PNR)/3_released.new $(ECO_PNR)/3_released.txt; \
 	done
 	grep -q "^Route: 0 violations" $(ECO_PNR)/3_check.log
+	cp $(PNR_DIR)/scan_chains.txt $(ECO_PNR)/scan_chains.txt
 	touch $@
 
 # Stream the GDS as the release does
