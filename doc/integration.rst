@@ -326,3 +326,29 @@ it leaves out glitch power. Hold inside a block can read a few picoseconds
 worse in flat chip timing than in the block alone, and the block keeps only
 2.1 ps at FF (run R2). Time the chip flat with the block's netlist and SPEF
 at the fast corner before you rely on the Liberty view's hold figures.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one thing at the registers: TRACK_DROPS, RUN_DROPS and
+RECORD_DROPS stop at 0xFFFFFFFF instead of wrapping (interface
+specification, Counter limits). Every other register, every port, the
+constraints and the timing budgets are those of release 1.0.1. The change
+is a metal-only ECO on the routed 1.0.1 database. It uses 69 of the 340
+spare gates where they stand, and adds, removes, moves or resizes no cell,
+so every base layer, the outline, the pins and their order and the clock
+tree are exactly those of 1.0.1, as sign-off's ``frozen`` check confirms.
+Only the metal and via layers M1 to M7 and V0 to V6 differ, on the nets
+that the change touches.
+
+You take the views of release 1.1 from ``views/1.1/``. They replace those
+of 1.0.1 in ``views/``, which stay in the repository for a chip that keeps
+release 1.0.1. ``make signoff`` builds both releases, and writes the GDS,
+netlist and SPEF of release 1.1 into ``build/eco/views/``. The firmware
+needs no change for 1.1 beyond reading a drop counter of 0xFFFFFFFF as
+overflowed. ID reads the same in both releases, so tell them apart by the
+chip's revision.
+
+The scan chains, their order and their lengths are unchanged. The new
+gates lie in the capture paths of the three counters, so test patterns
+written for 1.0.1 need to be generated again for the new netlist.

@@ -272,3 +272,13 @@ tap cells.
      - not run
      - 39,412 synthesized cells, +51 against 1.0.1
      - ``function-v1.rst``
+   * - X1
+     - fd7deb5 and earlier ECO scripts, on a copy of R2's build, ``make eco-layout THREADS=8`` (trial of the release 1.1 ECO)
+     - 1.1 sign-off: SIGNOFF PASS, 30 passed, after four script changes; ``--record`` wrote the 1.1 rows
+     - +35.1 (sign-off, SS)
+     - 0
+     - +2.1 (sign-off, FF)
+     - 0
+     - 0
+     - 69 of 340 spares used, no cell added, moved or removed; 189 nets rerouted
+     - ``eco-x1.rst``

@@ -20,14 +20,20 @@ bus register columns at the west and east edges with the repeater column in
 c0, and the spare-cell clusters in black. `runs/routed.png` shows every wire
 of the same layout. Both are drawn by `make signoff` (`flow/pictures.mk`).
 
-**Release 1.0.1 is signed off.** The release run R2 was `make signoff` with
-8 threads on a clean clone of commit dfd4a1a, with an empty build folder
-and an empty HOME. It ended SIGNOFF PASS at `makatite_mds` with 30 checks
-passed, `rebuilt` among them, and every project check passed, with no step
-between the build and the verdict. Run R3, a second clean clone of the same
-commit built side by side, gave the same products, byte for byte
-(`runs/release-r2.rst`). `signoff/pending` is empty. The figures below are
-R2's. Later commits change only the README, `doc/` and `runs/`.
+**Release 1.1 is signed off, on top of release 1.0.1.** Release 1.1 makes
+TRACK_DROPS, RUN_DROPS and RECORD_DROPS stop at 0xFFFFFFFF instead of
+wrapping, as a metal-only ECO on the routed 1.0.1 database (see "Release
+1.1"). The release runs R4 and R5 were `make signoff` with 8 threads on two
+clean clones of commit RELEASE_COMMIT, with empty build folders and an
+empty HOME. Each signed off both releases: SIGNOFF PASS at `makatite_mds`
+(release 1.0.1, 30 checks passed) and at `makatite_mds-1.1` (31 checks
+passed), `rebuilt` among them, with every project check passing on each
+database. R4 and R5 gave the same products, byte for byte
+(`runs/release-r4.rst`). `signoff/pending` is empty.
+
+Release 1.0.1 was signed off by run R2 on commit dfd4a1a, and R4 rebuilt
+it byte for byte. The figures of the table below are R2's and hold for
+both releases except where "Release 1.1" gives a 1.1 figure.
 
 ## Targets and results
 
@@ -76,11 +82,69 @@ signoff`, which repeats exactly from a clean checkout; every sign-off check
 in both modes at SS, TT and FF; the project's own checks (scan shift
 through all 16 chains, four-state reset run, Vt mix, grid share,
 utilization, IR feed points on the ring, no GDS shape above M7, the views).
+Release 1.1: the patch of the RTL, model and testbenches, its function
+checks and saturation testbench in CI, the spare-cell ECO on the 1.0.1
+database with its own sign-off configuration, `frozen` table and goals,
+and the 1.1 views, all built and signed off by the same `make signoff`.
 
 Open: nothing fails. Antenna checks are not applicable, since the kit has
 no antenna rules, and the SDC sets no clock-path slew limit, so clock slew
 is judged by the sign-off `clocks` check alone. One control mutant
-survives (see "Known limits").
+survives in both releases (see "Known limits").
+
+## Release 1.1
+
+In release 1.1 the three drop counters stop at 0xFFFFFFFF. A RECORD_DROPS
+step that would cross the top lands exactly on it, and only a core reset
+clears them. Every other counter still wraps, and nothing else changes at
+the registers, the ports or the timing budgets (interface specification,
+Counter limits). Releases 1.0 and 1.0.1 wrapped all counters.
+
+The change is made without touching a file that builds or tests 1.0.1, so
+make still rebuilds the 1.0.1 database byte for byte:
+
+- `eco/drop_counters_saturate.patch` changes the RTL, the reference model
+  and the testbenches. `make eco-src` applies it to a copy of the sources
+  in `build/eco/src/`, and `make eco-synth` synthesizes the copy.
+- `eco/changed_registers.py` simulates both syntheses from the same states
+  and finds that the patch changes exactly the 96 counter registers.
+- `eco/map_spares.py` reads the cones of those registers in the routed
+  1.0.1 database, finds where each counter's step, carry, enable and reset
+  enter them, builds the all-ones detects and the gating from spare gates
+  chosen by distance, and simulates the patched cones against the
+  saturating count before it writes the edits.
+- `eco/edit.tcl` connects the spares and moves 14 pins. `eco/route.tcl`
+  routes only the touched nets, with every other wire held in place, and
+  `eco/check_route.tcl` checks the result with the router's own DRC in a
+  session of its own. A held wire in a violation is released and rerouted
+  on the next attempt.
+- The release's GDS and view scripts then run on the ECO database. The
+  views of release 1.1 are committed in `views/1.1/`, and those of release
+  1.0.1 stay in `views/`. Each set passes `rebuilt` against its own build.
+
+`GNUmakefile` adds these steps, and make reads it before `Makefile`. It
+gives `make signoff` a recipe that signs off 1.0.1 and then 1.1, so make
+warns that it overrides the recipe of `Makefile`.
+
+| Figure | Release 1.0.1 (R2) | Release 1.1 (R4) | Source |
+|---|---|---|---|
+| Spare gates used | 0 of 340 | 69 of 340, from 10 clusters | R4, `build/eco/pnr/2_spares.csv` |
+| Cells added, removed, moved or resized | | 0 | R4, sign-off `frozen` |
+| Nets rerouted | | 189 (180 touched by the edits, 9 held wires released by the route) | R4, sign-off `frozen` |
+| Base layers, ports, pins, pin order, outline, clock tree | | unchanged | R4, sign-off `frozen` |
+| Setup at SS, func | +36.5 ps | SETUP11 | R4, sign-off `slack` |
+| Hold at FF | +2.1 ps | HOLD11 | R4, sign-off `slack` |
+| Wire length | 333,443 um | WIRE11 | R4, sign-off `routing` |
+| Power | 62.1 mW | POWER11 | R4, sign-off `power` |
+| Synthesized cells | 39,354 | 39,405 | R4, sign-off `size` |
+| Saturation testbench | | 37 of 37 checks; 22 of 37 on the 1.0.1 RTL | R4, `make eco-saturate` |
+| Function | | 12 runs pass; coverage and mutants as in 1.0.1 | R4, sign-off |
+
+The run record `runs/release-r4.rst` gives the gates that each counter
+uses and their clusters, the ECO's own goals and how they were derived,
+and the checksums of both builds. `runs/eco-x1.rst` records the trial ECO
+run X1 and what it changed in the scripts. `runs/eco.png` shows the used
+spares (red), the changed registers (green) and the new wires.
 
 ## Release 1.0.1
 
@@ -151,8 +215,9 @@ Known limits:
 | `constraints/` | the SDC for the func and shift modes |
 | `flow/` | the technology set-up script, synthesis and the OpenROAD stages, driven by make |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configuration and the locked limits |
-| `views/` | the committed hand-off views of the release (generated, see `flow/views.mk`) |
+| `signoff/` | the sign-off configuration, a file for each release, and the locked limits |
+| `views/` | the committed hand-off views of release 1.0.1 (generated, see `flow/views.mk`), and those of release 1.1 in `views/1.1/` (see `eco/layout.mk`) |
+| `eco/` | release 1.1: the patch, the ECO scripts and their make steps |
 | `doc/` | interface specification, plan, design review, integration notes |
 | `runs/` | the run table, a record of each run that decided something, worst paths |
 | `tests/` | inputs of the project's own checks and how each was seen to fail |
@@ -191,6 +256,11 @@ hand-off views and their check), `make release-views` (copies the views to
 signoff`, which builds everything from the checkout to GDS, the pictures
 and the hand-off views in `build/views/`, then runs the sign-off command in
 both modes and the project's own checks. To compare two builds, run
-`scripts/build_checksums.sh` on each build folder and diff the lists. The
+`scripts/build_checksums.sh` on each build folder and diff the lists.
+Release 1.1 adds `make eco-layout` (the ECO from the changed registers to
+GDS, views and picture, in `build/eco/`), `make eco-signoff` (its sign-off
+and project checks), `make eco-function` and `make eco-saturate` (its
+function checks), and `make release-views-1.1` (copies its views to
+`views/1.1/`). The
 release run R2 took 80 minutes at 8 threads beside run R3, 20 of them in
 detailed routing and 26 in the routed ECO with its retry.
