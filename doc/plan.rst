@@ -447,3 +447,49 @@ The RTL is frozen at commit 707f4d2, with TAPS = 9, and the outline with it
 ``rtl/`` needs a reason from a report, a review finding or a failing test,
 and is made as an ECO patch so that ``make`` still rebuilds the frozen
 design.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 (saturating drop counters) is built on the routed 1.0.1
+database from the spares alone. No tool computes a functional patch, so
+the ECO finds one by structure and simulation, in steps that make runs in
+``build/eco/``:
+
+1. The released and the patched synthesis are simulated from the same
+   register states and inputs, and the registers whose next state differs
+   are listed. They must be exactly the counters that ``eco/counters.txt``
+   names, with the rule of each: a count by one on a step register, or an
+   add of an operand register.
+2. For a count by one, the step register's output is followed through
+   buffers to the cells where it enters the counter's cone. Each such cell
+   must feed the counter alone. Its step pin takes the step ANDed with
+   "counter not all ones", so that the step and its other loads (the clock
+   gate, the dropping logic) are unchanged.
+3. For the add of RECORD_DROPS, simulation finds the carry out of the low
+   byte, the update enable and the reset among the cone's nets. The carry
+   must cut the low byte from the upper bits. It reaches them ANDed with
+   "upper 24 bits not all ones", and when a carry meets all-ones upper bits
+   in an update outside reset, the low byte's next state is forced to ones.
+4. Each new gate takes the nearest free spare that can serve its function
+   within 40 um. A wider spare serves a narrower function by repeating an
+   input, and a NOR4 by leaving inputs on its tie net. Before any edit, the
+   patched cones are simulated against the saturating count.
+5. The edits release each used spare and its tie net, and the touched nets
+   lose their wires. The route runs from DEF in a session of its own with
+   every other net made special, so that the router cannot move it, and
+   puts the held wires back afterwards. The router's own check then runs
+   on the result in another session, because the router does not hold its
+   corner spacing rules against special wires. A held net in a violation
+   with a new wire is released and rerouted on the next attempt.
+6. The GDS, the views and the sign-off of release 1.1 then run on the ECO
+   database, with a ``frozen`` table against 1.0.1 (base layers, ports,
+   pins, pin order, outline and clock tree).
+
+The counter mix above was sized for counters whose true outputs all have
+an inverter already. TRACK_DROPS lacked 2 of them, RUN_DROPS 10 and the
+upper bits of RECORD_DROPS 2, so each took inverters from nearby
+clusters. RECORD_DROPS needed 31 gates, eight of them OR functions on its
+low-byte next state, and no AO22 stood within 20 um. A next base release
+would do better with three more inverters in each counter cluster and a
+counter mix with two AO22 for an add.

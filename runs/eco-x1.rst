@@ -34,9 +34,10 @@ RECORD_DROPS    31     counters_5 (12), counters_7 (10), counters_4 (4), and one
                        each from counters_1, 3, 6, 8 and 9
 ==============  =====  =========================================================
 
-TRACK_DROPS and RUN_DROPS need more than one cluster's 16 gates because 3
-and 10 of their registers have no inverter on their output, so the
-all-ones detect takes an inverter from the spares for each. RUN_DROPS
+TRACK_DROPS and RUN_DROPS take gates from more than one cluster because 2
+and 10 of their registers have no inverter on their output. The all-ones
+detect takes an inverter from the spares for each, and a counter cluster
+has two. RUN_DROPS
 takes two gates from the merge unit's cluster near ``run_drops[0]``,
 which the placer put 50 um east of the other 31 bits. RECORD_DROPS found
 no AO22 within 20 um, so each of its eight low-byte forces is a NOR2 and
