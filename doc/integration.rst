@@ -349,6 +349,11 @@ needs no change for 1.1 beyond reading a drop counter of 0xFFFFFFFF as
 overflowed. ID reads the same in both releases, so tell them apart by the
 chip's revision.
 
+Run R4 timed release 1.1 at +35.1 ps of setup at SS and +2.1 ps of hold
+at FF inside the block, against +36.5 ps and +2.1 ps for 1.0.1, and its
+Liberty models lie within 25.5 ps of flat timing, as those of 1.0.1 do.
+Every other figure of the table above holds for both releases.
+
 The scan chains, their order and their lengths are unchanged. The new
 gates lie in the capture paths of the three counters, so test patterns
 written for 1.0.1 need to be generated again for the new netlist.

@@ -282,3 +282,13 @@ tap cells.
      - 0
      - 69 of 340 spares used, no cell added, moved or removed; 189 nets rerouted
      - ``eco-x1.rst``
+   * - R4, R5
+     - 2c5f68a, two clean clones side by side, ``make signoff THREADS=8`` (release runs of 1.1 on 1.0.1, 118 and 117 min)
+     - sign-off of both releases: SIGNOFF PASS at ``makatite_mds`` (30 passed) and ``makatite_mds-1.1`` (31 passed), ``rebuilt`` passing in each; every project check passes; products equal, and R4's 1.0.1 products equal R2's
+     - +36.5 (1.0.1), +35.1 (1.1) (sign-off, SS)
+     - 0
+     - +2.1 (both, sign-off, FF)
+     - 0
+     - 0
+     - 1.1: 69 of 340 spares used, no cell added, moved or removed, 189 nets rerouted
+     - ``release-r4.rst``, ``paths-r4.txt``

@@ -24,7 +24,7 @@ of the same layout. Both are drawn by `make signoff` (`flow/pictures.mk`).
 TRACK_DROPS, RUN_DROPS and RECORD_DROPS stop at 0xFFFFFFFF instead of
 wrapping, as a metal-only ECO on the routed 1.0.1 database (see "Release
 1.1"). The release runs R4 and R5 were `make signoff` with 8 threads on two
-clean clones of commit RELEASE_COMMIT, with empty build folders and an
+clean clones of commit 2c5f68a, with empty build folders and an
 empty HOME. Each signed off both releases: SIGNOFF PASS at `makatite_mds`
 (release 1.0.1, 30 checks passed) and at `makatite_mds-1.1` (31 checks
 passed), `rebuilt` among them, with every project check passing on each
@@ -128,23 +128,41 @@ warns that it overrides the recipe of `Makefile`.
 
 | Figure | Release 1.0.1 (R2) | Release 1.1 (R4) | Source |
 |---|---|---|---|
-| Spare gates used | 0 of 340 | 69 of 340, from 10 clusters | R4, `build/eco/pnr/2_spares.csv` |
+| Spare gates used | 0 of 340 | 69 of 340, from 9 clusters | R4, `build/eco/pnr/2_spares.csv` |
 | Cells added, removed, moved or resized | | 0 | R4, sign-off `frozen` |
+| Equivalence | | ECO netlist equal to the patched synthesis and RTL | R4, sign-off `equiv`, `rtl`, `gatesim` |
 | Nets rerouted | | 189 (180 touched by the edits, 9 held wires released by the route) | R4, sign-off `frozen` |
 | Base layers, ports, pins, pin order, outline, clock tree | | unchanged | R4, sign-off `frozen` |
-| Setup at SS, func | +36.5 ps | SETUP11 | R4, sign-off `slack` |
-| Hold at FF | +2.1 ps | HOLD11 | R4, sign-off `slack` |
-| Wire length | 333,443 um | WIRE11 | R4, sign-off `routing` |
-| Power | 62.1 mW | POWER11 | R4, sign-off `power` |
+| Setup at SS, func | +36.5 ps | +35.1 ps | R4, sign-off `slack` |
+| Hold at FF | +2.1 ps | +2.1 ps | R4, sign-off `slack` |
+| Wire length | 333,443 um | 334,603 um | R4, sign-off `routing` |
+| Power | 62.1 mW | 62.1 mW | R4, sign-off `power` |
 | Synthesized cells | 39,354 | 39,405 | R4, sign-off `size` |
-| Saturation testbench | | 37 of 37 checks; 22 of 37 on the 1.0.1 RTL | R4, `make eco-saturate` |
-| Function | | 12 runs pass; coverage and mutants as in 1.0.1 | R4, sign-off |
+| Saturation testbench | | 37 of 37 checks; 22 of 37 on the 1.0.1 RTL | CI dry run of 008436c; `tests/README.rst` for the 1.0.1 RTL |
+| Function | 12 runs; 97.8% lines, 98.2% branches; mutants 100% and 95% | 12 runs; 97.8% lines, 97.9% branches; mutants 100% and 95% | R4, sign-off |
 
 The run record `runs/release-r4.rst` gives the gates that each counter
 uses and their clusters, the ECO's own goals and how they were derived,
 and the checksums of both builds. `runs/eco-x1.rst` records the trial ECO
 run X1 and what it changed in the scripts. `runs/eco.png` shows the used
 spares (red), the changed registers (green) and the new wires.
+
+Known limits of release 1.1, beside those of 1.0.1 below:
+
+- The saturation testbench preloads the counters inside the design, which
+  the sign-off testbench rules do not allow, so sign-off never runs it. It
+  runs in `make eco-function` and in CI. None of sign-off's mutants falls
+  in the saturation logic, and if a later draw put one there it would
+  survive the sign-off testbench, which never fills a drop counter.
+- No formal proof of the RTL's saturation rule was written. The ECO
+  netlist is proved equal to the patched synthesis and to the patched RTL
+  by sign-off's `equiv` and `rtl` checks.
+- The router does not hold its corner spacing rules against the wires
+  that the ECO holds in place, so make releases a held wire that the
+  router's check finds in such a violation and routes again. R4 needed
+  four attempts and rerouted 9 held nets besides the 180 touched ones.
+- Test patterns for the new gates were not generated. ATPG is not part of
+  this project.
 
 ## Release 1.0.1
 
