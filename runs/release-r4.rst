@@ -208,6 +208,15 @@ The products of R4 and R5, as listed by ``scripts/build_checksums.sh`` on
 R4's 1.0.1 products equal those of run R2 as well, so the ECO starts from
 the released database, byte for byte.
 
+Noticed
+-------
+
+The ECO database is read back from DEF, which has no LOCKED placement
+status, so the 4,894 cells that 1.0.1 holds LOCKED read FIRM in it (the
+seven macros were FIRM in both). Both statuses fix a cell in place, and
+``frozen`` compares cells and places, so nothing downstream reads the
+difference.
+
 Not checked
 -----------
 
