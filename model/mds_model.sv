@@ -576,7 +576,9 @@ package mds_model_pkg;
 
     function void stage_run(int center, int first, int last);
       if (staged_count >= MAX_RUNS) begin
-        run_drops++;
+        if (run_drops != 32'hFFFF_FFFF) begin
+          run_drops++;
+        end
         return;
       end
       staged[staged_count] = {2'b00, slot_cylinder[center], slot_head[center], 15'(first), 16'(last - first + 1), 7'b0};
@@ -611,7 +613,9 @@ package mds_model_pkg;
           count++;
         end
         else begin
-          record_drops++;
+          if (record_drops != 32'hFFFF_FFFF) begin
+            record_drops++;
+          end
         end
       end
       list = merged;

@@ -271,7 +271,7 @@ module mds_bitmap (
             track_drops <= 32'd0;
         end else begin
             track_count <= track_count + {31'd0, track_stored};
-            track_drops <= track_drops + {31'd0, track_dropped};
+            track_drops <= track_drops + {31'd0, track_dropped && track_drops != 32'hFFFF_FFFF};
         end
     end
 

@@ -41,6 +41,7 @@ module mds_merge (
     logic [9:0]  merge_total;
     logic [8:0]  merged_length;
     logic [7:0]  merge_excess;
+    logic [32:0] record_drops_sum;
 
     logic        list0_enable;
     logic        list0_write;
@@ -113,6 +114,9 @@ module mds_merge (
     assign marker = stream_begin && list_length == 9'd0;
     assign merge_total = 10'(list_length) + 10'(run_count);
 
+    // Stop the drop count at all ones
+    assign record_drops_sum = {1'b0, record_drops} + {25'd0, merge_excess};
+
     always_ff @(posedge clk) begin
         if (rst) begin
             state <= STATE_IDLE;
@@ -142,7 +146,7 @@ module mds_merge (
                         merge_done <= 1'b1;
                         current <= !current;
                         list_length <= merged_length;
-                        record_drops <= record_drops + 32'(merge_excess);
+                        record_drops <= record_drops_sum[32] ? 32'hFFFF_FFFF : record_drops_sum[31:0];
                     end
                 end
                 STATE_STREAM: begin

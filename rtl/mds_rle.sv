@@ -260,7 +260,7 @@ module mds_rle (
             end else if (event_valid && !run_count[7]) begin
                 run_count <= run_count + 8'd1;
             end
-            if (event_valid && run_count[7]) begin
+            if (event_valid && run_count[7] && run_drops != 32'hFFFF_FFFF) begin
                 run_drops <= run_drops + 32'd1;
             end
         end
