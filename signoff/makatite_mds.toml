@@ -6,9 +6,10 @@ patience = 4
 # core_clk and ctrl_clk come from one source, ctrl_clk divided by two
 related_clocks = [["core_clk", "ctrl_clk"]]
 
-# Release to sign off, chosen with -D release=1.1
+# Release to sign off
+# Releases 1.0.1 and 1.1 are signed off from the commit that builds them.
 [vars]
-release = "1.0.1"
+release = "1.2"
 
 # seven-layer views derived by make tech
 [platform]
