@@ -217,6 +217,68 @@ for {set round 0} {$round < $::sram_feed_rounds} {incr round} {
     }
 }
 
+# Clock the core reset registers with the clock gates
+# The core reset reaches the enable of every core clock gate. The gates sit
+# on the free tree some 200 ps ahead of the registers, whose balanced tree
+# carries the gated branches' delay, so a reset register on that tree left
+# the enables 36 ps of setup (release 1.0.1). Both reset registers tap the
+# free tree where its arrival meets the gates' mean, near the register.
+set gate_arrivals {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
+        continue
+    }
+    set arrival [pin_arrival [$inst getName]/CLK core_clk slow]
+    if {$arrival > 0.0} {
+        lappend gate_arrivals $arrival
+    }
+}
+set gate_mean [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]
+puts [format "CTS: %d core_clk clock gates, mean clock arrival %.1f ps" [llength $gate_arrivals] $gate_mean]
+foreach candidate $tree_nets {
+    lassign $candidate net driver
+    dict set tap_arrival [$net getName] [pin_arrival $driver core_clk slow]
+}
+foreach name $::early_reset_registers {
+    set register [$block findInst $name]
+    set before [pin_arrival $name/CLK core_clk slow]
+    lassign [$register getLocation] register_x register_y
+    set best_cost 1e30
+    foreach candidate $tree_nets {
+        lassign $candidate net driver driver_inst
+        lassign [$driver_inst getLocation] x y
+        set distance [expr {(abs($x - $register_x) + abs($y - $register_y)) / 1000.0}]
+        set cost [expr {abs([dict get $tap_arrival [$net getName]] - $gate_mean) + 0.1 * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
+        }
+    }
+    set clock_pin [$register findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    estimate_parasitics -placement
+    puts [format "CTS: reset register %s on %s, clock %.1f ps, was %.1f ps" \
+        $name [$best getName] [pin_arrival $name/CLK core_clk slow] $before]
+}
+
+# Buffer the fmt_clk pin
+# The tree's root buffer stands some way from the pin, and that wire on the
+# port's driving cell gave the pin net 177 ps of transition at SS (release
+# 1.0.1). A strong buffer beside the pin takes the wire off the port.
+set fmt_port [$block findBTerm fmt_clk]
+set fmt_net [$fmt_port getNet]
+set pin_box [$fmt_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set core_box [$block getCoreArea]
+set pin_x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax] - 2000)}]
+set pin_y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax] - 2000)}]
+add_buffer $block $::cts_root_buffer fmt_clk_pin_buffer $fmt_net [$fmt_net getITerms] $pin_x $pin_y
+legalize $block
+estimate_parasitics -placement
+puts [format "CTS: fmt_clk pin buffer at (%.1f, %.1f) um" [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]]
+
 # Skew the sector bus columns
 # fmt_in has a minimum input delay of 0 from the mean arrival, so the first
 # stage column is clocked early and the second stage column late, by half

@@ -51,7 +51,7 @@ legalize $block
 estimate_parasitics -placement
 
 # Repair timing at both corners
-repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $::placed_setup_margin -skip_last_gasp
 # Free the hold buffers for hold repair alone
 # The platform bars every *xp* cell, which takes the HB delay cells too,
 # and hold repair then needs several buffers where one delay cell serves.

@@ -40,7 +40,7 @@ global_route \
 # in the channels and over the macro row (run F3), hence the margin.
 estimate_parasitics -global_routing
 repair_design -slew_margin $::slew_margin
-repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $::placed_setup_margin -skip_last_gasp
 # Free the delay cells for hold repair alone
 # Slew repair took HB1xp67 as a buffer on the reset fanout, 199 ps a stage
 # (the routed ECO on run F3's database).

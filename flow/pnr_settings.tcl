@@ -105,13 +105,13 @@ set ::mirror_max_pins 64
 # Spare cells
 # Each cluster is one mix of gates with its own tie-low cell, and sits among
 # the registers of a unit that late changes often touch. A counter cluster
-# holds the ten 4-input gates, two NAND2 and the inverter that make one
-# 32-bit counter saturate. The xp gates are on the don't-use list, which
+# holds the ten 4-input gates, two NAND2 and the inverters that make one
+# 32-bit counter saturate, and two AO22 for the low bits of a sum. The xp gates are on the don't-use list, which
 # only keeps repair from choosing them.
 set ::spare_tie_cell $::tie_low_cell
 set ::spare_mixes {
-    control {INVx1 3 BUFx2 1 NAND2x1 2 NOR2x1 2 NAND4xp25 1 NOR4xp25 1 AOI22xp5 1 OAI22xp5 1 AO22x1 1 OA22x2 1}
-    counter {INVx1 2 BUFx2 1 NAND2x1 2 NOR2x1 1 NAND4xp25 8 NOR4xp25 2}
+    control {INVx1 4 BUFx2 1 NAND2x1 2 NOR2x1 2 NAND4xp25 1 NOR4xp25 1 AOI22xp5 1 OAI22xp5 1 AO22x1 2 OA22x2 1}
+    counter {INVx1 5 BUFx2 1 NAND2x1 2 NOR2x1 1 NAND4xp25 8 NOR4xp25 2 AO22x1 2}
 }
 set ::spare_units {
     regs {

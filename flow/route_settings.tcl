@@ -29,12 +29,20 @@ set ::fmt_late_registers {^(fmt_out_valid|u_bus\.g_lane\\?\[[0-9]+\\?\]\.(data2|
 set ::fmt_skew_buffer BUFx4_ASAP7_75t_L
 set ::fmt_column_skew 90
 
+# Core reset registers clocked with the clock gates
+set ::early_reset_registers {u_core_reset.stage2_n core_reset_extended}
+
 # ctrl_clk root balancing
 set ::balance_buffer BUFx4_ASAP7_75t_L
 set ::ctrl_clk_offset 25
 set ::balance_limit 12
 
 # Timing repair
+# Routing gave the core_clk paths 17 ps over the global-route estimate in
+# release 1.0.1, whose repair aimed at 10 ps, and sign-off needs 36.5 ps,
+# so repair ahead of routing aims at 30 ps. The routed ECO times extracted
+# wires and keeps the smaller margin.
+set ::placed_setup_margin 30
 set ::setup_margin 10
 set ::hold_margin 12
 set ::slew_margin 30
