@@ -17,7 +17,7 @@ drt::check_drc -output_file $::env(CHECK_DRC)
 
 # Name the held nets in the violations
 # Make releases them for the next attempt. A violation that involves no
-# touched net was in the 1.0.1 database too, and one among touched nets
+# touched net was in the base database too, and one among touched nets
 # alone is the router's to mend, so neither releases a wire.
 proc violation_nets {report} {
     set violations {}

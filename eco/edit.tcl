@@ -1,4 +1,4 @@
-# Spare-cell edits on the 1.0.1 database
+# Spare-cell edits on the routed database
 
 source [file join [file dirname [info script]] .. flow route_settings.tcl]
 read_db $::env(BASE_DB)

@@ -1,17 +1,16 @@
-# Release 1.1 layout steps
+# ECO layout steps
 
 ECO_PNR         := $(ECO_DIR)/pnr
 ECO_STAMPS      := $(ECO_PNR)/stamps
 ECO_VIEW_DIR    := $(ECO_DIR)/views
 ECO_CHECKS_DIR  := $(ECO_DIR)/checks
 ECO_GDS         := $(ECO_PNR)/6_final.gds
-ECO_COUNTERS    := eco/counters.txt
-ECO_RELEASE_DIR := views/1.1
+ECO_RELEASE_DIR := views/$(ECO_RELEASE)
 ECO_OPENROAD    := openroad -no_init -no_splash -exit
 
-# Stamp each step by its inputs and the released database
+# Stamp each step by its inputs and the base database
 ECO_CHANGED_HASH := $(call stage_hash,$(SYNTH_HASH) $(ECO_SYNTH_HASH),eco/changed_registers.py eco/map_spares.py)
-ECO_CONES_HASH   := $(call stage_hash,$(FINISH_HASH),eco/cone_dump.tcl $(ECO_COUNTERS))
+ECO_CONES_HASH   := $(call stage_hash,$(FINISH_HASH),eco/cone_dump.tcl $(ECO_CHANGES))
 ECO_MAP_HASH     := $(call stage_hash,$(ECO_CHANGED_HASH) $(ECO_CONES_HASH),eco/map_spares.py)
 ECO_ROUTE_HASH   := $(call stage_hash,$(ECO_MAP_HASH),eco/edit.tcl eco/route.tcl eco/check_route.tcl eco/layout.mk)
 ECO_GDS_HASH     := $(call stage_hash,$(ECO_ROUTE_HASH) $(GDS_HASH),flow/gds_clear_dates.py scripts/gds_layers.py)
@@ -26,7 +25,7 @@ ECO_GDS_STAMP     := $(ECO_STAMPS)/6_gds.$(ECO_GDS_HASH)
 ECO_VIEWS_STAMP   := $(ECO_STAMPS)/7_views.$(ECO_VIEWS_HASH)
 ECO_PICTURE_STAMP := $(ECO_STAMPS)/8_picture.$(ECO_PICTURE_HASH)
 
-.PHONY: eco-changed eco-map eco-route eco-gds eco-views eco-picture eco-layout eco-signoff release-views-1.1
+.PHONY: eco-changed eco-map eco-route eco-gds eco-views eco-picture eco-layout eco-signoff eco-release-views
 eco-changed: $(ECO_CHANGED_STAMP)
 eco-map: $(ECO_MAP_STAMP)
 eco-route: $(ECO_ROUTE_STAMP)
@@ -42,7 +41,7 @@ eco-layout: $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP) $(ECO_PICTURE_STAMP)
 $(ECO_CHANGED_STAMP): $(SYNTH_STAMP) $(ECO_SYNTH_STAMP)
 	mkdir -p $(ECO_STAMPS)
 	rm -f $(ECO_STAMPS)/0_changed.*
-	set -o pipefail; $(PYTHON_EXE) eco/changed_registers.py $(RELEASE_NETLIST) $(ECO_SYNTH_DIR)/makatite_mds.v \
+	set -o pipefail; $(PYTHON_EXE) eco/changed_registers.py $(BASE_NETLIST) $(ECO_SYNTH_DIR)/makatite_mds.v \
 	    --library $(PLATFORM_DIR)/lib/NLDM --output $(ECO_PNR)/0_changed.txt 2>&1 | tee $(ECO_PNR)/0_changed.log
 	touch $@
 
@@ -51,22 +50,22 @@ $(ECO_CONES_STAMP): $(FINISH_STAMP)
 	mkdir -p $(ECO_STAMPS)
 	rm -f $(ECO_STAMPS)/1_cones.*
 	set -o pipefail; BASE_DB=$(PNR_DIR)/6_final.odb CONE_FILE=$(ECO_PNR)/1_cones.txt \
-	    CHANGED_REGISTERS="$$(awk '!/^#/ && NF {print $$1}' $(ECO_COUNTERS))" \
+	    CHANGED_REGISTERS="$$(awk '!/^#/ && NF {print $$1}' $(ECO_CHANGES))" \
 	    $(ECO_OPENROAD) eco/cone_dump.tcl 2>&1 | tee $(ECO_PNR)/1_cones.log
 	touch $@
 
 # Map the change onto spare cells
 $(ECO_MAP_STAMP): $(ECO_CHANGED_STAMP) $(ECO_CONES_STAMP)
 	rm -f $(ECO_STAMPS)/2_map.*
-	set -o pipefail; $(PYTHON_EXE) eco/map_spares.py --cones $(ECO_PNR)/1_cones.txt --counters $(ECO_COUNTERS) \
+	set -o pipefail; $(PYTHON_EXE) eco/map_spares.py --cones $(ECO_PNR)/1_cones.txt --counters $(ECO_CHANGES) \
 	    --changed $(ECO_PNR)/0_changed.txt --library $(PLATFORM_DIR)/lib/NLDM \
 	    --edits $(ECO_PNR)/2_edits.tcl --report $(ECO_PNR)/2_spares.csv 2>&1 | tee $(ECO_PNR)/2_map.log
 	touch $@
 
-# Edit the 1.0.1 database and route the touched nets
+# Edit the base database and route the touched nets
 # The other wires are held, so a wire that blocks the new ones is only
 # released on the next attempt, six at most. The scan chains are those of
-# 1.0.1, so their list goes beside the database for the scan check.
+# the base, so their list goes beside the database for the scan check.
 $(ECO_ROUTE_STAMP): $(ECO_MAP_STAMP)
 	rm -f $(ECO_STAMPS)/3_route.* $(ECO_PNR)/3_released.txt
 	touch $(ECO_PNR)/3_released.txt
@@ -92,7 +91,7 @@ $(ECO_ROUTE_STAMP): $(ECO_MAP_STAMP)
 	cp $(PNR_DIR)/scan_chains.txt $(ECO_PNR)/scan_chains.txt
 	touch $@
 
-# Stream the GDS as the release does
+# Stream the GDS as the main build does
 $(ECO_GDS_STAMP): $(ECO_ROUTE_STAMP) $(TECH_STAMP)
 	rm -f $(ECO_STAMPS)/6_gds.*
 	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
@@ -108,10 +107,10 @@ $(ECO_GDS_STAMP): $(ECO_ROUTE_STAMP) $(TECH_STAMP)
 	set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py $(ECO_GDS) 2>&1 | tee -a $(ECO_PNR)/6_gds.log
 	touch $@
 
-# Write the hand-off views of release 1.1
-# The release's own view scripts run on the ECO database, one session a
+# Write the hand-off views of the ECO
+# The main build's view scripts run on the ECO database, one session a
 # corner and one a mode.
-ECO_VIEW_SOURCES := $(VIEW_SOURCES) GNUmakefile eco
+ECO_VIEW_SOURCES := $(VIEW_SOURCES) eco
 $(ECO_VIEWS_STAMP): $(ECO_GDS_STAMP)
 	rm -f $(ECO_STAMPS)/7_views.*
 	rm -rf $(ECO_VIEW_DIR)
@@ -131,7 +130,7 @@ $(ECO_VIEWS_STAMP): $(ECO_GDS_STAMP)
 	git diff --quiet HEAD -- $(ECO_VIEW_SOURCES) 2>/dev/null || commit="$${commit:-unknown}-modified"; \
 	for view in $(RELEASE_VIEWS); do \
 	    case $$view in *.lib) open='/*'; close=' */';; *) open='#'; close='';; esac; \
-	    { echo "$$open Generated by make eco-views for release 1.1, committed by make release-views-1.1, at commit $$commit. Do not edit.$$close"; \
+	    { echo "$$open Generated by make eco-views from $(notdir $(ECO_PATCH)), committed by make eco-release-views, at commit $$commit. Do not edit.$$close"; \
 	      cat $(ECO_VIEW_DIR)/$$view; } > $(ECO_VIEW_DIR)/$$view.headed && mv $(ECO_VIEW_DIR)/$$view.headed $(ECO_VIEW_DIR)/$$view || exit 1; \
 	done
 	touch $@
@@ -140,35 +139,30 @@ $(ECO_VIEWS_STAMP): $(ECO_GDS_STAMP)
 $(ECO_PICTURE_STAMP): $(ECO_ROUTE_STAMP)
 	rm -f $(ECO_STAMPS)/8_picture.*
 	set -o pipefail; ECO_DB=$(ECO_PNR)/6_final.odb TOUCHED_NETS=$(ECO_PNR)/3_touched.txt SHAPES=$(ECO_PNR)/8_picture_shapes.txt \
-	    CHANGED_REGISTERS="$$(awk '!/^#/ && NF {print $$1}' $(ECO_COUNTERS))" \
+	    CHANGED_REGISTERS="$$(awk '!/^#/ && NF {print $$1}' $(ECO_CHANGES))" \
 	    $(ECO_OPENROAD) eco/picture_shapes.tcl 2>&1 | tee $(ECO_PNR)/8_picture.log
 	set -o pipefail; $(PYTHON_EXE) eco/picture.py $(ECO_PNR)/8_picture_shapes.txt $(ECO_PNR)/eco.png 2>&1 \
 	    | tee -a $(ECO_PNR)/8_picture.log
 	touch $@
 
-# Copy the 1.1 views from the build
-release-views-1.1: $(ECO_VIEWS_STAMP)
+# Copy the ECO views from the build
+eco-release-views: $(ECO_VIEWS_STAMP)
+	$(need_release)
 	mkdir -p $(ECO_RELEASE_DIR)
 	cd $(ECO_VIEW_DIR) && cp $(RELEASE_VIEWS) $(CURDIR)/$(ECO_RELEASE_DIR)/
 
-# Sign off release 1.1 with its own checks
+# Sign off the ECO with its own checks
 # The project's scripts read the ECO database, GDS and views, and write
-# beside them. Their reset check reads the released RTL, so it runs once
-# more on the patched copy.
+# beside them. Their reset check reads the main RTL, so it runs once more
+# on the patched copy. make is called through a variable, so that make -n
+# lists the sign-off run instead of starting it.
+eco_checks_make = $(MAKE) --no-print-directory
+
 eco-signoff: $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP) $(ECO_PICTURE_STAMP)
-	status=0; signoff run $(SIGNOFF_CONFIG) -D release=1.1 || status=1; \
-	$(MAKE) --no-print-directory own-checks DB=$(ECO_PNR)/6_final.odb GDS=$(ECO_GDS) \
+	$(need_release)
+	status=0; signoff run $(SIGNOFF_CONFIG) -D release=$(ECO_RELEASE) || status=1; \
+	$(eco_checks_make) own-checks DB=$(ECO_PNR)/6_final.odb GDS=$(ECO_GDS) \
 	    CHECKS_DIR=$(ECO_CHECKS_DIR) VIEW_DIR=$(ECO_VIEW_DIR) || status=1; \
 	set -o pipefail; $(PYTHON_EXE) scripts/reset_x_sim.py --root $(ECO_SRC) --work $(ECO_CHECKS_DIR)/reset_x_sim_patched \
 	    2>&1 | tee $(ECO_CHECKS_DIR)/reset_x_sim_patched.log || status=1; \
-	exit $$status
-
-# Sign off both releases
-# This recipe takes the place of Makefile's, which signs off 1.0.1 alone, so
-# make warns that it overrides it.
-signoff: $(GDS_STAMP) $(VIEWS_STAMP) $(FLOORPLAN_PICTURE_STAMP) $(ROUTED_PICTURE_STAMP) \
-         $(ECO_GDS_STAMP) $(ECO_VIEWS_STAMP) $(ECO_PICTURE_STAMP)
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory own-checks DB=$(PNR_DIR)/6_final.odb GDS=$(FINAL_GDS) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
