@@ -14,7 +14,7 @@ different length, so that no checkout path could hide in a product.
 Runs B1 and B2
 --------------
 
-B1 (``/work/rel-b1``) and B2 (``/work/release-b2``) built commit 41e7ab4
+B1 and B2, two clones at paths of different length, built commit 41e7ab4
 and took 79 minutes each. Both ended SIGNOFF FAIL with 29 checks passed and
 ``rebuilt`` failed, as expected, because ``views/`` still held release
 1.0's views. Every project check passed in both. Their products, as listed
@@ -74,7 +74,7 @@ equal B1's and B2's once their derates are sorted.
 Runs R2 and R3
 --------------
 
-R2 (``/work/rel-r2``) and R3 (``/work/release-r3``) built commit dfd4a1a,
+R2 and R3, two clones at paths of different length, built commit dfd4a1a,
 which holds those views, side by side, in 80 minutes each. Both ended:
 
 .. code-block:: text

@@ -6,9 +6,8 @@ database of release 1.0.1. Its proof is a clean build of the release
 commit that signs off both releases, and a second clean build that gives
 the same products, the ECO's among them.
 
-R4 (``/work/rel-r4``) and R5 (``/work/release-run-r5``) were ``make
-signoff THREADS=8`` on two fresh clones of commit 2c5f68a under ``/work``,
-at paths of different length, each with an empty build folder and an empty
+R4 and R5 were ``make signoff THREADS=8`` on two fresh clones of commit
+2c5f68a, at paths of different length (12 and 21 characters), each with an empty build folder and an empty
 HOME, side by side on the 15-core machine. Each took 118 and 117 minutes (7,085 s and 7,006 s).
 Nothing ran between the build and the verdicts.
 

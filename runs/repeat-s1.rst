@@ -57,8 +57,8 @@ Whole chain
 -----------
 
 Run S1 was two builds of commit 9a0064e side by side, ``make views
-THREADS=8``, from two checkouts at paths of different length
-(``/work/rep-a`` and ``/work/rep-bbbb``), each with R1's synthesized netlist
+THREADS=8``, from two checkouts at paths of different length (12 and
+15 characters), each with R1's synthesized netlist
 copied in. Synthesis was compared apart (S1a): two runs of ``flow/synth.tcl``
 from two checkouts gave the same netlist as R1 (``9208fa735e57ea9d``). The
 table lists the first 16 hex digits of each product's SHA-256, as printed by
