@@ -336,6 +336,19 @@ module mds_saturate_tb;
         end
     endtask
 
+    // Close a track on every pair, so that held tracks are dropped in consecutive cycles
+    task automatic send_short_tracks(bit [19:0] first_cylinder, int tracks);
+        for (int track = 0; track < tracks; track++) begin
+            @(negedge core_clk);
+            rc_read_gate = 1'b1;
+            rc_sample0 = 8'd0;
+            rc_sample1 = 8'd0;
+            rc_cylinder = first_cylinder + 20'(2 * track);
+            rc_head = 4'd0;
+            rc_segment = 15'd0;
+        end
+    endtask
+
     // Scan a track as its own band and wait until it is listed
     task automatic scan_band(bit [19:0] cylinder, int runs);
         note($sformatf("scanning cylinder %0d with %0d runs, then stop", cylinder, runs));
@@ -440,6 +453,9 @@ module mds_saturate_tb;
         send_idle(32);
         expect_register(TRACK_DROPS, "TRACK_DROPS", TOP, "stays at the top while tracks are dropped");
 
+        test_track_drops_in_a_row();
+        test_track_drops_landing();
+
         note("release the stream and stop the band");
         @(negedge core_clk);
         rec_ready = 1'b1;
@@ -485,6 +501,218 @@ module mds_saturate_tb;
         expect_register(RECORD_DROPS, "RECORD_DROPS", TOP, "still at the top after the wrap scan");
     endtask
 
+    // Runs 129 to 133 of a track are dropped in five consecutive cycles
+    task automatic test_run_drops_in_a_row();
+        note("RUN_DROPS: 133 runs a track, 5 dropped in a row");
+        preload(COUNTER_RUN_DROPS, TOP - 32'd6);
+        scan_band(20'd110, 133);
+        expect_register(RUN_DROPS, "RUN_DROPS", TOP - 32'd1, "five drops in a row from 0xFFFFFFF9 stop one below");
+
+        preload(COUNTER_RUN_DROPS, TOP - 32'd5);
+        scan_band(20'd120, 133);
+        expect_register(RUN_DROPS, "RUN_DROPS", TOP, "five drops in a row from 0xFFFFFFFA end on the top");
+
+        preload(COUNTER_RUN_DROPS, TOP - 32'd2);
+        scan_band(20'd130, 133);
+        expect_register(RUN_DROPS, "RUN_DROPS", TOP, "five drops in a row from 0xFFFFFFFD stop at the top");
+    endtask
+
+    task automatic test_record_drops_carry();
+        note("RECORD_DROPS: steps into a full list that carry into the upper 24 bits");
+        preload(COUNTER_RECORD_DROPS, 32'hFFFF_FEF0);
+        scan_band(20'd140, 20);
+        expect_register(RECORD_DROPS, "RECORD_DROPS", 32'hFFFF_FF04, "a step of 20 from 0xFFFFFEF0 carries into bit 8");
+
+        preload(COUNTER_RECORD_DROPS, 32'hFEFF_FFF0);
+        scan_band(20'd150, 20);
+        expect_register(RECORD_DROPS, "RECORD_DROPS", 32'hFF00_0004, "a step of 20 from 0xFEFFFFF0 carries into bit 24");
+    endtask
+
+    // Held stream, four bitmaps taken, one track closing on every pair
+    task automatic test_track_drops_in_a_row();
+        note("TRACK_DROPS: six one-pair tracks, dropped in consecutive cycles");
+        preload(COUNTER_TRACK_DROPS, TOP - 32'd3);
+        send_short_tracks(20'd240, 6);
+        send_idle(32);
+        expect_register(TRACK_DROPS, "TRACK_DROPS", TOP, "six drops in a row from 0xFFFFFFFC stop at the top");
+
+        preload(COUNTER_TRACK_DROPS, TOP - 32'd6);
+        send_short_tracks(20'd260, 6);
+        send_idle(32);
+        expect_register(TRACK_DROPS, "TRACK_DROPS", TOP, "six drops in a row from 0xFFFFFFF9 end on the top");
+    endtask
+
+    // Space the drops about one register read apart, so that reads land between steps
+    task automatic test_track_drops_landing();
+        bit [31:0] values [10];
+        int        falls = 0;
+        int        outside = 0;
+        int        below_top = 0;
+        note("TRACK_DROPS: ten reads while eight spaced drops take it from 0xFFFFFFFB to the top");
+        preload(COUNTER_TRACK_DROPS, TOP - 32'd4);
+        fork
+            begin
+                for (int track = 0; track < 8; track++) begin
+                    send_short_tracks(20'(280 + 2 * track), 1);
+                    send_idle(11);
+                end
+            end
+            begin
+                for (int read = 0; read < 10; read++) begin
+                    axi_read(TRACK_DROPS, values[read]);
+                end
+            end
+        join
+        send_idle(32);
+
+        for (int read = 0; read < 10; read++) begin
+            note($sformatf("landing read %0d: TRACK_DROPS 0x%h", read, values[read]));
+            if (values[read] < TOP - 32'd4) begin
+                outside++;
+            end
+            if (read > 0 && values[read] < values[read - 1]) begin
+                falls++;
+            end
+            if (values[read] != TOP) begin
+                below_top++;
+            end
+        end
+        // Give up when no read came before the landing, since the checks below would then prove nothing
+        if (below_top == 0) begin
+            abandon("TRACK_DROPS landing: every read came after the counter reached the top");
+        end
+        check("TRACK_DROPS landing reads below 0xFFFFFFFB", 32'(outside), 32'd0);
+        check("TRACK_DROPS landing reads lower than the read before", 32'(falls), 32'd0);
+        expect_register(TRACK_DROPS, "TRACK_DROPS", TOP, "after eight spaced drops from 0xFFFFFFFB");
+    endtask
+
+    // A list with room takes every run, so the merge adds 0
+    task automatic test_record_drops_add_zero();
+        note("RECORD_DROPS: merges into a list with room add 0");
+        preload(COUNTER_RECORD_DROPS, TOP - 32'd1);
+        scan_band(20'd170, 20);
+        expect_register(RECORD_DROPS, "RECORD_DROPS", TOP - 32'd1, "a merge that adds 0 one below the top");
+
+        preload(COUNTER_RECORD_DROPS, TOP);
+        scan_band(20'd180, 20);
+        expect_register(RECORD_DROPS, "RECORD_DROPS", TOP, "a merge that adds 0 at the top");
+        flush_list("add zero");
+    endtask
+
+    task automatic configure_flags();
+        note("flag every segment in a track of 1024 segments");
+        axi_write(TRACK_SEGMENTS, 32'(SEGMENTS_PER_TRACK));
+        axi_write(ASPERITY, EVERY_ASPERITY);
+        axi_write(DROPOUT, EVERY_DROPOUT);
+    endtask
+
+    task automatic preload_all_top();
+        preload(COUNTER_TRACK_DROPS, TOP);
+        preload(COUNTER_RUN_DROPS, TOP);
+        preload(COUNTER_RECORD_DROPS, TOP);
+    endtask
+
+    // Preload the counters again between the two reset ends, where the core must still be in reset
+    task automatic test_resets_overlapped();
+        note("overlapped resets: a core reset inside a longer control reset, with the counters at the top");
+        preload_all_top();
+        @(negedge ctrl_clk);
+        ctrl_rst_n = 1'b0;
+        repeat (2) @(negedge ctrl_clk);
+        core_rst_n = 1'b0;
+        repeat (8) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        repeat (8) @(negedge core_clk);
+
+        note("core_rst_n is high and ctrl_rst_n still low, preload the counters at the top again");
+        preload_all_top();
+        repeat (8) @(negedge ctrl_clk);
+        ctrl_rst_n = 1'b1;
+        repeat (8) @(negedge ctrl_clk);
+        wait_idle("overlapped resets");
+        expect_register(TRACK_DROPS, "TRACK_DROPS", 32'd0, "after a core reset inside a control reset");
+        expect_register(RUN_DROPS, "RUN_DROPS", 32'd0, "after a core reset inside a control reset");
+        expect_register(RECORD_DROPS, "RECORD_DROPS", 32'd0, "after a core reset inside a control reset");
+    endtask
+
+    // Watch the counter inside dut, since a register read would see its first step too late
+    task automatic wait_run_drop_step(bit [31:0] start, output bit stepped);
+        stepped = 1'b0;
+        for (int cycles = 0; cycles < IDLE_LIMIT_READS; cycles++) begin
+            @(posedge core_clk);
+            if (dut.u_rle.run_drops != start) begin
+                note($sformatf("RUN_DROPS stepped to 0x%h", dut.u_rle.run_drops));
+                stepped = 1'b1;
+                return;
+            end
+        end
+        note($sformatf("RUN_DROPS stayed at 0x%h through a track of dropped runs", start));
+    endtask
+
+    task automatic wait_merge_begin();
+        for (int cycles = 0; cycles < IDLE_LIMIT_READS; cycles++) begin
+            @(posedge core_clk);
+            if (dut.u_merge.merge_begin === 1'b1) begin
+                return;
+            end
+        end
+        abandon("the merge never began");
+    endtask
+
+    task automatic pulse_core_reset();
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (8) @(negedge core_clk);
+        core_rst_n = 1'b1;
+    endtask
+
+    task automatic test_reset_during_drops();
+        bit stepped;
+        note("core reset while tracks are dropped in consecutive cycles");
+        @(negedge core_clk);
+        rec_ready = 1'b0;
+        axi_write(COMMAND, FLUSH_COMMAND);
+        wait_streaming("reset during track drops");
+        preload(COUNTER_TRACK_DROPS, TOP - 32'd16);
+        send_short_tracks(20'd400, 20);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        send_short_tracks(20'd440, 6);
+        send_idle(2);
+        core_rst_n = 1'b1;
+        rec_ready = 1'b1;
+        repeat (8) @(negedge core_clk);
+        wait_idle("reset during track drops");
+        expect_register(TRACK_DROPS, "TRACK_DROPS", 32'd0, "after a core reset among drops in a row");
+
+        note("core reset while a track's dropped runs are counted");
+        preload(COUNTER_RUN_DROPS, TOP - 32'd20);
+        send_run_track(20'd450, 140);
+        send_idle(16);
+        axi_write(COMMAND, STOP_COMMAND);
+        wait_run_drop_step(TOP - 32'd20, stepped);
+        check("RUN_DROPS stepped from 0xFFFFFFEB before the core reset", 32'(stepped), 32'd1);
+        pulse_core_reset();
+        repeat (8) @(negedge core_clk);
+        wait_idle("reset during run drops");
+        expect_register(RUN_DROPS, "RUN_DROPS", 32'd0, "after a core reset among drops in a row");
+
+        note("fill the list, then a core reset during a merge that would saturate RECORD_DROPS");
+        scan_band(20'd460, 128);
+        scan_band(20'd470, 128);
+        preload(COUNTER_RECORD_DROPS, TOP - 32'd5);
+        send_run_track(20'd480, 20);
+        send_idle(16);
+        axi_write(COMMAND, STOP_COMMAND);
+        wait_merge_begin();
+        repeat (16) @(posedge core_clk);
+        note("merge of 20 runs into a full list under way, reset the core");
+        pulse_core_reset();
+        repeat (8) @(negedge core_clk);
+        wait_idle("reset during a merge");
+        expect_register(RECORD_DROPS, "RECORD_DROPS", 32'd0, "after a core reset during a saturating merge");
+    endtask
+
     //------------------------------------------------------------------
     // Main
     //------------------------------------------------------------------
@@ -521,19 +749,27 @@ module mds_saturate_tb;
         fmt_rst_n = 1'b1;
         repeat (8) @(negedge core_clk);
 
-        note("flag every segment in a track of 1024 segments");
-        axi_write(TRACK_SEGMENTS, 32'(SEGMENTS_PER_TRACK));
-        axi_write(ASPERITY, EVERY_ASPERITY);
-        axi_write(DROPOUT, EVERY_DROPOUT);
+        configure_flags();
 
         // Wait for the bitmaps to be cleared, since a track that ends before would be dropped
         wait_idle("reset");
 
         test_run_drops();
+        test_run_drops_in_a_row();
+        test_record_drops_carry();
         test_record_drops();
         test_track_drops();
         test_other_counters_wrap();
         test_resets();
+
+        // Write the settings again, since the control reset returned them to their reset values
+        configure_flags();
+        wait_idle("settings");
+        test_record_drops_add_zero();
+        test_resets_overlapped();
+        configure_flags();
+        wait_idle("settings");
+        test_reset_during_drops();
 
         if (failures == 0) begin
             $display("PASS saturate %0d/%0d checks", checks, checks);
