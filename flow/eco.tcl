@@ -28,7 +28,9 @@ set block [ord::get_db_block]
 # global-route estimate on port and scan paths (run F3), and a hold margin
 # of 25 ps at repair took 11,743 hold buffers where 12 ps took 5,382 (run
 # F4), so the last misses are repaired on the extracted routing instead.
-set eco_hold_margin 6
+# The reroute after the repair moved the extracted hold slack of endpoints
+# that it left alone by up to 5 ps on run R4's database, hence 10 ps here.
+set eco_hold_margin 10
 set eco_slew_margin 10
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 set_routing_layers -clock $::min_clock_routing_layer-$::max_routing_layer
@@ -84,6 +86,13 @@ proc extract_and_report {spef label} {
 }
 extract_and_report [file join $::pnr_dir 5_3_eco_before.spef] "extracted before repair"
 
+# Note the cells placed before the repair
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        set placed_master([$inst getName]) [[$inst getMaster] getName]
+    }
+}
+
 # Repair slew, setup and hold
 set cells_before [llength [$block getInsts]]
 set_dont_use [get_lib_cells $::hold_cells]
@@ -96,7 +105,48 @@ repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
 # stage (the routed ECO on run F3's database).
 unset_dont_use [get_lib_cells $::hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $::hold_buffer_percent
+
+# Judge the repair again on the extracted parasitics
+# repair_timing puts a placement estimate on every net that it tries, even
+# where it takes the move back. On run R4's database that raised the wire
+# load of u_bitmap.bitmap_state[3][1] from 5.05 to 7.53 fF with its pins
+# unchanged, and so hid a hold slack of 2.6 ps at u_bitmap.buffer_word[0]/SI
+# as 9.3 ps. Reading the SPEF again puts the extraction back on every such
+# net, and a further round repairs what the estimates hid.
+# A round that gains nothing ends the loop, because the estimates can hide
+# an endpoint from every round.
+set before_spef [file join $::pnr_dir 5_3_eco_before.spef]
+set last_hold -1e9
+for {set round 1} {$round <= 3} {incr round} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $before_spef
+    }
+    set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "ECO: repair round %d, setup %.1f ps, hold %.1f ps on the extraction read again" $round \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] $worst_hold]
+    if {$worst_hold >= $eco_hold_margin || $worst_hold <= $last_hold + 0.05} {
+        break
+    }
+    set last_hold $worst_hold
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $::hold_buffer_percent
+}
+
+# Legalize only the new and resized cells
+# Left free, legalization moved 187 cells of the routed design on run R4's
+# database, hold and port buffers among them, and 583 nets had to be
+# routed again for 148 new buffers.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists placed_master($name)] && $placed_master($name) eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 legalize $block
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file [file join $::pnr_dir 5_3_eco_congestion.rpt]
