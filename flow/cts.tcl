@@ -221,10 +221,8 @@ for {set round 0} {$round < $::sram_feed_rounds} {incr round} {
 # The core reset reaches the enable of every core clock gate. The gates sit
 # on the free tree some 200 ps ahead of the registers, whose balanced tree
 # carries the gated branches' delay, so a reset register on that tree left
-# the enables 36 ps of setup (release 1.0.1). The reset registers tap the
-# free tree where its arrival meets the gates' mean, near the register. The
-# synchronizer's first stage moves with them, so that its second stage keeps
-# a whole cycle to resolve.
+# the enables 36 ps of setup (release 1.0.1). Both reset registers tap the
+# free tree where its arrival meets the gates' mean, near the register.
 set gate_arrivals {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::clock_gate_cell} {

@@ -30,7 +30,7 @@ set ::fmt_skew_buffer BUFx4_ASAP7_75t_L
 set ::fmt_column_skew 90
 
 # Core reset registers clocked with the clock gates
-set ::early_reset_registers {u_core_reset.stage1_n u_core_reset.stage2_n core_reset_extended}
+set ::early_reset_registers {u_core_reset.stage2_n core_reset_extended}
 
 # ctrl_clk root balancing
 set ::balance_buffer BUFx4_ASAP7_75t_L
