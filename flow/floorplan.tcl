@@ -615,29 +615,32 @@ foreach wire $bus_wires {
 puts [format "Bus: %d wires repeated by %s in channel %s at x = %.3f um, both halves held" \
     $repeaters $::bus_repeater_cell $::bus_repeater_channel $centre]
 
-# Place the other pins
-# They are placed again after a first global placement, once the cells
-# that they serve have a place.
-set south_x0 [expr {$core_x0 + (1.0 - $::south_centre_share) / 2 * $core_width}]
-set south_x1 [expr {$south_x0 + $::south_centre_share * $core_width}]
-set pin_region(west) [format "left:%.3f-%.3f" $core_y0 [expr {$bitmap_y - $::macro_halo}]]
-set pin_region(east) [format "right:%.3f-%.3f" $core_y0 [expr {$bitmap_y - $::macro_halo}]]
-set pin_region(south) [format "bottom:%.3f-%.3f" $south_x0 $south_x1]
+# Place the other pins where release 1.0.1 has them
+# A chip built around the block keeps its pins from release to release, so
+# every pin but the bus takes its box from the committed list instead of
+# the pin placer, which follows the cells and moved 207 pins when the
+# netlist changed (run T3).
 set placed_count [expr {2 * [llength $bus_inputs]}]
-foreach {pattern side} $::pin_sides {
-    if {[lindex $side 1] eq "upper"} {
+set list [open $::pin_list]
+while {[gets $list line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
         continue
     }
-    set ports [get_ports $pattern]
-    incr placed_count [llength $ports]
-    puts "Pins: [llength $ports] $pattern on the $side edge ($pin_region([lindex $side 0]))"
-    set_io_pin_constraint -pin_names $ports -region $pin_region([lindex $side 0])
+    lassign $line name layer x0 y0 x1 y1
+    if {[$block findBTerm $name] eq "NULL"} {
+        puts "Error: pin $name of $::pin_list is not a port"
+        exit 1
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+    incr placed_count
 }
+close $list
 if {$placed_count != [llength [$block getBTerms]]} {
     puts "Error: [llength [$block getBTerms]] ports, $placed_count placed"
     exit 1
 }
-place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical
+puts "Pins: $placed_count placed, [expr {$placed_count - 2 * [llength $bus_inputs]}] of them from $::pin_list"
 
 # Set the routing layers
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_routing_layer-$::max_routing_layer

@@ -7,11 +7,6 @@ read_db [file join $::pnr_dir 3_1_scan_swap.odb]
 # Place the cells without the pins
 global_placement -skip_io -density $::place_density
 
-# Place the pins next to their cells
-# The bus pins stay where the floorplan fixed them, and the edge
-# constraints of the others come with the database.
-place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical
-
 # Place the cells again with the pins
 global_placement -density $::place_density
 

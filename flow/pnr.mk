@@ -20,7 +20,7 @@ endif
 
 # Stamp each stage by the content of its inputs and of the stages before it
 stage_hash    = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
-FLOORPLAN_HASH := $(call stage_hash,$(NETLIST_KEY) $(TECH_HASH),$(PNR_SETTINGS) flow/floorplan.tcl)
+FLOORPLAN_HASH := $(call stage_hash,$(NETLIST_KEY) $(TECH_HASH),$(PNR_SETTINGS) flow/floorplan.tcl flow/pins.txt)
 PDN_HASH       := $(call stage_hash,$(FLOORPLAN_HASH),flow/pdn.tcl)
 SWAP_HASH      := $(call stage_hash,$(PDN_HASH),flow/scan_swap.tcl)
 GLOBAL_HASH    := $(call stage_hash,$(SWAP_HASH),flow/global_place.tcl flow/spare_cells.tcl)

@@ -57,6 +57,7 @@ set ::bus_lane_bits {data 32 parity 4}
 # Pins
 # The sector bus takes the upper part of the west and east edges, beside
 # the bitmap row, and the read channel and record stream the parts below.
+set ::pin_list [file join $::project_root flow pins.txt]
 set ::pin_layer_horizontal M4
 set ::pin_layer_vertical M5
 set ::pin_length 0.3
