@@ -430,6 +430,33 @@ foreach bterm [$block getBTerms] {
 result pins [expr {[llength $misplaced] + [llength $unmatched] == 0}] \
     "$checked ports, [llength $misplaced] off their side [lrange $misplaced 0 4], [llength $unmatched] without a side [lrange $unmatched 0 4]"
 
+# Check the pins against the list of release 1.0.1
+set dbu [$block getDbUnitsPerMicron]
+set moved {}
+set listed 0
+set list [open $::pin_list]
+while {[gets $list line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+        continue
+    }
+    lassign $line name layer x0 y0 x1 y1
+    incr listed
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        lappend moved "$name missing"
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set placed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set wanted [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+    if {$placed ne $wanted} {
+        lappend moved "$name at $placed"
+    }
+}
+close $list
+result pin_list [expr {$listed > 0 && [llength $moved] == 0}] \
+    "$listed pins of [file tail $::pin_list], [llength $moved] moved [lrange $moved 0 3]"
+
 # Check the macro orientations and grid
 set grid [$tech getManufacturingGrid]
 set wrong {}
