@@ -32,6 +32,13 @@ set block [ord::get_db_block]
 # that it left alone by up to 5 ps on run R4's database, hence 10 ps here.
 set eco_hold_margin 10
 set eco_slew_margin 10
+
+# Sign-off read the rec_ready input paths 19 ps worse than this stage's own
+# extracted timing (build T3, +52.4 against +71.3 ps), and this stage read
+# them at +48.8 ps on the release 1.2 database with its pins held (R6's
+# first build), below what the +36.5 ps setup goal needs at sign-off. So the
+# setup repair here aims at 60 ps, which only those input paths are near.
+set eco_setup_margin 60
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 set_routing_layers -clock $::min_clock_routing_layer-$::max_routing_layer
 foreach {layer adjustment} $::route_adjustments {
@@ -98,7 +105,7 @@ set cells_before [llength [$block getInsts]]
 set_dont_use [get_lib_cells $::hold_cells]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 
 # Free the delay cells for hold repair alone
 # Slew repair took HB1xp67 as a buffer on the reset fanout, 199 ps a

@@ -49,11 +49,12 @@ $(DROUTE_STAMP): $(GROUTE_STAMP)
 # Repair the last slew and hold misses on the extracted routing
 # The router can stop with DRT-1231 (a pin without access point) on a net
 # that kept its wire (run F8). The stage then runs again with the nets of
-# the pins named so far unrouted, three times at most.
+# the pins named so far unrouted, six times at most. The first release 1.2
+# build named a new pin on each of its first three attempts.
 $(ECO_STAMP): $(DROUTE_STAMP)
 	mkdir -p $(STAMPS)
 	rm -f $(STAMPS)/5_3_eco.*
-	set -o pipefail; pins=; for attempt in 1 2 3; do \
+	set -o pipefail; pins=; for attempt in 1 2 3 4 5 6; do \
 	    ECO_UNROUTE_PINS="$$pins" $(PNR_ENV) /usr/bin/time -f "Stage 5_3_eco: %e s, %M KB" \
 	        openroad -no_init -exit flow/eco.tcl 2>&1 | tee $(PNR_DIR)/5_3_eco.log && break; \
 	    more=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(PNR_DIR)/5_3_eco.log); \
