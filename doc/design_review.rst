@@ -196,7 +196,8 @@ the patch was written by one reader who had only the interface
 specification, the implementation plan and the text of the change. Each
 finding below (E-1 to E-12) is covered by the test, run or check in the
 last column. The saturation testbench is ``tb/mds_saturate_tb.sv`` of the
-patched copy (``make eco-saturate``), and the spare mapping is
+patched copy (``make eco-saturate`` in release 1.1, ``make saturate`` from
+release 1.2), and the spare mapping is
 ``eco/map_spares.py``, which simulates the patched cones of the 1.0.1
 database against the saturating count before it writes any edit.
 
@@ -278,8 +279,8 @@ database against the saturating count before it writes any edit.
      - No port reaches 2^32 drops in a simulation of useful length.
      - serious
      - The saturation testbench preloads the counters inside the design,
-       which the sign-off testbench may not do, so it runs in
-       ``make eco-function`` and CI.
+       which the sign-off testbench may not do, so it ran in
+       ``make eco-function`` and CI (``make saturate`` from release 1.2).
      - Saturation testbench, 37 checks, failing 15 of them on the released
        RTL. A formal proof of the RTL's next-state rule and a gate-level
        run loaded through the scan chains were not written.
@@ -311,3 +312,162 @@ database against the saturating count before it writes any edit.
      - The integration notes list what release 1.1 changes and which views
        belong to it.
      - Integration notes, Release 1.1.
+
+Release 1.2 review
+------------------
+
+Release 1.2 is a new base release: the saturating drop counters of release
+1.1 move into the RTL, the core reset registers are clocked with the clock
+gates, the routed repair keeps placed cells in place, the spare mixes grow,
+and a buffer stands at the ``fmt_clk`` pin. The change was reviewed before
+the release build by one reader who had only the interface specification,
+the implementation plan and the text of the change. Each finding below
+(R-1 to R-15) is covered by the test, run or check in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - Moving only the synchronizer's second stage to the free tree takes
+       about 0.2 ns from the time that the second stage gives the first to
+       resolve, which the crossing check does not see.
+     - minor
+     - Moving the first stage too was tried and failed sign-off: it is the
+       first register of the ``core_rst_n`` port, which sign-off holds
+       within 5% of the period of the mean arrival, and it stood 74 ps
+       early. It stays on the balanced tree, so the second stage has about
+       1.15 ns of the 1.25 ns cycle to resolve, for one event at each reset
+       release.
+     - Run T2 (``clocks`` failed on the moved first stage); sign-off
+       ``crossings`` and ``clocks`` of R6; ``runs/build-t1-t3.rst``.
+   * - R-2
+     - Every path from the moved registers now launches early: the reset
+       inputs of the core registers, gates clocked late, the control
+       domain's reads of the core reset, and the scan shift out of the
+       moved flops. A hold miss lets a register leave reset an edge early.
+     - serious
+     - Hold repair after the tree sees the moved clocks, and sign-off times
+       every endpoint in both modes at every corner against the +6 ps goal.
+     - Sign-off ``slack`` and ``goals`` of R6 (hold +7.8 ps at the worst
+       corner).
+   * - R-3
+     - The reset tree is shared by the gate enables and the register
+       resets, so hold buffers on a shared level could take back the
+       enables' setup gain.
+     - minor
+     - None needed once the measured slack shows room.
+     - R6: worst reset-to-gate setup +156.0 ps from the second synchronizer
+       stage and +85.8 ps from the extension register, both to
+       ``u_equalizer.g_stage_gate[2]``, read with OpenSTA and the project's
+       SDC on R6's SS SPEF.
+   * - R-4
+     - Overlapping core and control resets, and minimum-length pulses, are
+       not simulated at gate level with delays.
+     - minor
+     - The RTL of the reset is that of release 1.1, and only the clocking of
+       three registers changes. A cycle shift needs a timing miss, which
+       sign-off's STA would show.
+     - Sign-off ``bench`` and ``gatesim`` (the locked testbench's reset
+       runs, on the RTL and the netlist), ``slack`` in both modes. A
+       gate-level simulation with delays was not run.
+   * - R-5
+     - A command written during a core reset could be lost or taken twice at
+       the release edge.
+     - minor
+     - No change: the command logic is that of release 1.1.
+     - Sign-off ``bench`` (commands during and across resets), ``equiv``
+       and ``rtl``.
+   * - R-6
+     - Repair at 30 ps ahead of routing seemed to leave too little for the
+       +36.5 ps goal.
+     - serious
+     - Routing gained 17 ps over the global-route estimate in 1.0.1, but
+       sign-off reads the ``rec_ready`` input paths about 19 ps worse than
+       the routed repair does, and with the pins held the repair read them
+       at +48.8 ps. The routed repair now aims at 60 ps of setup.
+     - R6: global route +48.8 ps, sign-off +49.0 ps at SS
+       (``runs/release-r6.rst``).
+   * - R-7
+     - The routed repair's 6 ps hold margin equals the goal, and its
+       legalization moved placed cells (up to 21 um in R2).
+     - serious
+     - The routed repair reads the extraction again after each hold round and
+       repairs what its own estimates hid, keeps the placed cells locked
+       while it legalizes, and repairs to 10 ps, which leaves room for the
+       up to 5 ps by which the reroute moves endpoints it left alone. A
+       round that gains nothing ends the loop, and sign-off's goal then
+       decides.
+     - R6: the stage's own hold after the reroute and sign-off ``slack``
+       and ``goals`` (hold +7.8 ps at FF); ``runs/build-t1-t3.rst``.
+   * - R-8
+     - Hold buffers on wide input nets (``rec_ready``, ``s_axi_rready``)
+       delay their setup-critical branches too.
+     - minor
+     - Repair sees both checks on the shared cells.
+     - Sign-off ``slack`` of R6; ``runs/paths-r6.txt``.
+   * - R-9
+     - The routed repair's route stops on ``asperity_level[1]/D`` in every
+       build.
+     - serious
+     - Not fixed. The pin has access points and no new cell stands near it;
+       the router fails while it rips up the kept wire of an untouched
+       net in a repair pass. make runs the stage again with that net
+       unrouted, and the net is routed then.
+     - Sign-off ``routing`` (no open net) and ``lvs``; the stage log of
+       R6 (2 attempts); ``runs/build-t1-t3.rst``.
+   * - R-10
+     - The saturation testbench lacked consecutive steps through the top, a
+       carry into the upper bits, an overlapped reset and a reset during
+       counting.
+     - minor
+     - The saturation testbench has 56 checks: drops in consecutive cycles
+       through the top, RECORD_DROPS carries into bits 8 and 24, merges
+       that add 0, reads around the TRACK_DROPS landing, and core resets
+       inside a control reset and among drops.
+     - ``make saturate`` (56 of 56; 20 fail on the 1.0.1 RTL), ten hand
+       mutants of the saturation logic and four reset patches, each
+       failing it (``tests/README.rst``).
+   * - R-11
+     - Equality with release 1.1 at the ports is checked only on the RTL.
+     - serious
+     - Sign-off's ``equiv`` and ``rtl`` were run with the 1.1 ECO netlist as
+       the layout's netlist, against the 1.2 synthesis and RTL. The
+       reference model is not part of the locked testbench, and it
+       saturated in 1.1 already.
+     - Run Q1: ``equiv`` and ``rtl`` pass (``runs/equiv-q1.rst``).
+   * - R-12
+     - The counter mix builds a saturating +1 counter only where the bits
+       have inverters to spare, and an add's low byte needs more OR terms
+       than two AO22.
+     - minor
+     - The mix is sized from what the 1.1 mapping took. A wider add takes
+       gates from neighbouring clusters within 40 um, as in 1.1.
+     - Not measured on the 1.2 netlist: no mapping was run, since 1.2 has no
+       metal-only change.
+   * - R-13
+     - The new mixes change the spare count and area.
+     - minor
+     - 413 gates and 23 tie cells, 35.2 um2.
+     - Floorplan log (48.1% starting utilization), ``scripts/check_placed.tcl``
+       ``spare_cells`` (counts by master, farthest spare 2.4 um from its unit's registers on the placement of 894fbda).
+   * - R-14
+     - The ``fmt_clk`` pin buffer adds insertion delay that the chip sees at
+       the sector bus ports.
+     - minor
+     - The views carry it, and the integration notes give the new insertion
+       delay and pin transition.
+     - Sign-off ``clocks`` and ``scripts/clock_pin_report.tcl`` of R6
+       (fmt_clk pin transition 26.8 ps at SS, 177.4 ps in R2).
+   * - R-15
+     - The order of the clock move and the repairs decides whether the
+       repairs see the early launch.
+     - question
+     - The move runs in the clock tree stage, before the repair that follows
+       the tree, so both setup and hold repair see it.
+     - Flow logs of the clock tree and repair stages.

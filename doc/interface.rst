@@ -400,7 +400,7 @@ Counter limits
 ~~~~~~~~~~~~~~
 
 Firmware reads the three drop counters as the health of a certification
-scan, so in release 1.1 they stop at 0xFFFFFFFF instead of wrapping, and
+scan, so from release 1.1 they stop at 0xFFFFFFFF instead of wrapping, and
 hold that value until the next core reset. A merge that would take
 RECORD_DROPS past 0xFFFFFFFF leaves it at exactly 0xFFFFFFFF, as does a merge
 that lands on it. Every other counter wraps. The table gives what each
@@ -431,5 +431,5 @@ since the last core reset". A count taken as the difference of two reads
 stops growing once the counter is at the top, so test for 0xFFFFFFFF before
 you subtract. Only a core reset clears the drop counters (a control reset
 leaves them as they are), so reset the core between certification passes.
-ID reads the same in every release, so tell release 1.1 from 1.0.1 by the
-chip's revision.
+Release 1.2 counts exactly as release 1.1 does. ID reads the same in every
+release, so tell releases 1.1 and 1.2 from 1.0.1 by the chip's revision.

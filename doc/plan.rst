@@ -152,7 +152,10 @@ written. Scan shift runs all three clocks at 10 ns from their own pins.
 The ``core_clk`` tree covers the block. The ``ctrl_clk`` tree is balanced to
 the mean insertion delay of the ``core_clk`` tree by delay at its root after
 clock tree synthesis. The ``fmt_clk`` tree is balanced between the west and
-east bus register columns. SRAM clock pins are disconnected before clock tree
+east bus register columns. Its root buffer stands near the block's centre,
+so from release 1.2 a BUFx12f beside the ``fmt_clk`` pin drives the wire to
+it, which the port's driving cell drove before (177.4 ps of transition at
+the pin at SS in run R2). SRAM clock pins are disconnected before clock tree
 synthesis and hung on the register tree afterwards, so that no macro is
 clocked far ahead of the registers that feed it.
 
@@ -178,6 +181,32 @@ one cycle later.
 The reset pins are asynchronous to every clock. The SDC bounds each with
 ``set_max_delay`` into its synchronizer's first register and removes the hold
 check there, because the synchronizer resolves the arrival time.
+
+The core reset is the OR of two registers, the synchronizer's second stage
+and the register that extends it through an overlapping control reset, and
+it reaches every core register and the enable of every core clock gate. The
+gates sit on the free part of the ``core_clk`` tree, about 200 ps ahead of
+the registers, whose balanced tree carries the delay of the gated branches.
+With the reset registers on that balanced tree, the gate enables were the
+worst setup paths of releases 1.0.1 and 1.1 (+36.5 ps at SS, nine buffer
+levels from the extension register to an equalizer gate). From release 1.2
+the flow clocks the synchronizer's second stage and the extension register
+from the free tree, at the net whose arrival is nearest the gates' mean
+arrival and nearest the register, after the tree is built and before the
+repair that follows it. Their loads on the balanced tree then see an early
+launch, and that repair adds the hold delay they need. The first stage
+stays on the balanced tree, because it is the first register of the
+``core_rst_n`` port and sign-off holds port registers within 5% of the
+period of the mean arrival (moved too, it stood 74 ps early in run T2). The
+second stage therefore has about 1.15 ns of the 1.25 ns cycle to resolve.
+
+Registered copies of the core reset for each unit were weighed and left
+out. A copy that samples the core reset delays every unit's reset by a
+cycle, which the interface specification does not allow (the internal
+reset follows the pin by two or three cycles). A copy that repeats the
+synchronizer's second stage makes the first stage feed several registers,
+and a separate synchronizer for each unit could let the units leave reset
+in different cycles.
 
 Modes
 -----
@@ -271,6 +300,13 @@ the upper west edge, ``fmt_out_*`` on the upper east edge opposite their
 inputs, ``rec_*`` on the lower east edge, and the AXI port, clocks, resets and
 scan ports in the middle half of the south edge.
 
+Up to release 1.1 the pin placer put each pin on its edge beside the cells
+that it serves, after a first global placement. From release 1.2 the bus
+pins are placed by rule as before, and every other pin takes its layer and
+box from ``flow/pins.txt``, which ``scripts/pin_list.tcl`` wrote from the
+routed 1.0.1 database, so that a chip built around the block keeps its
+pins. Global placement no longer moves them.
+
 Power grid
 ----------
 
@@ -310,8 +346,7 @@ register file and its status read-back, the status counters, the command
 and stream control, and the merge control. The gates come in clusters of
 one mix each, and every cluster has its own tie-low cell (``TIELOx1`` of
 the flow's primary Vt, L). The tie cell's output holds every gate input of
-its cluster low, and the gate outputs are left unconnected. No spare is a
-register, because equivalence checking would count it as one.
+its cluster low, and the gate outputs are left unconnected.
 
 Two mixes cover the expected changes. A change in control logic is most
 often a new term of up to four signals in an enable or a state transition,
@@ -323,16 +358,19 @@ bits on a shared select, with a buffer for a longer wire. A change in a counter 
 to make it saturate instead of wrapping. For a 32-bit counter that takes
 eight NAND4 on the bits, two NOR4 on their outputs, a NAND2 that is low
 when all 32 bits are one, and a NAND2 with an inverter that gates the
-increment, 13 gates in all. The counter mix holds them with three gates
-to spare.
+increment, 13 gates in all. The flops have only an inverted output, so
+the bits whose true value has no inverter in the netlist need one each,
+and a counter that adds more than one needs OR terms on its low byte. The
+counter mix holds the 13 gates, five inverters and two AO22 (an AO22 with
+its inputs paired is an OR2).
 
 =======  =====================================================================  ==========
 Mix      Gates                                                                  Area (um2)
 =======  =====================================================================  ==========
-control  3 INVx1, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 NAND4xp25, 1 NOR4xp25,        1.181
-         1 AOI22xp5, 1 OAI22xp5, 1 AO22x1, 1 OA22x2 (14 gates)
-counter  2 INVx1, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, 8 NAND4xp25, 2 NOR4xp25         1.298
-         (16 gates)
+control  4 INVx1, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 NAND4xp25, 1 NOR4xp25,        1.356
+         1 AOI22xp5, 1 OAI22xp5, 2 AO22x1, 1 OA22x2 (16 gates)
+counter  5 INVx1, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, 8 NAND4xp25, 2 NOR4xp25,        1.691
+         2 AO22x1 (21 gates)
 =======  =====================================================================  ==========
 
 The xp gates are on the flow's don't-use list, which only keeps repair
@@ -345,19 +383,29 @@ LIST_LENGTH shares them.
 ==========  ===========================================  =========  ========  =======  ==========
 Unit        Registers, by name                           Registers  Clusters  Mix      Area (um2)
 ==========  ===========================================  =========  ========  =======  ==========
-regs        ``u_regs.*``, ``s_axi_*``                    610        6         control  7.35
-counters    the status counters of the register map      296        9         counter  12.07
-command     ``cmd_*``, the flush and merge handshakes,   142        3         control  3.67
+regs        ``u_regs.*``, ``s_axi_*``                    610        6         control  8.40
+counters    the status counters of the register map      296        9         counter  15.62
+command     ``cmd_*``, the flush and merge handshakes,   142        3         control  4.20
             ``task_*``, ``u_bitmap.u_queue.*``
-stream      ``streaming``, ``rec_*``, ``u_merge.out_*``  87         2         control  2.45
-merge       the other control registers of ``u_merge``   123        3         control  3.67
-total                                                               23                 29.22
+stream      ``streaming``, ``rec_*``, ``u_merge.out_*``  87         2         control  2.80
+merge       the other control registers of ``u_merge``   123        3         control  4.20
+total                                                               23                 35.21
 ==========  ===========================================  =========  ========  =======  ==========
 
-Each area counts the tie cell, so the block gets 340 gates and 23 tie
+Each area counts the tie cell, so the block gets 413 gates and 23 tie
 cells. The register counts are those of run P3. The floorplan stage adds
 the spares' area, taken from the settings and the masters, to the starting
 utilization, which rises from 48.0% to 48.1% of the fixed core.
+
+The mixes of release 1.2 follow what the 1.1 ECO needed (see Release 1.1
+ECO): each counter cluster has three more inverters and two AO22, and
+each control cluster one more inverter and a second AO22, so that two
+multiplexer bits can share a select. Releases 1.0.1 and 1.1 had 340 gates
+in the same 23 clusters. The mixes hold no register. A spare flop is of
+use only on the clock tree and a scan chain, which a metal-only change
+cannot give it without editing the tree, a held flop stops the tree
+builder, and equivalence checking would count it as a register of the
+design. A change that needs state is therefore a base release.
 
 The spares are created after global placement. For each unit, the flow
 takes the placed registers by name, sorts them by x, then y, then name,
@@ -421,11 +469,34 @@ Routed ECO
 The last slew, setup and hold misses are repaired on the extracted routing,
 in the stage between detailed routing and fill (``flow/eco.tcl``). It
 extracts the routed database with the sign-off extraction rules, repairs
-with a 6 ps hold margin and a 10% slew margin, and routes only the nets
-whose pins changed. Extraction rewrites every wire that it reads and drops
-the router's patch shapes, so the stage keeps a copy of every wire, puts it
-back on each net that the repair left alone, and writes its database before
-the extraction that reports the result. With nothing to repair, it writes
+with a 10 ps hold margin and a 10% slew margin, and routes only the nets
+whose pins changed.
+
+Up to release 1.1 this stage repaired to 6 ps and sign-off then read 2.1 ps
+at FF. The repair leaves a placement estimate on every net that it tries,
+even where it takes the move back, and on R4's database that raised the
+load of ``u_bitmap.bitmap_state[3][1]`` from 5.05 to 7.53 fF and showed
++9.3 ps at ``u_bitmap.buffer_word[0]/SI``, which had +2.6 ps. So after each
+hold round the stage reads the extraction again and repairs what the
+estimates hid, for at most three rounds and until a round gains nothing.
+The legalization after the repair also moved 187 placed cells on that
+database. The cells placed before the repair are now locked while it
+runs, so that only new and resized cells move. The 10 ps margin leaves
+room for the up to 5 ps by which the reroute moves endpoints that the
+repair left alone. With these changes the stage gave +8.4 ps at FF on R4's
+database, and sign-off agreed.
+
+The stage repairs setup to 60 ps. Sign-off reads the ``rec_ready`` input
+paths about 19 ps worse than this stage's own timing (+52.4 against
++71.3 ps in build T3), and with the pins held at their 1.0.1 places the
+stage read them at +48.8 ps in release run R6. Only those paths lie below
+60 ps, so the margin touches little else. In R6 it took the stage to
++66.1 ps and sign-off to +49.0 ps.
+
+Extraction rewrites every wire that it reads and drops the router's patch
+shapes, so the stage keeps a copy of every wire, puts it back on each net
+that the repair left alone, and writes its database before the extraction
+that reports the result. With nothing to repair, it writes
 the detailed route unchanged.
 
 Tap count
@@ -458,9 +529,9 @@ the ECO finds one by structure and simulation, in steps that make runs in
 
 1. The released and the patched synthesis are simulated from the same
    register states and inputs, and the registers whose next state differs
-   are listed. They must be exactly the counters that ``eco/counters.txt``
-   names, with the rule of each: a count by one on a step register, or an
-   add of an operand register.
+   are listed. They must be exactly the counters that the change's counter
+   list names (``ECO_CHANGES``), with the rule of each: a count by one on a
+   step register, or an add of an operand register.
 2. For a count by one, the step register's output is followed through
    buffers to the cells where it enters the counter's cone. Each such cell
    must feed the counter alone. Its step pin takes the step ANDed with
@@ -493,3 +564,46 @@ clusters. RECORD_DROPS needed 31 gates, eight of them OR functions on its
 low-byte next state, and no AO22 stood within 20 um. A next base release
 would do better with three more inverters in each counter cluster and a
 counter mix with two AO22 for an add.
+
+From release 1.2 the saturation is in the RTL, and the patch of release 1.1
+is no longer applied. Releases 1.0.1 and 1.1 are built from commit 2c5f68a.
+The ECO steps stay for the next metal-only change on a 1.2 database. make
+reads them only when you give the change's patch, its counter list and its
+release (``ECO_PATCH``, ``ECO_CHANGES`` and ``ECO_RELEASE``, the last naming
+``signoff/release-ECO_RELEASE.toml`` with its ``frozen`` table), and the
+spare mapping serves counters that count by one or add, as in 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 is a base release built from the RTL by the full flow. Its RTL
+is that of release 1.1, with the drop counters saturating, and its
+outline, pins, port names, SRAMs and TAPS = 9 are unchanged. The flow
+changes are the clocking of the core reset registers (Resets), the pins
+placed from release 1.0.1's list (Floorplan), the ``fmt_clk`` pin buffer
+(Clocks), the spare mixes (Spare cells), the second look of the routed
+repair (Routed ECO), and a setup target of 30 ps for the repairs ahead of
+routing, since routing gave 17 ps over the global-route estimate in
+release 1.0.1.
+
+Its sign-off configuration (``signoff/release-1.2.toml``) adds two goals to
+the specification's limits:
+
+==================  =========  ============================================
+Figure              Goal       Derivation
+==================  =========  ============================================
+``hold_slack_ns``   >= 0.006   Flat timing of a chip reads hold inside a
+                               block 4 to 6 ps worse than the block alone,
+                               so the block keeps 6 ps at every corner and
+                               in both modes. Release 1.0.1 kept 2.1 ps.
+``setup_slack_ns``  >= 0.0365  Release 1.2 must be no slower than 1.0.1,
+                               whose worst setup slack at SS was +36.5 ps
+                               (run R2).
+==================  =========  ============================================
+
+Release run R6 met both goals, with +7.8 ps of hold at FF and +49.0 ps of
+setup at SS, and failed only the clock slew limit at TT, at two registers
+of one leaf net in the classifier (61.67 ps against 60). The net's leaf
+buffer stands among the other 13 registers of its cluster, 80 um from
+those two. A buffer beside the two far registers, added after the tree is
+built, is the planned fix.

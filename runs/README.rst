@@ -292,3 +292,53 @@ tap cells.
      - 0
      - 1.1: 69 of 340 spares used, no cell added, moved or removed, 189 nets rerouted
      - ``release-r4.rst``, ``paths-r4.txt``
+   * - T1
+     - 1b904d5 (release 1.2 RTL; reset registers clocked with the gates, ``fmt_clk`` pin buffer, 30 ps setup target, new spare mixes), ``make signoff THREADS=8``
+     - sign-off: FAIL on ``rebuilt`` alone (views of 1.0.1 committed); every project check passes
+     - +52.4 (sign-off, SS)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0
+     - 48,773
+     - ``build-t1-t3.rst``
+   * - Q1
+     - the 1.1 ECO database of R4 against the 1.2 synthesis of T1 and the RTL of fe1238a
+     - sign-off ``equiv`` and ``rtl``: both pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``equiv-q1.rst``
+   * - T2
+     - T1 with the synchronizer's first stage moved too, and the routed repair of 53ff1ad
+     - sign-off: FAIL on ``clocks`` (port skew of the first stage, 73.8 ps against 62.5) and ``rebuilt``
+     - +50.2 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0
+     - 48,797
+     - ``build-t1-t3.rst``
+   * - T3
+     - cb93605, from T1's detailed route
+     - sign-off: FAIL on ``rebuilt`` alone; with its views in place, ``--record`` gave SIGNOFF PASS; its pins had moved from 1.0.1's, so it was not released
+     - +52.4 (sign-off, SS)
+     - 0
+     - +9.2 (sign-off, FF)
+     - 0
+     - 0
+     - 48,814
+     - ``build-t1-t3.rst``
+   * - R6, R7
+     - 894fbda, two clean clones side by side, ``make signoff THREADS=8``, continued at fe569e0 (routed repair at 60 ps) and signed off at f6217d2 (R6) and 092e460 (R7) (release runs of 1.2)
+     - sign-off: every check passes but ``clocks`` (slew at TT 61.67 ps against 60, at two registers), which 092e460 lists as pending; goals met; products equal
+     - +49.0 (sign-off, SS)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0
+     - 48,742
+     - ``release-r6.rst``, ``paths-r6.txt``

@@ -36,8 +36,8 @@ and moved both reset registers from about 401 ps to 307 ps:
    CTS: reset register u_core_reset.stage2_n on delaynet_19_core_clk, clock 306.9 ps, was 401.8 ps
    CTS: reset register core_reset_extended on delaynet_19_core_clk, clock 307.8 ps, was 400.8 ps
 
-The reset paths then left the worst list. On T3's SS SPEF, OpenSTA without
-sign-off's 5% derate read +82.2 ps from the second synchronizer stage and
+The reset paths then left the worst list. On T3's SS SPEF, OpenSTA with the
+project's SDC read +82.2 ps from the second synchronizer stage and
 +106.0 ps from the extension register to the same gate enable. Sign-off's
 worst path at SS became the ``rec_ready`` input into ``rec_data_reg``
 (+52.4 ps in T1 and T3). The repair after the tree added 5,643 hold
@@ -73,8 +73,9 @@ read +8.35 ps at FF. T3's stage:
    ECO: repair added 59 cells, changed 113 nets and removed 0
    ECO: extracted after repair, setup 71.3 ps, hold 9.2 ps, 0 slew and 0 capacitance misses
 
-Sign-off read +9.2 ps at FF in both modes. The flow's own setup figures
-leave out sign-off's 5% derate, so they read about 19 ps better.
+Sign-off read +9.2 ps at FF in both modes. The stage's own setup figure
+(+71.3 ps) reads 19 ps better than sign-off's (+52.4 ps at SS), and the
+difference was not traced.
 
 fmt_clk pin
 -----------

@@ -11,61 +11,152 @@ buffer manager over a 64-bit stream. It also carries the disk formatter's
 it over AXI4-Lite. The block is closed flat as `makatite_mds` on a
 seven-metal ASAP7 stack (M8 and M9 removed) at the SS corner.
 
-![Floorplan of the routed block by unit, release run R2](runs/floorplan.png)
+![Routed block of release 1.2 by unit, release run R6](runs/floorplan.png)
 
-The picture shows the routed block of release 1.0.1 by unit: the four
-bitmap SRAMs (B0 to B3) along the north edge with channels c0 and c1, the
-list SRAMs (L0, L1) and the staging SRAM (S) at the north-east, the sector
-bus register columns at the west and east edges with the repeater column in
-c0, and the spare-cell clusters in black. `runs/routed.png` shows every wire
-of the same layout. Both are drawn by `make signoff` (`flow/pictures.mk`).
+The picture shows the routed block of release 1.2 by unit: the four bitmap
+SRAMs (B0 to B3) along the north edge with channels c0 and c1, the list
+SRAMs (L0, L1) and the staging SRAM (S) at the north-east, the sector bus
+register columns at the west and east edges with the repeater column in
+c0, and the spare-cell clusters in black. `runs/routed.png` shows every
+wire of the same layout. Both are drawn by `make signoff`
+(`flow/pictures.mk`).
 
-**Release 1.1 is signed off, on top of release 1.0.1.** Release 1.1 makes
-TRACK_DROPS, RUN_DROPS and RECORD_DROPS stop at 0xFFFFFFFF instead of
-wrapping, as a metal-only ECO on the routed 1.0.1 database (see "Release
-1.1"). The release runs R4 and R5 were `make signoff` with 8 threads on two
-clean clones of commit 2c5f68a, with empty build folders and an
-empty HOME. Each signed off both releases: SIGNOFF PASS at `makatite_mds`
-(release 1.0.1, 30 checks passed) and at `makatite_mds-1.1` (31 checks
-passed), `rebuilt` among them, with every project check passing on each
-database. R4 and R5 gave the same products, byte for byte
-(`runs/release-r4.rst`). `signoff/pending` is empty.
+**Release 1.2 is not signed off: one sign-off check stays open.** Clock
+slew at TT reads 61.67 ps at two register pins of one leaf net,
+`u_classifier.pair_low/CLK` and `pair_hit/CLK`, against the limit of
+60 ps. Both are listed in `signoff/pending`, so the verdict is SIGNOFF
+OPEN. Every other check passes, the two goals of release 1.2 among them
+(hold +7.8 ps at FF against +6, setup +49.0 ps at SS against +36.5), and
+the pins stand where they stood in 1.0.1. The two sinks lie 80 um from
+their leaf buffer. The leaf net kept that reach once the pins were held
+at their 1.0.1 places (the earlier builds T1 to T3, with pins placed
+freely, read 55.8 ps), and a buffer for the two far sinks was not built
+before the session ended.
 
-Release 1.0.1 was signed off by run R2 on commit dfd4a1a, and R4 rebuilt
-it byte for byte. The figures of the table below are R2's and hold for
-both releases except where "Release 1.1" gives a 1.1 figure.
+The release runs R6 and R7 were `make signoff` with 8 threads on two
+clean clones of commit 894fbda, with empty build folders and an empty
+HOME. Both were continued at fe569e0, which changed only the routed
+repair, and then gave the same products byte for byte. Commit f6217d2 took
+R6's views, and `make signoff` there ended with every check passing but
+`clocks` in R6 (`rebuilt` 7 of 7). R7 ran it again at 092e460, with the
+pending list and R6's record: SIGNOFF OPEN, 29 passed, `clocks` open
+(`runs/release-r6.rst`). The
+figures below are R6's. Commits after fe569e0 change only files that the
+build does not read: the views, `signoff/pending`, `runs/signoff.csv`,
+the README, `doc/`, `runs/`, `tests/` and `scripts/check_placed.tcl`.
+
+## Releases
+
+| Release | What it is | Built from | Signed off by |
+|---|---|---|---|
+| 1.0 | first layout | 099cc75 | R1 (`rebuilt` failed on the views of run F10) |
+| 1.0.1 | 1.0's RTL and layout, with a repeatable build and 340 spare gates | 2c5f68a (`make signoff` builds 1.0.1 and then 1.1) | R2 on dfd4a1a; R4 and R5 on 2c5f68a |
+| 1.1 | saturating TRACK_DROPS, RUN_DROPS and RECORD_DROPS, as a metal-only ECO on the routed 1.0.1 database | 2c5f68a | R4 and R5 |
+| 1.2 | a base release with the 1.1 function in the RTL, hold and setup margin for chip timing, and a spare mix learned from the 1.1 ECO | this checkout (`make signoff`) | R6 and R7 (894fbda, continued at fe569e0): SIGNOFF OPEN, clock slew at TT pending |
+
+To rebuild release 1.0.1 or 1.1, check out commit 2c5f68a in a clone of
+its own, with an empty `build/`, and run `make signoff THREADS=8`. It
+builds and signs off 1.0.1 and then the 1.1 ECO on its database, and R4
+and R5 show that it gives the same products each time. The views of 1.0.1
+are in `views/` and those of 1.1 in `views/1.1/` at that commit. This
+checkout builds only release 1.2.
+
+## Release 1.2
+
+Release 1.2 behaves at its ports exactly as release 1.1 does: the three
+drop counters stop at 0xFFFFFFFF, and nothing else changes at the
+registers, the ports or the timing budgets (interface specification,
+Counter limits). The outline, pins, port names, SRAMs and TAPS = 9 are
+those of 1.0.1. What changes is inside:
+
+- The saturating counters are in `rtl/` and `model/`, taken unchanged from
+  the 1.1 patch, and the saturation testbench is `tb/mds_saturate_tb.sv`
+  (`make saturate`, part of `make ci`), now with 56 checks. Run Q1 proved
+  the 1.1 ECO netlist equal to the 1.2 synthesis and RTL with sign-off's
+  `equiv` and `rtl` checks (`runs/equiv-q1.rst`).
+- The core reset registers are clocked with the clock gates. The worst
+  setup path of 1.0.1 and 1.1 ran from the reset extension register, on
+  the balanced register tree at about 0.38 ns, through nine buffer levels
+  to the enable of an equalizer clock gate, whose clock arrives at about
+  0.16 ns. After the tree is built, the flow moves the clock pins of the
+  synchronizer's second stage and of the extension register to the free
+  tree where the gates' mean arrival is (plan, Resets). The first stage
+  stays, because it is the first register of the `core_rst_n` port and
+  sign-off holds port registers within 5% of the mean arrival.
+- The routed repair reads the extraction again after each hold round and
+  repairs what its own estimates hid, and keeps placed cells in place
+  (plan, Routed ECO). Sign-off hold at FF went from +2.1 ps to +7.8 ps.
+- Repair ahead of routing aims at 30 ps of setup instead of 10, and the
+  routed repair at 60 ps, since sign-off reads the `rec_ready` input paths
+  about 19 ps worse than that stage does.
+- Each counter spare cluster has three more inverters and two AO22, and
+  each control cluster one more inverter and a second AO22: 413 spare
+  gates instead of 340, in the same 23 clusters. The mixes hold no
+  register (plan, Spare cells).
+- Every pin but the sector bus is placed from `flow/pins.txt`, taken from
+  the routed 1.0.1 database by `scripts/pin_list.tcl`, so all 846 pins
+  stand exactly where they stood in 1.0.1. The pin placer, which follows
+  the cells, had moved 207 of them for the new netlist (build T3,
+  `runs/build-t1-t3.rst`).
+- A BUFx12f beside the `fmt_clk` pin drives the wire to the tree's root,
+  so the pin's transition at SS fell from 177.4 ps to 26.8 ps.
+- The ECO steps of 1.1 stay in `eco/` for the next metal-only change on a
+  1.2 database, run only when a patch, its counter list and its release
+  are given (`tests/README.rst`).
+
+The new worst setup path at SS runs from the `rec_ready` input to the load
+enable of the stream output registers (`rec_data_reg`), +49.0 ps. Its
+budget is set by the port: the input arrives 500 ps after the mean clock
+arrival, a hold buffer at the pin covers its minimum input delay of 0, and
+the enable fans out to the 66 stream registers through eight gate levels.
+
+| Figure | 1.0.1 (R2) | 1.1 (R4) | 1.2 (R6) |
+|---|---|---|---|
+| Setup at SS, func | +36.5 ps | +35.1 ps | +49.0 ps |
+| Hold at FF, func and shift | +2.1 ps | +2.1 ps | +7.8 ps |
+| Hold at TT | +15.7 ps | +15.7 ps | +17.4 ps |
+| Hold at SS | +19.6 ps | +19.6 ps | +24.2 ps |
+| Worst setup path | reset extension to an equalizer gate enable | same | `rec_ready` to `rec_data_reg` |
+| `fmt_clk` pin transition, SS | 177.4 ps | 177.4 ps | 26.8 ps |
+| Placed cells | 49,098 | 49,098 | 48,742 |
+| Spare gates | 340 | 340 (69 used) | 413 |
+| Routed ECO attempts | 2 | 2 | 2 |
+| Wire length | 333,443 um | 334,603 um | 333,311 um |
+| Power | 62.1 mW | 62.1 mW | 62.0 mW |
+| Clock slew at register pins, TT | 45.4 ps | | 61.67 ps (limit 60, pending) |
 
 ## Targets and results
 
-Run names refer to `runs/README.rst`. The RTL is frozen at commit 707f4d2
-(TAPS = 9), and the outline with it. Figures of paths into or out of the
-SRAMs, and the power and IR drop, are estimates, since the SRAMs have a
-typical-only Liberty view, which the SDC derates by 10%.
+Run names refer to `runs/README.rst`. The figures are those of release run
+R6 (commit 894fbda, continued at fe569e0, signed off at f6217d2). Figures of paths into or out of the SRAMs, and
+the power and IR drop, are estimates, since the SRAMs have a typical-only
+Liberty view, which the SDC derates by 10%.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +36.5 ps at SS (func), +1,177.6 ps (shift) | R2, sign-off `slack` |
-| Control and formatter clocks | 400 MHz and 600 MHz | met in both modes at SS, TT and FF | R2, sign-off `slack` |
-| Hold | met at SS, TT and FF in both modes | +2.1 ps at FF, +15.7 ps at TT, +19.6 ps at SS | R2, sign-off `slack` |
-| Throughput | 2.0 samples a cycle | 2.0 | R2, sign-off `bench` |
-| Size | about 48,000 placed cells, TAPS 8 to 16 | 49,098 placed at TAPS = 9, 363 of them spare gates and their tie cells (39,354 at synthesis) | R2, sign-off `placement`, `size` |
-| Outline | 3:2 at 48% starting utilization, fixed at RTL freeze | die 211.680 x 142.560 um (30,177.1 um2), core 203.040 x 133.920 um; 48.1% at the floorplan with the spares, 52.4% routed | R2, sign-off `goals`, `scripts/utilization.tcl` |
-| Sector bus | two register stages, 320 ps slew limit | one repeater a wire; far-end slew 156.6 ps worst, 82.8 ps median at SS, none over 256 ps | R2, `scripts/bus_wire_report.tcl` |
-| Slew, capacitance, fanout | Liberty limits | worst slew 0.272 ns of 0.32, no pin over its capacitance limit | R2, sign-off `electrical` |
-| Clock slew | 60 ps at the register pins | 45.4 ps | R2, sign-off `clocks` |
-| Static IR drop | at most 3% a rail, fed at the ring only | estimate: 2.30% on VDD (16.1 mV), 1.89% on VSS | R2, sign-off `ir` |
-| Power | estimate for the record | estimate: 62.1 mW in the workload at TT, 51.0 mW of it in the SRAMs | R2, sign-off `power` |
-| Vt mix | SLVT at most 32% | 14.9% SLVT | R2, `scripts/vt_mix.tcl` |
-| Grid track share | at most 35% of M6 and of M7 | 28.9% | R2, `scripts/grid_share.tcl` |
-| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations; 0 DRC markers in the judged rules; LVS passes, with metal and vias traced to the cell pins, since the kit has no LVS deck | R2, sign-off `routing`, `drc`, `lvs` |
-| GDS | no shape above M7 | M7 the highest layer | R2, `scripts/gds_layers.py` |
-| Scan | full scan, chains within a domain, at most 800 flops | 16 chains, 6,833 flops, at most 580 a chain, every chain shifts | R2, `scripts/scan_shift_sim.py` |
-| Reset behaviour | no control output unknown after reset | 11 of 11 outputs known | R2, `scripts/reset_x_sim.py` |
-| Function | bench, coverage 90%, mutants | 12 runs pass; 97.8% of lines, 98.2% of branches; mutants 100% and 95% | R2, sign-off |
-| Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | R2, sign-off |
-| Hand-off views | committed views equal the rebuilt ones | 7 of 7; Liberty within 25.5 ps (3 ps or 5%) of flat timing | R2, sign-off `rebuilt`, `scripts/check_views.py` |
-| Repeatable build | a clean build reproduces the committed views | R2 and R3 equal in every database, DEF, GDS, picture and view | R2, R3, `scripts/build_checksums.sh` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | R2 |
+| Core clock | 800 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +49.0 ps at SS (func), +1,190.1 ps (shift) | R6, sign-off `slack` |
+| Control and formatter clocks | 400 MHz and 600 MHz | met in both modes at SS, TT and FF | R6, sign-off `slack` |
+| Hold | met at SS, TT and FF in both modes; +6 ps goal of 1.2 | +7.8 ps at FF, +17.4 ps at TT, +24.2 ps at SS, in both modes | R6, sign-off `slack`, `goals` |
+| Throughput | 2.0 samples a cycle | 2.0 | R6, sign-off `bench` |
+| Size | about 48,000 placed cells, TAPS 8 to 16 | 48,742 placed at TAPS = 9, 436 of them spare gates and their tie cells (39,405 at synthesis) | R6, sign-off `placement`, `size` |
+| Outline and pins | 3:2 at 48% starting utilization, fixed at RTL freeze; pins as in 1.0.1 | die 211.680 x 142.560 um (30,177.1 um2), core 203.040 x 133.920 um; 48.1% at the floorplan with the spares, 52.3% routed; 268 pins equal to the 1.0.1 list and the 578 bus pins placed by rule | R6, sign-off `goals`, `scripts/utilization.tcl`; `scripts/check_placed.tcl` in the CI dry run of 092e460 |
+| Sector bus | two register stages, 320 ps slew limit | one repeater a wire; far-end slew 156.2 ps worst, 82.9 ps median at SS, none over 256 ps | R6, `scripts/bus_wire_report.tcl` |
+| Slew, capacitance, fanout | Liberty limits | worst slew 0.266 ns of 0.32, no pin over its capacitance limit | R6, sign-off `electrical` |
+| Clock slew | 60 ps at the register pins | **open**: 61.67 ps at TT at `u_classifier.pair_low/CLK` and `pair_hit/CLK`, in `signoff/pending` | R6, sign-off `clocks` |
+| Static IR drop | at most 3% a rail, fed at the ring only | estimate: 2.29% on VDD (16.1 mV), 1.91% on VSS | R6, sign-off `ir` |
+| Power | estimate for the record | estimate: 62.0 mW in the workload at TT, 51.0 mW of it in the SRAMs | R6, sign-off `power` |
+| Vt mix | SLVT at most 32% | 14.4% SLVT | R6, `scripts/vt_mix.tcl` |
+| Grid track share | at most 35% of M6 and of M7 | 28.9% | R6, `scripts/grid_share.tcl` |
+| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations; 0 DRC markers in the judged rules; LVS passes, with metal and vias traced to the cell pins, since the kit has no LVS deck | R6, sign-off `routing`, `drc`, `lvs` |
+| GDS | no shape above M7 | M7 the highest layer | R6, `scripts/gds_layers.py` |
+| Scan | full scan, chains within a domain, at most 800 flops | 16 chains, 6,833 flops, at most 580 a chain, every chain shifts | R6, `scripts/scan_shift_sim.py` |
+| Reset behaviour | no control output unknown after reset | 11 of 11 outputs known | R6, `scripts/reset_x_sim.py` |
+| Function | bench, coverage 90%, mutants | 12 runs pass; 97.8% of lines, 97.9% of branches; mutants 100% and 95% | R6, sign-off |
+| Saturating drop counters | stop at 0xFFFFFFFF, as in 1.1 | 56 of 56 checks of the saturation testbench; 1.1 ECO netlist equal to the 1.2 RTL | CI dry run of 092e460, `make saturate`; run Q1 |
+| Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | R6, sign-off |
+| Hand-off views | committed views equal the rebuilt ones | 7 of 7; Liberty within 25.4 ps (3 ps or 5%) of flat timing | R6, sign-off `rebuilt`, `scripts/check_views.py` |
+| Repeatable build | a clean build reproduces the committed views | R6 and R7 equal in every database, DEF, GDS, picture and view | R6, R7, `scripts/build_checksums.sh` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes but `clocks` (slew at TT), which is pending | R6, R7 |
 
 The locked `cells` setting of 96,000 is the planned size of the sign-off
 size check, which allows up to 1.5 times that many synthesized cells; the
@@ -73,151 +164,57 @@ specification's size is about 48,000 placed cells.
 
 ## Closed and open
 
-Closed: the specification, reference model, RTL (frozen at 707f4d2) and
-testbench; the bench, coverage and mutant checks, which CI runs; synthesis,
-the fixed floorplan with one repeater on each sector-bus wire, power grid,
-scan, placement with spare cells, clock trees, routing, the routed ECO
-stage, fill, GDS, the pictures and the hand-off views, all built by `make
-signoff`, which repeats exactly from a clean checkout; every sign-off check
-in both modes at SS, TT and FF; the project's own checks (scan shift
-through all 16 chains, four-state reset run, Vt mix, grid share,
-utilization, IR feed points on the ring, no GDS shape above M7, the views).
-Release 1.1: the patch of the RTL, model and testbenches, its function
-checks and saturation testbench in CI, the spare-cell ECO on the 1.0.1
-database with its own sign-off configuration, `frozen` table and goals,
-and the 1.1 views, all built and signed off by the same `make signoff`.
+Closed: the specification, reference model, RTL and testbenches; the
+bench, coverage and mutant checks and the saturation testbench, which CI
+runs; synthesis, the fixed floorplan with the pins of 1.0.1 and one
+repeater on each sector-bus wire, power grid, scan, placement with spare
+cells, clock trees, routing, the routed repair, fill, GDS, the pictures and
+the hand-off views, all built by `make signoff`, which repeats exactly from
+a clean checkout; every sign-off check but `clocks` in both modes at SS,
+TT and FF, and the two goals of release 1.2; the project's own checks
+(scan shift through all 16 chains, four-state reset run, Vt mix, grid
+share, utilization, IR feed points on the ring, no GDS shape above M7, the
+views).
 
-Open: nothing fails. Antenna checks are not applicable, since the kit has
-no antenna rules, and the SDC sets no clock-path slew limit, so clock slew
-is judged by the sign-off `clocks` check alone. One control mutant
-survives in both releases (see "Known limits").
+Open: the `clocks` check fails on clock slew at TT, 61.67 ps at two
+register pins against 60 ps, and stands in `signoff/pending`, so release
+1.2 is not signed off. The fix planned is a buffer near the two far sinks
+of that leaf net, built in the clock tree or routed repair stage. Antenna
+checks are not applicable, since the kit has no antenna rules. The routed
+repair still needs a second attempt (DRT-1231), one control mutant
+survives, and none of sign-off's mutants falls in the saturation logic
+(see "Known limits").
 
-## Release 1.1
-
-In release 1.1 the three drop counters stop at 0xFFFFFFFF. A RECORD_DROPS
-step that would cross the top lands exactly on it, and only a core reset
-clears them. Every other counter still wraps, and nothing else changes at
-the registers, the ports or the timing budgets (interface specification,
-Counter limits). Releases 1.0 and 1.0.1 wrapped all counters.
-
-The change is made without touching a file that builds or tests 1.0.1, so
-make still rebuilds the 1.0.1 database byte for byte:
-
-- `eco/drop_counters_saturate.patch` changes the RTL, the reference model
-  and the testbenches. `make eco-src` applies it to a copy of the sources
-  in `build/eco/src/`, and `make eco-synth` synthesizes the copy.
-- `eco/changed_registers.py` simulates both syntheses from the same states
-  and finds that the patch changes exactly the 96 counter registers.
-- `eco/map_spares.py` reads the cones of those registers in the routed
-  1.0.1 database, finds where each counter's step, carry, enable and reset
-  enter them, builds the all-ones detects and the gating from spare gates
-  chosen by distance, and simulates the patched cones against the
-  saturating count before it writes the edits.
-- `eco/edit.tcl` connects the spares and moves 14 pins. `eco/route.tcl`
-  routes only the touched nets, with every other wire held in place, and
-  `eco/check_route.tcl` checks the result with the router's own DRC in a
-  session of its own. A held wire in a violation is released and rerouted
-  on the next attempt.
-- The release's GDS and view scripts then run on the ECO database. The
-  views of release 1.1 are committed in `views/1.1/`, and those of release
-  1.0.1 stay in `views/`. Each set passes `rebuilt` against its own build.
-
-`GNUmakefile` adds these steps, and make reads it before `Makefile`. It
-gives `make signoff` a recipe that signs off 1.0.1 and then 1.1, so make
-warns that it overrides the recipe of `Makefile`.
-
-| Figure | Release 1.0.1 (R2) | Release 1.1 (R4) | Source |
-|---|---|---|---|
-| Spare gates used | 0 of 340 | 69 of 340, from 9 clusters | R4, `build/eco/pnr/2_spares.csv` |
-| Cells added, removed, moved or resized | | 0 | R4, sign-off `frozen` |
-| Equivalence | | ECO netlist equal to the patched synthesis and RTL | R4, sign-off `equiv`, `rtl`, `gatesim` |
-| Nets rerouted | | 189 (180 touched by the edits, 9 held wires released by the route) | R4, sign-off `frozen` |
-| Base layers, ports, pins, pin order, outline, clock tree | | unchanged | R4, sign-off `frozen` |
-| Setup at SS, func | +36.5 ps | +35.1 ps | R4, sign-off `slack` |
-| Hold at FF | +2.1 ps | +2.1 ps | R4, sign-off `slack` |
-| Wire length | 333,443 um | 334,603 um | R4, sign-off `routing` |
-| Power | 62.1 mW | 62.1 mW | R4, sign-off `power` |
-| Synthesized cells | 39,354 | 39,405 | R4, sign-off `size` |
-| Saturation testbench | | 37 of 37 checks; 22 of 37 on the 1.0.1 RTL | CI dry run of 008436c; `tests/README.rst` for the 1.0.1 RTL |
-| Function | 12 runs; 97.8% lines, 98.2% branches; mutants 100% and 95% | 12 runs; 97.8% lines, 97.9% branches; mutants 100% and 95% | R4, sign-off |
-
-The run record `runs/release-r4.rst` gives the gates that each counter
-uses and their clusters, the ECO's own goals and how they were derived,
-and the checksums of both builds. `runs/eco-x1.rst` records the trial ECO
-run X1 and what it changed in the scripts. `runs/eco.png` shows the used
-spares (red), the changed registers (green) and the new wires.
-
-Known limits of release 1.1, beside those of 1.0.1 below:
-
-- The saturation testbench preloads the counters inside the design, which
-  the sign-off testbench rules do not allow, so sign-off never runs it. It
-  runs in `make eco-function` and in CI. None of sign-off's mutants falls
-  in the saturation logic, and if a later draw put one there it would
-  survive the sign-off testbench, which never fills a drop counter.
-- No formal proof of the RTL's saturation rule was written. The ECO
-  netlist is proved equal to the patched synthesis and to the patched RTL
-  by sign-off's `equiv` and `rtl` checks.
-- The router does not hold its corner spacing rules against the wires
-  that the ECO holds in place, so make releases a held wire that the
-  router's check finds in such a violation and routes again. R4 needed
-  four attempts and rerouted 9 held nets besides the 180 touched ones.
-- Test patterns for the new gates were not generated. ATPG is not part of
-  this project.
-
-## Release 1.0.1
-
-Release 1.0.1 contains the RTL and testbench, the reference model, the
-constraints, the flow that rebuilds the block from this checkout, the
-sign-off configuration, the documents in `doc/` (interface specification,
-plan, design review, integration notes), the run records in `runs/`, and
-the committed hand-off views in `views/`: the seven-layer abstract LEF,
-Liberty models at SS, TT and FF, the SDC of each mode and the scan chain
-list, each headed with the make target and commit that wrote it. These
-views belong to release 1.0.1 and replace those of release 1.0. `make
-signoff` writes the GDS, netlist and SPEF of each corner into
-`build/views/`. See `doc/integration.rst` for how to place the block.
-
-Changes from release 1.0, with the same RTL, constraints, outline and pins:
-
-- The build repeats. Two clean builds of one commit give the same bytes in
-  every database, DEF, GDS, picture and view, so `make signoff` on a clean
-  checkout passes `rebuilt` on its own. Release 1.0's run R1 had failed it,
-  because OpenROAD's cell mirroring broke ties by heap address. The plan
-  ("Repeatable build") lists the five causes and their fixes, and
-  `runs/repeat-s1.rst` and `runs/release-r2.rst` record the comparisons.
-- 340 spare gates in 23 clusters, each with a tie-low cell, stand near the
-  register block, the status counters, the command and stream control and
-  the merge control, for a metal-only ECO (plan, "Spare cells").
-  `scripts/check_placed.tcl` counts them.
-- The README opens with a floorplan picture by unit.
-- The design review explains why the one surviving mutant cannot be seen
-  at a port (finding M-1).
-
-Known limits:
+## Known limits
 
 - The SRAMs are the kit's abstract macros, with typical-only timing and an
   empty layout. SRAM-path timing, the power and the IR drop are estimates,
   and the GDS must be merged with the SRAMs' own layouts.
-- Hold at FF has 2.1 ps to spare inside the block (4.6 ps in release 1.0).
-  Flat timing of a chip can read a few picoseconds worse than the block
-  alone.
 - The Liberty models carry no OCV, and each output has one clock-to-output
   table. The largest difference from flat timing is the clock-to-output of
-  `s_axi_wready` at SS, about 25.5 ps (4.9%) earlier in the model.
-- With sign-off's BUFx2 driver, the `fmt_clk` port net reaches 177.4 ps of
-  transition at SS at the pin, as the tree's root buffers stand away from
-  it (R2, `scripts/clock_pin_report.tcl`). No limit applies there.
-- One control mutant survives the testbench (95% of control mutants are
-  caught, against the 70% bar): `request_enable` in `mds_bitmap` stuck at 1.
-  It adds bitmap reads in idle cycles and loads their words into the
-  channel registers, which dilation uses only when a requested word
-  arrives, so no port can see it and only the read power changes. A check
-  on the SRAM pins would reach inside the design, which the sign-off bench
-  rules do not allow. The design review (finding M-1) gives the argument.
-- The routed ECO's router can stop on a pin without access point
-  (DRT-1231) on a net that the repair did not touch. make then runs the
-  stage again with that net unrouted, three times at most. R2 needed one
-  retry: its failed first attempt cost 12 minutes.
+  `s_axi_wready` at SS, 25.4 ps (within the check's 3 ps or 5%), and
+  51.5 ps against sign-off's derated timing.
+- One control mutant survives the sign-off testbench (95% of control
+  mutants are caught, against the 70% bar): `request_enable` in
+  `mds_bitmap` stuck at 1. It adds bitmap reads in idle cycles and loads
+  their words into the channel registers, which dilation uses only when a
+  requested word arrives, so no port can see it and only the read power
+  changes. The design review (finding M-1) gives the argument.
+- None of sign-off's mutants falls in the saturation logic of the drop
+  counters. The sign-off testbench never fills a drop counter, so such a
+  mutant would survive it. The saturation testbench, which preloads the
+  counters inside the design and so cannot be part of sign-off, kills
+  every one of ten hand mutants of that logic (`tests/README.rst`).
+- The routed repair's router stops on a pin without access point
+  (DRT-1231) on a net that the repair did not touch, and make runs the
+  stage again with that net unrouted. The pin has access points, and no
+  new cell stands near it. The router fails while it rips up the kept
+  wire of that net in a repair pass. The cause inside the router was not
+  found, and the second attempt costs about ten minutes
+  (`runs/build-t1-t3.rst`).
+- The second stage of the core reset synchronizer is clocked about 95 ps
+  ahead of its first stage at SS, so it has about 1.15 ns of the cycle to
+  resolve instead of 1.25 ns.
 - Repeatability was shown at 8 threads on this machine with its installed
   tools. Another thread count, machine or tool version may give another
   layout, which then needs `make release-views`.
@@ -229,13 +226,13 @@ Known limits:
 | `rtl/` | the block, one module per file, with SRAM, clock gate and reset synchronizer wrappers |
 | `sim/` | simulation models of the kit's SRAMs and clock gate |
 | `model/` | the untimed, bit-exact reference model |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs, locked) and the saturation testbench |
 | `constraints/` | the SDC for the func and shift modes |
 | `flow/` | the technology set-up script, synthesis and the OpenROAD stages, driven by make |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configuration, a file for each release, and the locked limits |
-| `views/` | the committed hand-off views of release 1.0.1 (generated, see `flow/views.mk`), and those of release 1.1 in `views/1.1/` (see `eco/layout.mk`) |
-| `eco/` | release 1.1: the patch, the ECO scripts and their make steps |
+| `signoff/` | the sign-off configuration of release 1.2 and the locked limits |
+| `views/` | the committed hand-off views of release 1.2 (generated, see `flow/views.mk`) |
+| `eco/` | the metal-only ECO steps, for a later change on a 1.2 database |
 | `doc/` | interface specification, plan, design review, integration notes |
 | `runs/` | the run table, a record of each run that decided something, worst paths |
 | `tests/` | inputs of the project's own checks and how each was seen to fail |
@@ -254,31 +251,27 @@ into `build/tech/` at build time.
     make -j2 ci
 
 This runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, and beside them takes the block through synthesis,
-floorplan, scan insertion and placement, runs `signoff run --early` on the
-placed database, and holds the placed design to the fixed outline, the
-floorplan, the bus repeaters, the spare cells and the scan targets with
-`scripts/check_placed.tcl` and the IR feed points to the core ring with
-`scripts/ring_sources.tcl`. It also runs `make eco-function`, the same
-function checks on the patched sources of release 1.1 followed by their
-saturation testbench (`tests/README.rst` describes these targets).
-`.ci/run` installs what it needs, calls it and prints the verdicts that it
-counted.
+checks on the RTL and the saturation testbench, and beside them takes the
+block through synthesis, floorplan, scan insertion and placement, runs
+`signoff run --early` on the placed database, and holds the placed design
+to the fixed outline, the floorplan, the bus repeaters, the spare cells and
+the scan targets with `scripts/check_placed.tcl` and the IR feed points to
+the core ring with `scripts/ring_sources.tcl`. `.ci/run` installs what it
+needs, calls it and prints the verdicts that it counted.
 
 Other targets: `make synth`, `make place`, `make groute`, `make route`,
-`make eco` (the routed ECO stage), `make own-checks-placed` (the project's
-own checks on the placed database), `make ring-sources` (writes the IR feed
-points after an outline change), `make views` and `make check-views` (the
-hand-off views and their check), `make release-views` (copies the views to
-`views/`), `make pictures` (the floorplan and routed pictures), and `make
-signoff`, which builds everything from the checkout to GDS, the pictures
-and the hand-off views in `build/views/`, then runs the sign-off command in
-both modes and the project's own checks. To compare two builds, run
-`scripts/build_checksums.sh` on each build folder and diff the lists.
-Release 1.1 adds `make eco-layout` (the ECO from the changed registers to
-GDS, views and picture, in `build/eco/`), `make eco-signoff` (its sign-off
-and project checks), `make eco-function` and `make eco-saturate` (its
-function checks), and `make release-views-1.1` (copies its views to
-`views/1.1/`). The
-release run R2 took 80 minutes at 8 threads beside run R3, 20 of them in
-detailed routing and 26 in the routed ECO with its retry.
+`make eco` (the routed repair stage), `make own-checks-placed` (the
+project's own checks on the placed database), `make ring-sources` (writes
+the IR feed points after an outline change), `make views` and `make
+check-views` (the hand-off views and their check), `make release-views`
+(copies the views to `views/`), `make pictures` (the floorplan and routed
+pictures), `make saturate` (the saturation testbench), and `make signoff`,
+which builds everything from the checkout to GDS, the pictures and the
+hand-off views in `build/views/`, then runs the sign-off command in both
+modes and the project's own checks. To compare two builds, run
+`scripts/build_checksums.sh` on each build folder and diff the lists. The
+ECO targets (`make eco-signoff` and the steps before it) are described in
+`tests/README.rst`. Release run R6 took about 47 minutes at 8 threads
+beside R7 from an empty build folder to the detailed route (21 of them in
+detailed routing), 24 minutes from the routed repair, with its second
+attempt, to the views, and 16 minutes of sign-off.
