@@ -605,5 +605,7 @@ Release run R6 met both goals, with +7.8 ps of hold at FF and +49.0 ps of
 setup at SS, and failed only the clock slew limit at TT, at two registers
 of one leaf net in the classifier (61.67 ps against 60). The net's leaf
 buffer stands among the other 13 registers of its cluster, 80 um from
-those two. A buffer beside the two far registers, added after the tree is
-built, is the planned fix.
+those two. A buffer beside the two far registers is the planned fix. Run
+R8 added it in the routed repair, which timed the new clock wires by
+estimate and left one of the registers 7.3 ps short of hold after the
+reroute, so it belongs in the clock tree stage, ahead of the repairs.

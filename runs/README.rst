@@ -342,3 +342,13 @@ tap cells.
      - 0
      - 48,742
      - ``release-r6.rst``, ``paths-r6.txt``
+   * - R8
+     - a copy of R6's build continued from the detailed route at a trial commit (not kept) whose routed repair buffers registers far from their leaf clock buffer
+     - routed repair: the two classifier registers buffered; after the reroute hold -7.3 ps at ``u_classifier.pair_hit``, so the run was stopped and the change dropped
+     - +66.5 (routed repair's extraction, SS)
+     - 0
+     - -7.3 (routed repair's extraction, FF)
+     - 0
+     - 0
+     -
+     - ``release-r6.rst``

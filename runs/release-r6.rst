@@ -107,15 +107,30 @@ its BUFx12f at (44, 68) um, while ``u_classifier.pair_hit`` and
 ``u_classifier.pair_low`` stand at (83, 34) and (87, 31) um, so their pins
 see the far end of an 80 um wire. Builds T1 to T3, whose pin placer put
 the pins beside their cells, read 55.8 ps at the same pin. A buffer beside
-the two far registers would end the wire there. It was not built, because
-another pass from the routed repair through sign-off did not fit before
-the session ended.
+the two far registers would end the wire there.
+
+Run R8 tried it in the routed repair: a trial commit, not kept on main,
+gave every register more than 60 um from its leaf buffer a BUFx4 at their
+centroid, and make continued a copy of R6's build from the detailed route.
+It found only this net:
+
+.. code-block:: text
+
+   ECO: 2 registers of clknet_2_3_0_u_classifier.stage1_clk buffered at (85.1, 32.4) um
+   ECO: repair round 1, setup 66.6 ps, hold 10.2 ps on the extraction read again
+   ECO: extracted after repair, setup 66.5 ps, hold -7.3 ps, 0 slew and 0 capacitance misses
+
+The repair had timed the new clock wires by estimate, and after the
+reroute the later clock left ``u_classifier.pair_hit`` 7.3 ps short of
+hold from ``asperity_level[10]`` at FF. R8 was stopped there. The buffer
+belongs in the clock tree stage, ahead of the repairs that see its delay,
+which takes a build from the tree onwards.
 
 What failed or went unchecked
 -----------------------------
 
 - Clock slew at TT, 61.67 ps against 60 ps, is open and listed in
-  ``signoff/pending``.
+  ``signoff/pending``. One fix was tried (R8) and failed hold.
 - The runs were stopped twice and continued in their clones, so neither
   is one uninterrupted ``make signoff`` of one commit. Every stage that
   ran before a stop had inputs equal in content to those of the later

@@ -30,8 +30,8 @@ OPEN. Every other check passes, the two goals of release 1.2 among them
 the pins stand where they stood in 1.0.1. The two sinks lie 80 um from
 their leaf buffer. The leaf net kept that reach once the pins were held
 at their 1.0.1 places (the earlier builds T1 to T3, with pins placed
-freely, read 55.8 ps), and a buffer for the two far sinks was not built
-before the session ended.
+freely, read 55.8 ps). A buffer for the two far registers, tried in the
+routed repair (run R8), broke hold at one of them and was not kept.
 
 The release runs R6 and R7 were `make signoff` with 8 threads on two
 clean clones of commit 894fbda, with empty build folders and an empty
@@ -178,8 +178,12 @@ views).
 
 Open: the `clocks` check fails on clock slew at TT, 61.67 ps at two
 register pins against 60 ps, and stands in `signoff/pending`, so release
-1.2 is not signed off. The fix planned is a buffer near the two far sinks
-of that leaf net, built in the clock tree or routed repair stage. Antenna
+1.2 is not signed off. Run R8 continued R6's detailed route with a routed
+repair that gave the two far registers a clock buffer of their own. It
+ended the long wire, but after the reroute `u_classifier.pair_hit` was
+7.3 ps short of hold at FF, because the repair had judged the new clock
+wires by estimate, so that change was not kept. The buffer belongs in the
+clock tree stage, ahead of the repairs that see its delay. Antenna
 checks are not applicable, since the kit has no antenna rules. The routed
 repair still needs a second attempt (DRT-1231), one control mutant
 survives, and none of sign-off's mutants falls in the saturation logic
