@@ -40,9 +40,8 @@ repair, and then gave the same products byte for byte. Commit f6217d2 took
 R6's views, and `make signoff` there ended with every check passing but
 `clocks` in R6 (`rebuilt` 7 of 7). R7 ran it again at 092e460, with the
 pending list and R6's record: SIGNOFF OPEN, 29 passed, `clocks` open
-(`runs/release-r6.rst`). The
-figures below are R6's. Commits after fe569e0 change only files that the
-build does not read: the views, `signoff/pending`, `runs/signoff.csv`,
+(`runs/release-r6.rst`). The figures below are R6's. Commits after
+fe569e0 change only files that the build does not read: the views, `signoff/pending`, `runs/signoff.csv`,
 the README, `doc/`, `runs/`, `tests/` and `scripts/check_placed.tcl`.
 
 ## Releases
@@ -128,9 +127,10 @@ the enable fans out to the 66 stream registers through eight gate levels.
 ## Targets and results
 
 Run names refer to `runs/README.rst`. The figures are those of release run
-R6 (commit 894fbda, continued at fe569e0, signed off at f6217d2). Figures of paths into or out of the SRAMs, and
-the power and IR drop, are estimates, since the SRAMs have a typical-only
-Liberty view, which the SDC derates by 10%.
+R6 (commit 894fbda, continued at fe569e0, sign-off at f6217d2). Figures of
+paths into or out of the SRAMs, and the power and IR drop, are estimates,
+since the SRAMs have a typical-only Liberty view, which the SDC derates by
+10%.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
