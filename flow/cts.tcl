@@ -118,6 +118,118 @@ if {$pulled} {
 }
 puts "CTS: $pulled leaf buffers pulled back to their registers"
 
+# Give outlying registers a clock buffer of their own
+# A leaf net whose registers lie apart keeps its buffer near their centre,
+# so the pull-back never shortens it: two classifier registers, placed by
+# their data logic some 60 um from the rest of their gated branch, stood
+# 80 um from their leaf buffer, and their clock slew at TT was 61.7 ps
+# against the 60 ps limit (run R6). Every register farther than
+# cts_outlier_distance from its net's driver moves, with the outliers
+# within a cluster diameter of it, to a new buffer midway between the
+# driver and their centre, so that no clock wire left is longer than about
+# half that distance. This comes before the repairs, which then time the
+# real clock wires.
+proc clock_sink_distance {iterm} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+        }
+    }
+    if {$driver eq ""} {
+        return [list 0.0 ""]
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [[$iterm getInst] getBBox]
+    set driver_box [$driver getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax] - [$driver_box xMin] - [$driver_box xMax]) / 2.0) \
+        + abs(([$box yMin] + [$box yMax] - [$driver_box yMin] - [$driver_box yMax]) / 2.0)) / $units}]
+    return [list $distance $driver]
+}
+
+# Register clock pins on nets driven by the clock tree's buffers
+proc tree_register_pins {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [clock_sink_distance $iterm] distance driver
+        if {$driver ne "" && [string match clkbuf_* [$driver getName]]} {
+            lappend pins [list $distance $iterm $driver]
+        }
+    }
+    return [lsort -real -decreasing -index 0 $pins]
+}
+
+proc report_farthest_register {block label} {
+    lassign [lindex [tree_register_pins $block] 0] distance iterm driver
+    puts [format "CTS: farthest register from its clock buffer %s: %s, %.1f um from %s" $label \
+        [[$iterm getInst] getName] $distance [$driver getName]]
+}
+
+report_farthest_register $block "before outlier buffers"
+set units [$block getDbUnitsPerMicron]
+set outliers {}
+foreach entry [tree_register_pins $block] {
+    lassign $entry distance iterm driver
+    if {$distance > $::cts_outlier_distance} {
+        dict lappend outliers [$driver getName] $iterm
+    }
+}
+set outlier_buffers 0
+dict for {driver_name iterms} $outliers {
+    set driver [$block findInst $driver_name]
+    set driver_box [$driver getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+    while {[llength $iterms]} {
+        # The farthest outlier left and those within a cluster diameter of it
+        set seed_box [[[lindex $iterms 0] getInst] getBBox]
+        set group {}
+        set rest {}
+        foreach iterm $iterms {
+            set box [[$iterm getInst] getBBox]
+            set gap [expr {(abs([$box xMin] - [$seed_box xMin]) + abs([$box yMin] - [$seed_box yMin])) / double($units)}]
+            if {$gap <= $::cts_cluster_diameter} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set iterms $rest
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            set box [[$iterm getInst] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        set x [expr {round(($driver_x + $centre_x) / 2.0)}]
+        set y [expr {round(($driver_y + $centre_y) / 2.0)}]
+        set name clkbuf_outlier_$outlier_buffers
+        set net_name [[[lindex $group 0] getNet] getName]
+        add_buffer $block $::cts_outlier_buffer $name [[lindex $group 0] getNet] $group $x $y
+        puts [format "CTS: %s at (%.1f, %.1f) um on %s for %d registers: %s" $name [expr {$x / double($units)}] \
+            [expr {$y / double($units)}] $net_name [llength $group] \
+            [join [lmap iterm $group {[$iterm getInst] getName}] " "]]
+        incr outlier_buffers
+    }
+}
+if {$outlier_buffers} {
+    legalize $block
+    repair_clock_nets
+}
+puts "CTS: $outlier_buffers outlier clock buffers"
+report_farthest_register $block "after outlier buffers"
+
 # Time the built trees
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -23,7 +23,12 @@ set block [ord::get_db_block]
 
 # Read the constraints again
 # Port budgets now count from the built trees' mean arrival. scan_en stays
-# free, so that repair sees the scan paths and the gated registers.
+# free, so that repair sees the scan paths and the gated registers. Each
+# budget counts from the register nearest the mean when the constraints
+# are read, so the placement estimate comes first: read before any
+# parasitics, the routed repair chose a register 19.1 ps ahead of the mean
+# (run R6's database).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 set ::scan_enable_free 1
 read_sdc $::sdc_file

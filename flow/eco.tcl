@@ -14,10 +14,6 @@ foreach corner {slow fast} {
 }
 set routed_db [file join $::pnr_dir 5_2_detail_route.odb]
 read_db $routed_db
-set ::clock_tree_built 1
-set ::scan_enable_free 1
-read_sdc $::sdc_file
-source [file join [file dirname [info script]] scan_enable.tcl]
 source $::rc_tcl
 set_dont_use $::dont_use
 
@@ -33,12 +29,11 @@ set block [ord::get_db_block]
 set eco_hold_margin 10
 set eco_slew_margin 10
 
-# Sign-off read the rec_ready input paths 19 ps worse than this stage's own
-# extracted timing (build T3, +52.4 against +71.3 ps), and this stage read
-# them at +48.8 ps on the release 1.2 database with its pins held (R6's
-# first build), below what the +36.5 ps setup goal needs at sign-off. So the
-# setup repair here aims at 60 ps, which only those input paths are near.
-set eco_setup_margin 60
+# Setup repair aims at the +36.5 ps goal and 13.5 ps more: the reroute
+# after the repair and the flow's own extraction moved the worst port path
+# by up to 1.5 ps against sign-off's on run R6's database, and the rest
+# keeps the goal when the reroute detours a repaired net.
+set eco_setup_margin 50
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 set_routing_layers -clock $::min_clock_routing_layer-$::max_routing_layer
 foreach {layer adjustment} $::route_adjustments {
@@ -80,18 +75,34 @@ puts "ECO: kept [array size saved_wire] routed wires"
 # long channel nets 35% under their slew (run F3), so the last misses are
 # judged and repaired on the extraction, with the rules that sign-off uses.
 define_process_corner -ext_model_index 0 X
-proc extract_and_report {spef label} {
+proc extract {spef} {
     extract_routing
     write_spef_undated $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
+}
+proc report_extracted {label} {
     puts [format "ECO: %s, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $label \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     report_stage_timing
 }
-extract_and_report [file join $::pnr_dir 5_3_eco_before.spef] "extracted before repair"
+extract [file join $::pnr_dir 5_3_eco_before.spef]
+
+# Read the constraints on the extracted parasitics
+# Each port budget counts from the register whose clock arrival is nearest
+# the mean when the constraints are read. Read before any parasitics, they
+# chose seg_cylinder[0], 19.1 ps ahead of the mean at SS on run R6's
+# database, where sign-off, which reads its parasitics first, chose a
+# register at the mean; the rec_ready input paths then read 16.5 ps better
+# here than at sign-off. Read after the extraction, they choose as sign-off
+# does.
+set ::clock_tree_built 1
+set ::scan_enable_free 1
+read_sdc $::sdc_file
+source [file join [file dirname [info script]] scan_enable.tcl]
+report_extracted "extracted before repair"
 
 # Note the cells placed before the repair
 foreach inst [$block getInsts] {
@@ -236,4 +247,5 @@ puts "Route: [detailed_route_num_drvs] violations after the ECO"
 write_db $eco_db
 
 # Report the repaired routing on a new extraction
-extract_and_report [file join $::pnr_dir 5_3_eco.spef] "extracted after repair"
+extract [file join $::pnr_dir 5_3_eco.spef]
+report_extracted "extracted after repair"

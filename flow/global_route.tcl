@@ -13,10 +13,6 @@ foreach corner {slow fast} {
     }
 }
 read_db [file join $::pnr_dir 4_2_cts_repair.odb]
-set ::clock_tree_built 1
-set ::scan_enable_free 1
-read_sdc $::sdc_file
-source [file join [file dirname [info script]] scan_enable.tcl]
 source $::rc_tcl
 set_dont_use $::dont_use
 
@@ -39,6 +35,15 @@ global_route \
 # The estimate ran up to 35% under sign-off's extracted slews on long nets
 # in the channels and over the macro row (run F3), hence the margin.
 estimate_parasitics -global_routing
+
+# Read the constraints on the global-route parasitics
+# Each port budget counts from the register nearest the mean clock arrival
+# when the constraints are read, as sign-off reads them after its
+# parasitics (flow/eco.tcl gives the figures).
+set ::clock_tree_built 1
+set ::scan_enable_free 1
+read_sdc $::sdc_file
+source [file join [file dirname [info script]] scan_enable.tcl]
 repair_design -slew_margin $::slew_margin
 repair_timing -setup -setup_margin $::placed_setup_margin -skip_last_gasp
 # Free the delay cells for hold repair alone

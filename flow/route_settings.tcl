@@ -8,6 +8,11 @@ set ::cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::cts_cluster_size 20
 set ::cts_cluster_diameter 30
 set ::clock_wire_layer M5
+
+# Registers farther than this from their clock buffer get one of their own
+# (twice the cluster diameter; the flow/cts.tcl step says why)
+set ::cts_outlier_distance 60
+set ::cts_outlier_buffer BUFx4_ASAP7_75t_L
 set ::signal_wire_layer M3
 
 # SRAM clock buffers
