@@ -52,6 +52,43 @@ proc register_arrivals {clock corner {key name}} {
     return $found
 }
 
+# Distance in um from a clock pin to the driver of its net, and the driver
+proc clock_sink_distance {iterm} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+        }
+    }
+    if {$driver eq ""} {
+        return [list 0.0 ""]
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [[$iterm getInst] getBBox]
+    set driver_box [$driver getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax] - [$driver_box xMin] - [$driver_box xMax]) / 2.0) \
+        + abs(([$box yMin] + [$box yMax] - [$driver_box yMin] - [$driver_box yMax]) / 2.0)) / $units}]
+    return [list $distance $driver]
+}
+
+# Report the register farthest from its clock driver in each clock
+proc report_farthest_registers {} {
+    foreach clock {core_clk ctrl_clk fmt_clk} {
+        set worst 0.0
+        set worst_pin ""
+        set worst_driver ""
+        foreach pin [dict keys [register_arrivals $clock slow pin]] {
+            lassign [clock_sink_distance [sta::sta_to_db_pin $pin]] distance driver
+            if {$distance > $worst} {
+                set worst $distance
+                set worst_pin [get_full_name $pin]
+                set worst_driver [$driver getName]
+            }
+        }
+        puts [format "Clock %-8s farthest register %s, %.1f um from %s" $clock $worst_pin $worst $worst_driver]
+    }
+}
+
 # Report insertion delay and skew of each clock
 proc report_clock_tree {corner} {
     foreach clock {core_clk ctrl_clk fmt_clk} {

@@ -129,24 +129,6 @@ puts "CTS: $pulled leaf buffers pulled back to their registers"
 # driver and their centre, so that no clock wire left is longer than about
 # half that distance. This comes before the repairs, which then time the
 # real clock wires.
-proc clock_sink_distance {iterm} {
-    set driver ""
-    foreach candidate [[$iterm getNet] getITerms] {
-        if {[$candidate isOutputSignal]} {
-            set driver [$candidate getInst]
-        }
-    }
-    if {$driver eq ""} {
-        return [list 0.0 ""]
-    }
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
-    set box [[$iterm getInst] getBBox]
-    set driver_box [$driver getBBox]
-    set distance [expr {(abs(([$box xMin] + [$box xMax] - [$driver_box xMin] - [$driver_box xMax]) / 2.0) \
-        + abs(([$box yMin] + [$box yMax] - [$driver_box yMin] - [$driver_box yMax]) / 2.0)) / $units}]
-    return [list $distance $driver]
-}
-
 # Register clock pins on nets driven by the clock tree's buffers
 proc tree_register_pins {block} {
     set pins {}
@@ -480,6 +462,7 @@ report_clock_tree slow
 report_gated_branches core_clk slow
 report_gated_branches ctrl_clk slow
 report_gated_branches fmt_clk slow
+report_farthest_registers
 check_placement -verbose
 
 write_db [file join $::pnr_dir 4_1_cts.odb]

@@ -29,10 +29,11 @@ set block [ord::get_db_block]
 set eco_hold_margin 10
 set eco_slew_margin 10
 
-# Setup repair aims at the +36.5 ps goal and 13.5 ps more: the reroute
-# after the repair and the flow's own extraction moved the worst port path
-# by up to 1.5 ps against sign-off's on run R6's database, and the rest
-# keeps the goal when the reroute detours a repaired net.
+# Setup repair aims at 13.5 ps over the +36.5 ps goal. On run R6's
+# database this stage's extraction equalled sign-off's, and its worst port
+# path read 0.6 ps better with the fast corner loaded too. The rest covers
+# the reroute after the repair, which moved endpoints that it left alone by
+# up to 5 ps (run R4).
 set eco_setup_margin 50
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 set_routing_layers -clock $::min_clock_routing_layer-$::max_routing_layer
@@ -95,8 +96,8 @@ extract [file join $::pnr_dir 5_3_eco_before.spef]
 # the mean when the constraints are read. Read before any parasitics, they
 # chose seg_cylinder[0], 19.1 ps ahead of the mean at SS on run R6's
 # database, where sign-off, which reads its parasitics first, chose a
-# register at the mean; the rec_ready input paths then read 16.5 ps better
-# here than at sign-off. Read after the extraction, they choose as sign-off
+# register at the mean, and the rec_ready input paths then read 17.1 ps
+# better here than at sign-off. Read after the extraction, they choose as sign-off
 # does.
 set ::clock_tree_built 1
 set ::scan_enable_free 1
