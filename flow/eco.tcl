@@ -212,6 +212,72 @@ if {$changed == 0 && $removed == 0} {
     exit
 }
 
+# Unroute kept wires that end on a pin at a router tile edge
+# The router's first pass works in tiles of seven gcells (3.99 um), and it
+# stopped with DRT-1231 (a pin without access point) where a kept wire had
+# a vertex on its own pin's M2 bar at a tile edge and the pin's access
+# points all lay in the next tile. On run R6's database only the wires to
+# the SE pins of u_rle.cylinder[5] and u_merge.gen_stage_slot[0].slot_data[33]
+# had such a vertex, and with their nets unrouted here the first attempt
+# routed clean (run E2).
+set tile_gcells 7
+set gcell_grid [$block getGCellGrid]
+foreach axis {x y} lines [list [$gcell_grid getGridX] [$gcell_grid getGridY]] {
+    for {set i 0} {$i < [llength $lines]} {incr i $tile_gcells} {
+        set tile_edge($axis,[lindex $lines $i]) 1
+    }
+}
+set tech [ord::get_db_tech]
+set routing_layers {}
+for {set level [[$tech findLayer $::min_routing_layer] getRoutingLevel]} \
+    {$level <= [[$tech findLayer $::max_routing_layer] getRoutingLevel]} {incr level} {
+    lappend routing_layers [$tech findRoutingLayer $level]
+}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[info exists reroute($name)] || ![info exists saved_wire($name)]} {
+        continue
+    }
+    set pin_shapes {}
+    foreach iterm [$net getITerms] {
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer rect
+            if {[lsearch -exact $routing_layers $layer] >= 0} {
+                lappend pin_shapes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $iterm]
+            }
+        }
+    }
+    if {$pin_shapes eq ""} {
+        continue
+    }
+    set pin ""
+    $decoder begin $saved_wire($name)
+    while {$pin eq "" && [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_POINT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y
+        } else {
+            continue
+        }
+        if {![info exists tile_edge(x,$x)] && ![info exists tile_edge(y,$y)]} {
+            continue
+        }
+        foreach shape $pin_shapes {
+            lassign $shape layer x0 y0 x1 y1 iterm
+            if {$layer eq [$decoder getLayer] && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                break
+            }
+        }
+    }
+    if {$pin ne ""} {
+        set reroute($name) 1
+        puts "ECO: unrouting $name, whose wire ends on its pin $pin at a tile edge"
+    }
+}
+
 # Put the kept wires back and unroute the changed nets
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
