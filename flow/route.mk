@@ -48,9 +48,9 @@ $(DROUTE_STAMP): $(GROUTE_STAMP)
 
 # Repair the last slew and hold misses on the extracted routing
 # The router can stop with DRT-1231 (a pin without access point) on a net
-# that kept its wire (run F8). The stage then runs again with the nets of
-# the pins named so far unrouted, six times at most. The first release 1.2
-# build named a new pin on each of its first three attempts.
+# that kept its wire (run F8). The stage unroutes the kept wires that
+# caused it in run R6, and should another cause remain, it runs again with
+# the nets of the pins named so far unrouted, six times at most.
 $(ECO_STAMP): $(DROUTE_STAMP)
 	mkdir -p $(STAMPS)
 	rm -f $(STAMPS)/5_3_eco.*
