@@ -1,19 +1,19 @@
 name,figure,value
 makatite_mds,bench_cycles,29595
 makatite_mds,bench_samples_per_cycle,2
-makatite_mds,cell_area_um2,6698.81
+makatite_mds,cell_area_um2,6705.56
 makatite_mds,core_area_um2,27191.1
 makatite_mds,die_area_um2,30177.1
 makatite_mds,excepted_endpoints,12
 makatite_mds,exceptions,4
-makatite_mds,hold_slack_ns,0.00782
+makatite_mds,hold_slack_ns,0.008783
 makatite_mds,max_delays_ns,5.4167
 makatite_mds,period_ns,1.25
-makatite_mds,power_mw,61.9926
-makatite_mds,setup_slack_ns,0.048975
+makatite_mds,power_mw,61.9918
+makatite_mds,setup_slack_ns,0.051251
 makatite_mds,synth_cells,39405
 makatite_mds,timed_endpoints,29906
-makatite_mds,wire_length_um,333311
+makatite_mds,wire_length_um,333222
 makatite_mds-1.1,bench_cycles,29595
 makatite_mds-1.1,bench_samples_per_cycle,2
 makatite_mds-1.1,cell_area_um2,6727.97
