@@ -323,6 +323,8 @@ and a buffer stands at the ``fmt_clk`` pin. The change was reviewed before
 the release build by one reader who had only the interface specification,
 the implementation plan and the text of the change. Each finding below
 (R-1 to R-15) is covered by the test, run or check in the last column.
+Findings R-16 to R-19 come from the sign-off of release run R6 and the
+traces that followed it, not from that reading.
 
 .. list-table::
    :header-rows: 1
@@ -387,12 +389,14 @@ the implementation plan and the text of the change. Each finding below
      - Repair at 30 ps ahead of routing seemed to leave too little for the
        +36.5 ps goal.
      - serious
-     - Routing gained 17 ps over the global-route estimate in 1.0.1, but
-       sign-off reads the ``rec_ready`` input paths about 19 ps worse than
-       the routed repair does, and with the pins held the repair read them
-       at +48.8 ps. The routed repair now aims at 60 ps of setup.
-     - R6: global route +48.8 ps, sign-off +49.0 ps at SS
-       (``runs/release-r6.rst``).
+     - Routing gained 17 ps over the global-route estimate in 1.0.1. The
+       routed repair read the ``rec_ready`` input paths 17.1 ps better than
+       sign-off, because it chose another register for the port budgets
+       (R-17), so R6's repair aimed at 60 ps. With that mended, it aims at
+       50 ps, 13.5 ps over the goal.
+     - R6: routed repair +48.8 ps before repair, sign-off +49.0 ps at SS
+       (``runs/release-r6.rst``); T5, R9 and R10: sign-off +51.3 ps
+       (``runs/release-r9.rst``).
    * - R-7
      - The routed repair's 6 ps hold margin equals the goal, and its
        legalization moved placed cells (up to 21 um in R2).
@@ -415,12 +419,17 @@ the implementation plan and the text of the change. Each finding below
      - The routed repair's route stops on ``asperity_level[1]/D`` in every
        build.
      - serious
-     - Not fixed. The pin has access points and no new cell stands near it;
-       the router fails while it rips up the kept wire of an untouched
-       net in a repair pass. make runs the stage again with that net
-       unrouted, and the net is routed then.
-     - Sign-off ``routing`` (no open net) and ``lvs``; the stage log of
-       R6 (2 attempts); ``runs/build-t1-t3.rst``.
+     - The router stops (DRT-1231) where a kept wire has a vertex on its
+       own pin's M2 bar at the edge of a first-pass tile (seven gcells)
+       and the pin's access points all lie in the next tile. The stage
+       unroutes every such wire before the route. make still runs the
+       stage again with the named nets unrouted if the router stops for
+       another reason.
+     - Run E2 on R6's detailed route: first attempt clean, the two flagged
+       nets those that had stopped R6. Build T4 stopped on
+       ``u_rle.falls[45]/SE`` without the check, and T5, R9 and R10, with
+       it, flagged that net and routed at the first attempt
+       (``runs/release-r9.rst``).
    * - R-10
      - The saturation testbench lacked consecutive steps through the top, a
        carry into the upper bits, an overlapped reset and a reset during
@@ -471,3 +480,44 @@ the implementation plan and the text of the change. Each finding below
      - The move runs in the clock tree stage, before the repair that follows
        the tree, so both setup and hold repair see it.
      - Flow logs of the clock tree and repair stages.
+   * - R-16
+     - Two classifier registers, ``pair_low`` and ``pair_hit``, stand
+       80.8 um from their leaf clock buffer, and their clock slew at TT is
+       61.67 ps against 60 ps.
+     - serious
+     - After the tree is built, every register more than 60 um from its
+       clock driver gets a BUFx4 of its own midway between them, before
+       the repairs.
+     - T5, R9 and R10: sign-off ``clocks``, worst clock pin slew at TT
+       32.1 ps; the clock tree stage log names one buffer and the farthest
+       register of each clock.
+   * - R-17
+     - The flow's port budgets count from another register than
+       sign-off's, so its repairs misjudge every port path by the same
+       amount.
+     - serious
+     - The constraints were read before any parasitics, so the register
+       nearest the mean clock arrival was chosen on unloaded clock wires
+       (19.1 ps ahead of the mean at SS on R6's database). The tree
+       repair, global route and routed repair now read them after their
+       parasitics, as sign-off does.
+     - ``scripts/port_paths.tcl`` on R6's routed database: the flow's order
+       17.1 ps off on all twenty worst port paths, sign-off's order equal
+       to sign-off (``runs/release-r9.rst``).
+   * - R-18
+     - The outlier clock buffer delays the two registers' clock and so
+       moves setup and hold on their paths.
+     - minor
+     - The buffer is placed in the clock tree stage, so the repairs after
+       the tree time its delay (19.5 ps later at TT than in R6).
+     - Sign-off ``slack`` of T5, R9 and R10 at every corner in both modes.
+   * - R-19
+     - With the port budgets mended, the ``rec_ready`` input paths lose
+       the 17.1 ps that the flow had credited them, and the hold buffer at
+       that pin changes.
+     - minor
+     - The repairs now see the real budget. The hold buffer at
+       ``rec_ready`` is gone, since the input's minimum delay counts from
+       the later register, and setup at SS rose from +49.0 to +51.3 ps.
+     - Sign-off ``slack`` and ``goals`` of T5, R9 and R10;
+       ``runs/paths-r9.txt``.

@@ -8,11 +8,11 @@ feed its supply at its core ring, clock it from three pins and route around
 it. What it does at its ports and registers is in the interface
 specification, and how it is built is in the implementation plan.
 
-The measured figures in this note come from the release run R6 of release
+The measured figures in this note come from the release run R9 of release
 1.2 and stand in the tables marked with it. Release 1.2 passes every
-sign-off check but one clock slew limit (see Releases). A clean build of
-the release sources gives the same layout and views byte for byte (run
-R7), so the figures hold for any such build. The block also
+sign-off check. A clean build of the release sources gives the same layout
+and views byte for byte (run R10), so the figures hold for any such
+build. The block also
 carries 413 spare gates for a later metal-only ECO. Their inputs are tied
 low inside the block and their outputs are free, so they do not change
 anything at the ports.
@@ -164,12 +164,12 @@ the paths between the two domains, and a hold failure cannot be cured by
 slowing the clock.
 
 ==========  =========================  =========================  ====================
-Run R6      Insertion delay (ps),      Pin transition (ps),       Widest port register
+Run R9      Insertion delay (ps),      Pin transition (ps),       Widest port register
             SS / TT / FF               SS / TT / FF               offset (ps), SS
 ==========  =========================  =========================  ====================
-core_clk    346.7 / 250.9 / 197.6      118.0 / 76.0 / 53.9        26.9
-ctrl_clk    395.5 / 289.4 / 227.4      19.4 / 12.6 / 9.0          4.2
-fmt_clk     323.4 / 242.8 / 196.9      26.8 / 17.7 / 13.3         54.1
+core_clk    347.4 / 251.5 / 198.1      118.2 / 76.1 / 54.0        25.9
+ctrl_clk    395.4 / 289.3 / 227.3      18.9 / 12.3 / 8.8          5.3
+fmt_clk     323.6 / 243.1 / 197.3      26.9 / 17.7 / 13.4         53.8
 ==========  =========================  =========================  ====================
 
 The insertion delay is the mean clock arrival at the block's registers after
@@ -179,8 +179,8 @@ offsets are within the check's limit of 5% of each clock's period at every
 corner. Every port budget counts from the mean, not from the pin. Balance
 the chip's tree so that the registers that exchange data with the block's
 ports are clocked that much after the block's clock pin. Note that inside
-the block ``ctrl_clk`` reaches its registers about 49 ps after ``core_clk``
-at SS (run R6). The block's own timing covers that, and the 30 ps limit
+the block ``ctrl_clk`` reaches its registers about 48 ps after ``core_clk``
+at SS (run R9). The block's own timing covers that, and the 30 ps limit
 above applies to the pins only.
 
 The block was timed with a ``BUFx2_ASAP7_75t_R`` driving every input pin,
@@ -304,12 +304,12 @@ Figures
 -------
 
 =========================  ==========================================================  ==================================
-Figure                     Run R6                                                      Source
+Figure                     Run R9                                                      Source
 =========================  ==========================================================  ==================================
-setup slack                +49.0 ps (func, SS), +1,190.1 ps (shift, SS)                sign-off ``slack``
-hold slack                 +7.8 ps (FF), +17.4 ps (TT), +24.2 ps (SS), both modes      sign-off ``slack``
-clock slew at registers    61.67 ps worst at TT, against 60 ps (open, see Releases)    sign-off ``clocks``
-static IR drop             2.29% on VDD (16.1 mV) and 1.91% on VSS (13.4 mV),          sign-off ``ir``, 70 points a
+setup slack                +51.3 ps (func, SS), +1,189.6 ps (shift, SS)                sign-off ``slack``
+hold slack                 +8.8 ps (FF), +16.5 ps (TT), +23.1 ps (SS), both modes      sign-off ``slack``
+clock slew at registers    32.15 ps worst at TT, against 60 ps                         sign-off ``clocks``
+static IR drop             2.29% on VDD (16.1 mV) and 1.95% on VSS (13.7 mV),          sign-off ``ir``, 70 points a
                            estimate                                                    rail on the ring
 power                      62.0 mW, estimate, of which 51.0 mW in the SRAMs            sign-off ``power``,
                                                                                        ``test=workload``, func, TT
@@ -317,7 +317,7 @@ scan chains                16 with 6,833 registers (580 on ``fmt_clk``, 528 on  
                            ``ctrl_clk``, 13 of 409 and one of 408 on ``core_clk``).    ``scripts/scan_shift_sim.py``
                            13 chains invert, and every chain shifts.                   (16 of 16)
 Liberty views              within tolerance of flat timing at SS, TT and FF, largest   ``make check-views``
-                           difference 25.4 ps (``s_axi_wready`` clock-to-output, SS)
+                           difference 24.7 ps
 =========================  ==========================================================  ==================================
 
 The slacks cover every path of the block, and those through an SRAM carry
@@ -325,7 +325,7 @@ the 10% derate and are estimates. The power comes from the testbench's
 sustained workload with activity from a simulation without cell delays, so
 it leaves out glitch power. Hold inside a block can read a few picoseconds
 worse in flat chip timing than in the block alone, so the block keeps
-7.8 ps at FF (run R6), against a goal of 6 ps. Time the chip flat with the
+8.8 ps at FF (run R9), against a goal of 6 ps. Time the chip flat with the
 block's netlist and SPEF at the fast corner before you rely on the Liberty
 view's hold figures.
 
@@ -342,19 +342,17 @@ of 0xFFFFFFFF as overflowed. ID reads the same in every release, so tell
 them apart by the chip's revision.
 
 For the chip, release 1.2 differs from 1.1 in its timing. It keeps
-7.8 ps of hold at every corner and in both modes, where 1.0.1 and 1.1
+8.8 ps of hold at every corner and in both modes, where 1.0.1 and 1.1
 kept 2.1 ps, so that flat chip timing, which reads 4 to 6 ps worse inside
 a block, still meets hold. A buffer now stands beside the ``fmt_clk`` pin,
 so that pin's transition and the ``fmt_clk`` insertion delay in the table
 of Clocks are those of release 1.2. The block carries 413 spare gates in
 the same 23 clusters.
 
-Release 1.2 is not signed off yet. Two register clock pins of one leaf net
-in the classifier, ``u_classifier.pair_low`` and ``pair_hit``, see 61.67 ps
-of clock slew at TT against the limit of 60 ps (run R6). Every other check
-passes, and sign-off's timing, which counts the slower edge, meets
-setup and hold at both registers. Treat the block as a pre-release until a
-build with that net mended is signed off.
+Release 1.2 is signed off by the release runs R9 and R10. An earlier
+build of it (run R6) had two register clock pins in the classifier at
+61.67 ps of clock slew at TT. The views committed before cca7584 came from
+that build, so take the views of cca7584 or later.
 
 Releases 1.0.1 and 1.1 are built from commit 2c5f68a, which keeps their
 views in ``views/`` and ``views/1.1/``. Release 1.1 is a metal-only ECO on

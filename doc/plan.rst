@@ -159,6 +159,21 @@ the pin at SS in run R2). SRAM clock pins are disconnected before clock tree
 synthesis and hung on the register tree afterwards, so that no macro is
 clocked far ahead of the registers that feed it.
 
+The tree builder clusters registers at most 30 um across, but a register
+that the placer puts away from the rest of its gated branch can still
+share a leaf net with them. In run R6, ``u_classifier.pair_low`` and
+``pair_hit`` stood 80.8 um from their leaf buffer, and their clock slew at
+TT was 61.67 ps against the 60 ps limit. After the tree is built and the
+leaf buffers are pulled back, every register more than 60 um (two cluster
+diameters) from its clock driver is moved, with the outliers within a
+cluster diameter of it, to a BUFx4 of its own midway between the driver
+and their centre. This comes before the repairs, which then time the new
+clock wires. In build T5 and the release runs R9 and R10, one such buffer
+took the two classifier registers, whose clock slew at TT fell to 28.8 ps
+and whose clock now arrives 19.5 ps later at TT. The farthest register then stood 47.2 um from
+its clock driver, and the worst clock pin slew at TT was 32.1 ps, 27.9 ps
+under the limit. Insertion delay and skew stayed within 2.2 ps of run R6's.
+
 The SRAMs have a typical-only Liberty view, which every corner reads, so the
 SDC derates their cell delays by 10% (0.90 early, 1.10 late). Every timing
 figure of a path into or out of an SRAM is an estimate that carries this
@@ -486,12 +501,32 @@ room for the up to 5 ps by which the reroute moves endpoints that the
 repair left alone. With these changes the stage gave +8.4 ps at FF on R4's
 database, and sign-off agreed.
 
-The stage repairs setup to 60 ps. Sign-off reads the ``rec_ready`` input
-paths about 19 ps worse than this stage's own timing (+52.4 against
-+71.3 ps in build T3), and with the pins held at their 1.0.1 places the
-stage read them at +48.8 ps in release run R6. Only those paths lie below
-60 ps, so the margin touches little else. In R6 it took the stage to
-+66.1 ps and sign-off to +49.0 ps.
+Each port budget counts from the register whose clock arrival is nearest
+the mean when the constraints are read. Up to run R6 the stages after the
+tree read the constraints before any parasitics. On R6's routed database
+the routed repair then chose ``seg_cylinder[0]``, 19.1 ps ahead of the
+mean at SS, where sign-off, which reads its parasitics first, chose
+``run_drops[21]`` at the mean. Every port path read 17.1 ps off, inputs
+better and outputs worse, while the extraction equalled sign-off's
+(``scripts/port_paths.tcl``, ``runs/release-r9.rst``). The tree repair,
+global route and routed repair now read the constraints after their
+parasitics. The routed repair then reads the worst port path 0.6 ps better
+than sign-off, because it loads the fast corner too and picks the register
+nearest the mean at both. It repairs setup to 50 ps, 13.5 ps over the
+setup goal, which covers that and the up to 5 ps by which the reroute
+moves endpoints that it left alone.
+
+The router's first pass works in tiles of seven gcells (3.99 um). Where a
+kept wire has a vertex on its own pin's M2 bar exactly at a tile edge, and
+the pin's access points all lie in the next tile, the router stops with
+DRT-1231 (a pin without access point). On R6's database exactly two wires,
+to the SE pins of ``u_rle.cylinder[5]`` and
+``u_merge.gen_stage_slot[0].slot_data[33]``, did so, and they were the two
+pins that had stopped the stage. The stage now unroutes every kept wire
+of that kind with the changed nets, and on R6's detailed route it then
+routed at its first attempt (run E2). make still runs the stage again,
+with the named nets unrouted, if the router stops on a pin for another
+reason.
 
 Extraction rewrites every wire that it reads and drops the router's patch
 shapes, so the stage keeps a copy of every wire, puts it back on each net
@@ -581,10 +616,11 @@ is that of release 1.1, with the drop counters saturating, and its
 outline, pins, port names, SRAMs and TAPS = 9 are unchanged. The flow
 changes are the clocking of the core reset registers (Resets), the pins
 placed from release 1.0.1's list (Floorplan), the ``fmt_clk`` pin buffer
-(Clocks), the spare mixes (Spare cells), the second look of the routed
-repair (Routed ECO), and a setup target of 30 ps for the repairs ahead of
-routing, since routing gave 17 ps over the global-route estimate in
-release 1.0.1.
+(Clocks), the clock buffers for outlying registers (Clocks), the spare
+mixes (Spare cells), the second look of the routed repair, its port timing
+and its unrouting of wires that stop the router (Routed ECO), and a setup
+target of 30 ps for the repairs ahead of routing, since routing gave 17 ps
+over the global-route estimate in release 1.0.1.
 
 Its sign-off configuration (``signoff/release-1.2.toml``) adds two goals to
 the specification's limits:
@@ -603,9 +639,11 @@ Figure              Goal       Derivation
 
 Release run R6 met both goals, with +7.8 ps of hold at FF and +49.0 ps of
 setup at SS, and failed only the clock slew limit at TT, at two registers
-of one leaf net in the classifier (61.67 ps against 60). The net's leaf
-buffer stands among the other 13 registers of its cluster, 80 um from
-those two. A buffer beside the two far registers is the planned fix. Run
-R8 added it in the routed repair, which timed the new clock wires by
-estimate and left one of the registers 7.3 ps short of hold after the
-reroute, so it belongs in the clock tree stage, ahead of the repairs.
+of one leaf net in the classifier (61.67 ps against 60). Run R8 buffered
+them in the routed repair, which timed the new clock wires by estimate and
+left one of the registers 7.3 ps short of hold after the reroute. The
+buffer now comes in the clock tree stage (Clocks), and the stages after
+the tree read the constraints as sign-off does (Routed ECO). With both
+changes, build T5 passed sign-off with +51.3 ps of setup at SS and
++8.8 ps of hold at FF, and the release runs R9 and R10 repeated it
+(``runs/release-r9.rst``).

@@ -352,3 +352,43 @@ tap cells.
      - 0
      -
      - ``release-r6.rst``
+   * - E2
+     - a copy of R6's build, the routed repair alone at bef9e7f (tile-edge unrouting, constraints read after the extraction, 50 ps setup target), 4 threads
+     - routed repair: the check flagged the two nets that had stopped R6 (``u_rle.cylinder[5]/SE``, ``u_merge.gen_stage_slot[0].slot_data[33]/SE``), and the first attempt routed with 0 violations
+     - +71.3 (routed repair's extraction, SS)
+     - 0
+     - +7.8 (routed repair's extraction, FF)
+     - 0
+     - 0
+     - 48 cells added, 99 nets changed
+     - ``release-r9.rst``
+   * - T4
+     - a copy of R6's build continued from the clock tree at 26a829a (outlier clock buffers, constraints read after the parasitics), ``make signoff THREADS=8``; its routed repair's second attempt ran with f74c41c's tile-edge check
+     - sign-off: FAIL on ``rebuilt`` (views of R6) and on the two clock slew rows left in ``signoff/pending``, which nothing failed under; every other check passed; routed repair stopped on ``u_rle.falls[45]/SE`` at its first attempt
+     - +51.3 (sign-off, SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 0
+     - 0
+     - 48,833
+     - ``release-r9.rst``
+   * - T5
+     - a copy of R6's build continued from the clock tree at f74c41c, ``make signoff THREADS=8``; ``signoff run --record`` at cca7584's views and pending list
+     - sign-off with the views of T5 and an empty pending list: SIGNOFF PASS, 29 passed; products equal T4's from the clock tree stage on
+     - +51.3 (sign-off, SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 0
+     - 0
+     - 48,833
+     - ``release-r9.rst``
+   * - R9, R10
+     - cca7584, two clean clones side by side, ``make signoff THREADS=8``, each from start to end without a stop (67 min) (release runs of 1.2)
+     - sign-off: SIGNOFF PASS, 30 passed, ``rebuilt`` 7 of 7; every project check passes; routed repair routed at its first attempt; products equal to each other and to T5's, 31 of 31
+     - +51.3 (sign-off, SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 0
+     - 0
+     - 48,833
+     - ``release-r9.rst``, ``paths-r9.txt``

@@ -11,7 +11,7 @@ buffer manager over a 64-bit stream. It also carries the disk formatter's
 it over AXI4-Lite. The block is closed flat as `makatite_mds` on a
 seven-metal ASAP7 stack (M8 and M9 removed) at the SS corner.
 
-![Routed block of release 1.2 by unit, release run R6](runs/floorplan.png)
+![Routed block of release 1.2 by unit, release run R9](runs/floorplan.png)
 
 The picture shows the routed block of release 1.2 by unit: the four bitmap
 SRAMs (B0 to B3) along the north edge with channels c0 and c1, the list
@@ -21,28 +21,17 @@ c0, and the spare-cell clusters in black. `runs/routed.png` shows every
 wire of the same layout. Both are drawn by `make signoff`
 (`flow/pictures.mk`).
 
-**Release 1.2 is not signed off: one sign-off check stays open.** Clock
-slew at TT reads 61.67 ps at two register pins of one leaf net,
-`u_classifier.pair_low/CLK` and `pair_hit/CLK`, against the limit of
-60 ps. Both are listed in `signoff/pending`, so the verdict is SIGNOFF
-OPEN. Every other check passes, the two goals of release 1.2 among them
-(hold +7.8 ps at FF against +6, setup +49.0 ps at SS against +36.5), and
-the pins stand where they stood in 1.0.1. The two sinks lie 80 um from
-their leaf buffer. The leaf net kept that reach once the pins were held
-at their 1.0.1 places (the earlier builds T1 to T3, with pins placed
-freely, read 55.8 ps). A buffer for the two far registers, tried in the
-routed repair (run R8), broke hold at one of them and was not kept.
-
-The release runs R6 and R7 were `make signoff` with 8 threads on two
-clean clones of commit 894fbda, with empty build folders and an empty
-HOME. Both were continued at fe569e0, which changed only the routed
-repair, and then gave the same products byte for byte. Commit f6217d2 took
-R6's views, and `make signoff` there ended with every check passing but
-`clocks` in R6 (`rebuilt` 7 of 7). R7 ran it again at 092e460, with the
-pending list and R6's record: SIGNOFF OPEN, 29 passed, `clocks` open
-(`runs/release-r6.rst`). The figures below are R6's. Commits after
-fe569e0 change only files that the build does not read: the views, `signoff/pending`, `runs/signoff.csv`,
-the README, `doc/`, `runs/`, `tests/` and `scripts/check_placed.tcl`.
+**Release 1.2 is signed off.** The release runs R9 and R10 were `make
+signoff` with 8 threads on two clean clones of commit cca7584, side by
+side, with empty build folders and an empty HOME, each from start to end
+without a stop (67 minutes). Both ended with `SIGNOFF PASS makatite_mds:
+30 passed`, `rebuilt` 7 of 7 among them, and every project check passing,
+and they gave the same products, 31 of 31 byte for byte, equal also to
+build T5's, from which cca7584 took its views (`runs/release-r9.rst`). The
+figures below are R9's. Commits after cca7584 change only the README,
+`doc/` and `runs/`, which the build does not read. The test command
+passed from a clean clone of cca7584 with an empty HOME (`.ci/run`: 4
+passed, 0 failed).
 
 ## Releases
 
@@ -51,7 +40,7 @@ the README, `doc/`, `runs/`, `tests/` and `scripts/check_placed.tcl`.
 | 1.0 | first layout | 099cc75 | R1 (`rebuilt` failed on the views of run F10) |
 | 1.0.1 | 1.0's RTL and layout, with a repeatable build and 340 spare gates | 2c5f68a (`make signoff` builds 1.0.1 and then 1.1) | R2 on dfd4a1a; R4 and R5 on 2c5f68a |
 | 1.1 | saturating TRACK_DROPS, RUN_DROPS and RECORD_DROPS, as a metal-only ECO on the routed 1.0.1 database | 2c5f68a | R4 and R5 |
-| 1.2 | a base release with the 1.1 function in the RTL, hold and setup margin for chip timing, and a spare mix learned from the 1.1 ECO | this checkout (`make signoff`) | R6 and R7 (894fbda, continued at fe569e0): SIGNOFF OPEN, clock slew at TT pending |
+| 1.2 | a base release with the 1.1 function in the RTL, hold and setup margin for chip timing, and a spare mix learned from the 1.1 ECO | cca7584, whose flow is that of f74c41c (`make signoff`) | R9 and R10 on cca7584: SIGNOFF PASS (R6 and R7 on 894fbda had failed clock slew at TT) |
 
 To rebuild release 1.0.1 or 1.1, check out commit 2c5f68a in a clone of
 its own, with an empty `build/`, and run `make signoff THREADS=8`. It
@@ -86,8 +75,20 @@ those of 1.0.1. What changes is inside:
   repairs what its own estimates hid, and keeps placed cells in place
   (plan, Routed ECO). Sign-off hold at FF went from +2.1 ps to +7.8 ps.
 - Repair ahead of routing aims at 30 ps of setup instead of 10, and the
-  routed repair at 60 ps, since sign-off reads the `rec_ready` input paths
-  about 19 ps worse than that stage does.
+  routed repair at 50 ps. The stages after the clock tree read the
+  constraints after their parasitics, so that each port budget counts from
+  the register that sign-off chooses. Read before, they had chosen one
+  19.1 ps ahead of the mean clock arrival, and the routed repair read every
+  port path 17.1 ps off (plan, Routed ECO).
+- Every register more than 60 um from its clock driver after the tree is
+  built gets a clock buffer of its own, before the repairs. One such buffer
+  now serves `u_classifier.pair_low` and `pair_hit`, which stood 80.8 um
+  from their leaf buffer, and the worst clock pin slew at TT fell from
+  61.67 ps to 32.15 ps (plan, Clocks).
+- The routed repair unroutes the kept wires that end on their own pin at
+  the edge of one of the router's first-pass tiles, which had stopped its
+  route on a pin without access point (DRT-1231) in every build. It now
+  routes at its first attempt (plan, Routed ECO).
 - Each counter spare cluster has three more inverters and two AO22, and
   each control cluster one more inverter and a second AO22: 413 spare
   gates instead of 340, in the same 23 clusters. The mixes hold no
@@ -103,60 +104,64 @@ those of 1.0.1. What changes is inside:
   1.2 database, run only when a patch, its counter list and its release
   are given (`tests/README.rst`).
 
-The new worst setup path at SS runs from the `rec_ready` input to the load
-enable of the stream output registers (`rec_data_reg`), +49.0 ps. Its
+The worst setup path at SS runs from the `rec_ready` input to the load
+enable of the stream output registers (`rec_data_reg`), +51.3 ps. Its
 budget is set by the port: the input arrives 500 ps after the mean clock
-arrival, a hold buffer at the pin covers its minimum input delay of 0, and
-the enable fans out to the 66 stream registers through eight gate levels.
+arrival, and the enable fans out to the 66 stream registers through eight
+gate levels. R6 also had a hold buffer at the pin, which its repairs had
+added for a budget counted from a register 19.1 ps early.
 
-| Figure | 1.0.1 (R2) | 1.1 (R4) | 1.2 (R6) |
-|---|---|---|---|
-| Setup at SS, func | +36.5 ps | +35.1 ps | +49.0 ps |
-| Hold at FF, func and shift | +2.1 ps | +2.1 ps | +7.8 ps |
-| Hold at TT | +15.7 ps | +15.7 ps | +17.4 ps |
-| Hold at SS | +19.6 ps | +19.6 ps | +24.2 ps |
-| Worst setup path | reset extension to an equalizer gate enable | same | `rec_ready` to `rec_data_reg` |
-| `fmt_clk` pin transition, SS | 177.4 ps | 177.4 ps | 26.8 ps |
-| Placed cells | 49,098 | 49,098 | 48,742 |
-| Spare gates | 340 | 340 (69 used) | 413 |
-| Routed ECO attempts | 2 | 2 | 2 |
-| Wire length | 333,443 um | 334,603 um | 333,311 um |
-| Power | 62.1 mW | 62.1 mW | 62.0 mW |
-| Clock slew at register pins, TT | 45.4 ps | | 61.67 ps (limit 60, pending) |
+The 1.2 columns are the failed release run R6 and the signed-off R9.
+
+| Figure | 1.0.1 (R2) | 1.1 (R4) | 1.2 (R6) | 1.2 (R9) |
+|---|---|---|---|---|
+| Setup at SS, func | +36.5 ps | +35.1 ps | +49.0 ps | +51.3 ps |
+| Hold at FF, func and shift | +2.1 ps | +2.1 ps | +7.8 ps | +8.8 ps |
+| Hold at TT | +15.7 ps | +15.7 ps | +17.4 ps | +16.5 ps |
+| Hold at SS | +19.6 ps | +19.6 ps | +24.2 ps | +23.1 ps |
+| Worst setup path | reset extension to an equalizer gate enable | same | `rec_ready` to `rec_data_reg` | same |
+| `fmt_clk` pin transition, SS | 177.4 ps | 177.4 ps | 26.8 ps | 26.9 ps |
+| Clock slew at register pins, TT | 45.4 ps | 45.4 ps | 61.67 ps (limit 60) | 32.15 ps |
+| Clock skew | 125.7 ps | 125.7 ps | 116.6 ps | 118.8 ps |
+| Placed cells | 49,098 | 49,098 | 48,742 | 48,833 |
+| Spare gates | 340 | 340 (69 used) | 413 | 413 |
+| Routed ECO attempts | 2 | 2 | 2 | 1 |
+| Wire length | 333,443 um | 334,603 um | 333,311 um | 333,222 um |
+| Power | 62.1 mW | 62.1 mW | 62.0 mW | 62.0 mW |
 
 ## Targets and results
 
 Run names refer to `runs/README.rst`. The figures are those of release run
-R6 (commit 894fbda, continued at fe569e0, sign-off at f6217d2). Figures of
+R9 (a clean clone of commit cca7584), and R10 gave the same. Figures of
 paths into or out of the SRAMs, and the power and IR drop, are estimates,
 since the SRAMs have a typical-only Liberty view, which the SDC derates by
 10%.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +49.0 ps at SS (func), +1,190.1 ps (shift) | R6, sign-off `slack` |
-| Control and formatter clocks | 400 MHz and 600 MHz | met in both modes at SS, TT and FF | R6, sign-off `slack` |
-| Hold | met at SS, TT and FF in both modes; +6 ps goal of 1.2 | +7.8 ps at FF, +17.4 ps at TT, +24.2 ps at SS, in both modes | R6, sign-off `slack`, `goals` |
-| Throughput | 2.0 samples a cycle | 2.0 | R6, sign-off `bench` |
-| Size | about 48,000 placed cells, TAPS 8 to 16 | 48,742 placed at TAPS = 9, 436 of them spare gates and their tie cells (39,405 at synthesis) | R6, sign-off `placement`, `size` |
-| Outline and pins | 3:2 at 48% starting utilization, fixed at RTL freeze; pins as in 1.0.1 | die 211.680 x 142.560 um (30,177.1 um2), core 203.040 x 133.920 um; 48.1% at the floorplan with the spares, 52.3% routed; 268 pins equal to the 1.0.1 list and the 578 bus pins placed by rule | R6, sign-off `goals`, `scripts/utilization.tcl`; `scripts/check_placed.tcl` in the CI dry run of 092e460 |
-| Sector bus | two register stages, 320 ps slew limit | one repeater a wire; far-end slew 156.2 ps worst, 82.9 ps median at SS, none over 256 ps | R6, `scripts/bus_wire_report.tcl` |
-| Slew, capacitance, fanout | Liberty limits | worst slew 0.266 ns of 0.32, no pin over its capacitance limit | R6, sign-off `electrical` |
-| Clock slew | 60 ps at the register pins | **open**: 61.67 ps at TT at `u_classifier.pair_low/CLK` and `pair_hit/CLK`, in `signoff/pending` | R6, sign-off `clocks` |
-| Static IR drop | at most 3% a rail, fed at the ring only | estimate: 2.29% on VDD (16.1 mV), 1.91% on VSS | R6, sign-off `ir` |
-| Power | estimate for the record | estimate: 62.0 mW in the workload at TT, 51.0 mW of it in the SRAMs | R6, sign-off `power` |
-| Vt mix | SLVT at most 32% | 14.4% SLVT | R6, `scripts/vt_mix.tcl` |
-| Grid track share | at most 35% of M6 and of M7 | 28.9% | R6, `scripts/grid_share.tcl` |
-| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations; 0 DRC markers in the judged rules; LVS passes, with metal and vias traced to the cell pins, since the kit has no LVS deck | R6, sign-off `routing`, `drc`, `lvs` |
-| GDS | no shape above M7 | M7 the highest layer | R6, `scripts/gds_layers.py` |
-| Scan | full scan, chains within a domain, at most 800 flops | 16 chains, 6,833 flops, at most 580 a chain, every chain shifts | R6, `scripts/scan_shift_sim.py` |
-| Reset behaviour | no control output unknown after reset | 11 of 11 outputs known | R6, `scripts/reset_x_sim.py` |
-| Function | bench, coverage 90%, mutants | 12 runs pass; 97.8% of lines, 97.9% of branches; mutants 100% and 95% | R6, sign-off |
-| Saturating drop counters | stop at 0xFFFFFFFF, as in 1.1 | 56 of 56 checks of the saturation testbench; 1.1 ECO netlist equal to the 1.2 RTL | CI dry run of 092e460, `make saturate`; run Q1 |
-| Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | R6, sign-off |
-| Hand-off views | committed views equal the rebuilt ones | 7 of 7; Liberty within 25.4 ps (3 ps or 5%) of flat timing | R6, sign-off `rebuilt`, `scripts/check_views.py` |
-| Repeatable build | a clean build reproduces the committed views | R6 and R7 equal in every database, DEF, GDS, picture and view | R6, R7, `scripts/build_checksums.sh` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes but `clocks` (slew at TT), which is pending | R6, R7 |
+| Core clock | 800 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +51.3 ps at SS (func), +1,189.6 ps (shift) | R9, sign-off `slack` |
+| Control and formatter clocks | 400 MHz and 600 MHz | met in both modes at SS, TT and FF | R9, sign-off `slack` |
+| Hold | met at SS, TT and FF in both modes; +6 ps goal of 1.2 | +8.8 ps at FF, +16.5 ps at TT, +23.1 ps at SS, in both modes | R9, sign-off `slack`, `goals` |
+| Throughput | 2.0 samples a cycle | 2.0 | R9, sign-off `bench` |
+| Size | about 48,000 placed cells, TAPS 8 to 16 | 48,833 placed at TAPS = 9, 436 of them spare gates and their tie cells (39,405 at synthesis) | R9, sign-off `placement`, `size` |
+| Outline and pins | 3:2 at 48% starting utilization, fixed at RTL freeze; pins as in 1.0.1 | die 211.680 x 142.560 um (30,177.1 um2), core 203.040 x 133.920 um; 48.1% at the floorplan with the spares, 52.3% routed; 268 pins equal to the 1.0.1 list and the 578 bus pins placed by rule | R9, sign-off `goals`, `scripts/utilization.tcl`; `scripts/check_placed.tcl` in `make ci` |
+| Sector bus | two register stages, 320 ps slew limit | one repeater a wire; far-end slew 154.0 ps worst, 83.9 ps median at SS, none over 256 ps | T5, `scripts/bus_wire_report.tcl` |
+| Slew, capacitance, fanout | Liberty limits | worst slew 0.274 ns of 0.32, no pin over its capacitance limit | R9, sign-off `electrical` |
+| Clock slew | 60 ps at the register pins | 32.15 ps at TT, at `u_tracker.valid1/CLK` | R9, sign-off `clocks` |
+| Static IR drop | at most 3% a rail, fed at the ring only | estimate: 2.29% on VDD (16.1 mV), 1.95% on VSS | R9, sign-off `ir` |
+| Power | estimate for the record | estimate: 62.0 mW in the workload at TT, 51.0 mW of it in the SRAMs | R9, sign-off `power` |
+| Vt mix | SLVT at most 32% | 14.4% SLVT | R9, `scripts/vt_mix.tcl` |
+| Grid track share | at most 35% of M6 and of M7 | 28.9% | R9, `scripts/grid_share.tcl` |
+| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations; 0 DRC markers in the judged rules; LVS passes, with metal and vias traced to the cell pins, since the kit has no LVS deck | R9, sign-off `routing`, `drc`, `lvs` |
+| GDS | no shape above M7 | M7 the highest layer | R9, `scripts/gds_layers.py` |
+| Scan | full scan, chains within a domain, at most 800 flops | 16 chains, 6,833 flops, at most 580 a chain, every chain shifts | R9, `scripts/scan_shift_sim.py` |
+| Reset behaviour | no control output unknown after reset | 11 of 11 outputs known | R9, `scripts/reset_x_sim.py` |
+| Function | bench, coverage 90%, mutants | 12 runs pass; 97.8% of lines, 97.9% of branches; mutants 100% and 95% | R9, sign-off |
+| Saturating drop counters | stop at 0xFFFFFFFF, as in 1.1 | 56 of 56 checks of the saturation testbench; 1.1 ECO netlist equal to the 1.2 RTL | `make saturate` in `make ci`; run Q1 |
+| Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | R9, sign-off |
+| Hand-off views | committed views equal the rebuilt ones | 7 of 7; Liberty within 24.7 ps (3 ps or 5%) of flat timing | R9, sign-off `rebuilt`, `scripts/check_views.py` |
+| Repeatable build | a clean build reproduces the committed views | R9 and R10 equal in every database, DEF, GDS, picture and view, and equal to T5's | R9, R10, `scripts/build_checksums.sh` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R9, R10 |
 
 The locked `cells` setting of 96,000 is the planned size of the sign-off
 size check, which allows up to 1.5 times that many synthesized cells; the
@@ -168,24 +173,16 @@ Closed: the specification, reference model, RTL and testbenches; the
 bench, coverage and mutant checks and the saturation testbench, which CI
 runs; synthesis, the fixed floorplan with the pins of 1.0.1 and one
 repeater on each sector-bus wire, power grid, scan, placement with spare
-cells, clock trees, routing, the routed repair, fill, GDS, the pictures and
-the hand-off views, all built by `make signoff`, which repeats exactly from
-a clean checkout; every sign-off check but `clocks` in both modes at SS,
-TT and FF, and the two goals of release 1.2; the project's own checks
-(scan shift through all 16 chains, four-state reset run, Vt mix, grid
-share, utilization, IR feed points on the ring, no GDS shape above M7, the
-views).
+cells, clock trees with a buffer for outlying registers, routing, the
+routed repair, fill, GDS, the pictures and the hand-off views, all built by
+`make signoff`, which repeats exactly from a clean checkout; every sign-off
+check in both modes at SS, TT and FF, and the two goals of release 1.2;
+the project's own checks (scan shift through all 16 chains, four-state
+reset run, Vt mix, grid share, utilization, IR feed points on the ring, no
+GDS shape above M7, the views).
 
-Open: the `clocks` check fails on clock slew at TT, 61.67 ps at two
-register pins against 60 ps, and stands in `signoff/pending`, so release
-1.2 is not signed off. Run R8 continued R6's detailed route with a routed
-repair that gave the two far registers a clock buffer of their own. It
-ended the long wire, but after the reroute `u_classifier.pair_hit` was
-7.3 ps short of hold at FF, because the repair had judged the new clock
-wires by estimate, so that change was not kept. The buffer belongs in the
-clock tree stage, ahead of the repairs that see its delay. Antenna
-checks are not applicable, since the kit has no antenna rules. The routed
-repair still needs a second attempt (DRT-1231), one control mutant
+Open: nothing of release 1.2's sign-off. Antenna checks are not
+applicable, since the kit has no antenna rules. One control mutant
 survives, and none of sign-off's mutants falls in the saturation logic
 (see "Known limits").
 
@@ -195,9 +192,8 @@ survives, and none of sign-off's mutants falls in the saturation logic
   empty layout. SRAM-path timing, the power and the IR drop are estimates,
   and the GDS must be merged with the SRAMs' own layouts.
 - The Liberty models carry no OCV, and each output has one clock-to-output
-  table. The largest difference from flat timing is the clock-to-output of
-  `s_axi_wready` at SS, 25.4 ps (within the check's 3 ps or 5%), and
-  51.5 ps against sign-off's derated timing.
+  table. The largest difference from flat timing is 24.7 ps in run R9
+  (within the check's 3 ps or 5%).
 - One control mutant survives the sign-off testbench (95% of control
   mutants are caught, against the 70% bar): `request_enable` in
   `mds_bitmap` stuck at 1. It adds bitmap reads in idle cycles and loads
@@ -209,13 +205,14 @@ survives, and none of sign-off's mutants falls in the saturation logic
   mutant would survive it. The saturation testbench, which preloads the
   counters inside the design and so cannot be part of sign-off, kills
   every one of ten hand mutants of that logic (`tests/README.rst`).
-- The routed repair's router stops on a pin without access point
-  (DRT-1231) on a net that the repair did not touch, and make runs the
-  stage again with that net unrouted. The pin has access points, and no
-  new cell stands near it. The router fails while it rips up the kept
-  wire of that net in a repair pass. The cause inside the router was not
-  found, and the second attempt costs about ten minutes
-  (`runs/build-t1-t3.rst`).
+- The routed repair's check for wires that stop the router assumes the
+  router's first-pass tile of seven gcells, a built-in setting of the
+  installed OpenROAD, not a flow setting. If a new version changes it, the
+  check misses such wires, and make's retry of the stage (up to six
+  attempts) routes them instead, at about ten minutes an attempt.
+- The outlier rule gives a register a buffer only beyond 60 um from its
+  clock driver. The farthest register left stands 47.2 um away, with
+  26.8 ps of clock slew at TT (run R9).
 - The second stage of the core reset synchronizer is clocked about 95 ps
   ahead of its first stage at SS, so it has about 1.15 ns of the cycle to
   resolve instead of 1.25 ns.
@@ -275,7 +272,8 @@ hand-off views in `build/views/`, then runs the sign-off command in both
 modes and the project's own checks. To compare two builds, run
 `scripts/build_checksums.sh` on each build folder and diff the lists. The
 ECO targets (`make eco-signoff` and the steps before it) are described in
-`tests/README.rst`. Release run R6 took about 47 minutes at 8 threads
-beside R7 from an empty build folder to the detailed route (21 of them in
-detailed routing), 24 minutes from the routed repair, with its second
-attempt, to the views, and 16 minutes of sign-off.
+`tests/README.rst`. Release run R9 took 67 minutes at 8 threads beside
+R10 from an empty build folder to the last verdict: 32 minutes to the
+detailed route (19 of them in detailed routing), 15 in the routed repair,
+4 to the views and pictures, and 16 of sign-off and the project's
+checks.
