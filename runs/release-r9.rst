@@ -208,7 +208,7 @@ Hold, FF                        +2.1        +2.1        +7.8        +8.8
 Clock pin slew, TT              45.41       45.41       61.67       32.15
 Clock skew                      125.7       125.7       116.6       118.8
 Insertion delay                 395.4       395.4       395.5       395.4
-Port register skew, SS          65.3        65.3        54.1        53.8
+Port register skew, worst       65.3        65.3        54.1        53.8
 Placed cells                    49,098      49,098      48,742      48,833
 Wire length (um)                333,443     334,603     333,311     333,222
 Power (mW, TT, estimate)        62.08       62.08       61.99       61.99
