@@ -50,12 +50,13 @@ saturate:
 
 ci: function early check-placed saturate
 
-# Sign off the routed block
+# Sign off the routed block in both speed grades
 # The own checks run even when the sign-off command fails, so that one run
 # gives every verdict.
 .PHONY: signoff
 signoff: $(GDS_STAMP) $(VIEWS_STAMP) $(FLOORPLAN_PICTURE_STAMP) $(ROUTED_PICTURE_STAMP)
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D grade=900 || status=1; \
 	$(MAKE) own-checks DB=$(PNR_DIR)/6_final.odb GDS=$(FINAL_GDS) || status=1; \
 	exit $$status
 

@@ -8,14 +8,31 @@ if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
 if {$mode ni {func shift}} {
     error "makatite_mds.sdc: unknown mode $mode, expected func or shift"
 }
-puts "makatite_mds.sdc: mode $mode"
+
+# Speed grade
+# The same layout is signed off at 800 MHz and at 900 MHz on core_clk.
+# GRADE comes from the sign-off mode's variables or from the flow, as a Tcl
+# or environment variable, and defaults to the 800 MHz grade.
+set grade 800
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set grade $::env(GRADE)
+}
+if {$grade ni {800 900}} {
+    error "makatite_mds.sdc: unknown grade $grade, expected 800 or 900"
+}
+puts "makatite_mds.sdc: mode $mode, grade $grade MHz"
 
 # Clock periods
-# Scan shift runs all three clocks at 100 MHz from their own pins.
+# ctrl_clk is core_clk divided by two in both grades. Scan shift runs all
+# three clocks at 100 MHz from their own pins.
+set functional_period [dict create core_clk [expr {$grade == 900 ? 1111.0 : 1250.0}] fmt_clk 1666.7]
+dict set functional_period ctrl_clk [expr {2.0 * [dict get $functional_period core_clk]}]
 if {$mode eq "func"} {
-    set core_period 1250.0
-    set ctrl_period 2500.0
-    set fmt_period 1666.7
+    set core_period [dict get $functional_period core_clk]
+    set ctrl_period [dict get $functional_period ctrl_clk]
+    set fmt_period [dict get $functional_period fmt_clk]
 } else {
     set core_period 10000.0
     set ctrl_period 10000.0
@@ -122,13 +139,18 @@ set_output_delay {*}[dict get $outside fmt_clk] -max 670 [get_ports fmt_out_*]
 set_output_delay {*}[dict get $outside fmt_clk] -min 0 [get_ports fmt_out_*]
 
 # Scan ports
-# The tester takes 40% of the cycle on each side. In func mode the same
-# share keeps the chain ends timed without pulling them toward the scan
-# pins. scan_en is held by case analysis in both modes, so its delay only
-# keeps the port constrained (and times it in a flow stage that leaves it
-# free).
+# The tester takes 40% of the shift cycle on each side. In func mode the
+# budgets are those of the 800 MHz periods in both grades, which keeps the
+# chain ends timed without pulling them toward the scan pins. scan_en is
+# held by case analysis in both modes, so its delay only keeps the port
+# constrained (and times it in a flow stage that leaves it free).
 set scan_budget 0.4
-set_input_delay {*}[dict get $outside core_clk] -max [expr {$scan_budget * $core_period}] [get_ports scan_en]
+if {$mode eq "func"} {
+    set scan_period [dict create core_clk 1250.0 ctrl_clk 2500.0 fmt_clk 1666.7]
+} else {
+    set scan_period [dict create core_clk $core_period ctrl_clk $ctrl_period fmt_clk $fmt_period]
+}
+set_input_delay {*}[dict get $outside core_clk] -max [expr {$scan_budget * [dict get $scan_period core_clk]}] [get_ports scan_en]
 set_input_delay {*}[dict get $outside core_clk] -min 0 [get_ports scan_en]
 
 # Free scan enable
@@ -137,7 +159,7 @@ set_input_delay {*}[dict get $outside core_clk] -min 0 [get_ports scan_en]
 # static while either clock runs, so the crossings that the two delays make
 # are false.
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
-    set_input_delay {*}[dict get $outside fmt_clk] -add_delay -max [expr {$scan_budget * $fmt_period}] [get_ports scan_en]
+    set_input_delay {*}[dict get $outside fmt_clk] -add_delay -max [expr {$scan_budget * [dict get $scan_period fmt_clk]}] [get_ports scan_en]
     set_input_delay {*}[dict get $outside fmt_clk] -add_delay -min 0 [get_ports scan_en]
     # Drop scan_en paths from core_clk into the fmt_clk domain
     set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fmt_clk]
@@ -171,13 +193,13 @@ proc chain_clock {pins} {
 
 foreach port [get_ports scan_in*] {
     set clock [chain_clock [get_fanout -from $port -flat -endpoints_only]]
-    set budget [expr {$scan_budget * [get_property [get_clocks $clock] period]}]
+    set budget [expr {$scan_budget * [dict get $scan_period $clock]}]
     set_input_delay {*}[dict get $outside $clock] -max $budget $port
     set_input_delay {*}[dict get $outside $clock] -min 0 $port
 }
 foreach port [get_ports scan_out*] {
     set clock [chain_clock [get_fanin -to $port -flat -startpoints_only]]
-    set budget [expr {$scan_budget * [get_property [get_clocks $clock] period]}]
+    set budget [expr {$scan_budget * [dict get $scan_period $clock]}]
     set_output_delay {*}[dict get $outside $clock] -max $budget $port
     set_output_delay {*}[dict get $outside $clock] -min 0 $port
 }
@@ -186,10 +208,11 @@ foreach port [get_ports scan_out*] {
 # Each reset pin is asynchronous and enters only the first register of its
 # domain's two-register synchronizer. The input delay only gives the bound
 # below a start point.
-foreach {port synchronizer clock period} [list \
-        core_rst_n u_core_reset core_clk 1250 \
-        ctrl_rst_n u_ctrl_reset ctrl_clk 2500 \
-        fmt_rst_n u_fmt_reset fmt_clk 1666.7] {
+foreach {port synchronizer clock} {
+        core_rst_n u_core_reset core_clk
+        ctrl_rst_n u_ctrl_reset ctrl_clk
+        fmt_rst_n u_fmt_reset fmt_clk} {
+    set period [dict get $functional_period $clock]
     set first_stage [get_pins $synchronizer?stage1_n*/D]
     set_input_delay 0 -clock $clock [get_ports $port]
     # Bound the wire to one functional period, so that a reset edge reaches

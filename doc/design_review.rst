@@ -521,3 +521,139 @@ traces that followed it, not from that reading.
        the later register, and setup at SS rose from +49.0 to +51.3 ps.
      - Sign-off ``slack`` and ``goals`` of T5, R9 and R10;
        ``runs/paths-r9.txt``.
+
+Release 1.3 review
+------------------
+
+Release 1.3 adds the 900 MHz grade on the same layout, with two RTL
+changes: the clock gates' own copy of the core reset (``core_gate_rst``)
+and the stream output register set written around a kept hold select. One
+reader who had only the interface specification and the changed plan
+worked cases through the seven-edge adaptation loop, the record stream
+under back-pressure and reset, the crossings at the new periods and the
+reset lengths. Findings S-1 to S-9 are that reading's. The reading was
+given the plan while it still gave the reset copy to the equalizer's gates
+alone, and its cases hold for the copy of every gate. S-10 and S-11 come
+from run M1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The plan said that both extension registers load the
+       synchronizer's output ANDed with the control reset. Built so, the
+       extension lasts one cycle: with the control reset high from edge 22
+       to edge 60 and the second stage falling after edge 23, the core
+       leaves reset after edge 24 and the copies keep the written
+       settings. Built so for the gates' copy alone, the gates close while
+       the core is still in reset and the weights keep the written
+       WEIGHT_INIT.
+     - serious
+     - The plan was worded wrongly, and the RTL does what the reading
+       proposes in effect: each extension register loads its own output
+       ORed with the second stage, ANDed with the control reset. In every
+       cycle of a core reset both load the control reset, so they are
+       equal from its first cycle. They keep separate feedback so that
+       synthesis cannot merge them. The plan (Resets) now says so.
+     - ``test=reset_all`` with seeds 1 and 2: all three resets at minimum
+       length, where the control reset outlasts the core reset, then every
+       register read against the model and the weights checked; sign-off
+       ``equiv`` of the 1.3 netlist.
+   * - S-2
+     - The weights load from the core copies, which load from the register
+       file, so a WEIGHT_INIT write in the last cycles of a core reset
+       reaches the copy but not the weights. Unchanged since 1.0.
+     - minor
+     - The interface specification (Clocks and resets) now states it and
+       tells you to issue LOAD_WEIGHTS after the reset for such a value.
+     - Documented only. No test writes WEIGHT_INIT in the last cycles of a
+       reset.
+   * - S-3
+     - The gates' copy is a scan flop and also drives its chain
+       neighbour's scan input. If that neighbour is clocked later, its hold
+       delay could again stand ahead of the gate enables, as the extension
+       register's four hold buffers did in run M1.
+     - minor
+     - The routed repair and the tree repair buffer only the loads that
+       miss hold. Build U1 is read for hold buffers on the nets of the
+       copy and the second stage.
+     - Build U1's routed database (``runs/grade-u1.rst``).
+   * - S-4
+     - The plan did not say where the record after a held one is kept, so
+       a stall could repeat or lose a record.
+     - minor
+     - The list is read ahead into four slot registers, and the output
+       register set and the slot read pointer hold together (plan, Back
+       end). ``rec_ready`` reaches no SRAM pin.
+     - ``test=stream`` and ``test=random`` (random ``rec_ready``, every
+       record checked against the model and counted once).
+   * - S-5
+     - The plan did not define the command acknowledgement. A one-cycle
+       acknowledgement launched on a ``core_clk`` edge without a
+       ``ctrl_clk`` edge is never seen, and a flush is then taken twice.
+     - minor
+     - The acknowledgement is a level that stays high until the pending bit
+       clears (plan, Control), as in every release.
+     - ``test=axi`` and ``test=stream`` (every flush gives one list).
+   * - S-6
+     - The interface specification defined the overlap of a control reset
+       with a core reset at the pins, but the two synchronizers differ in
+       delay, so pin overlap alone does not decide it.
+     - minor
+     - The interface specification (Clocks and resets) now gives the
+       window: a ``ctrl_rst_n`` that falls at least 4 ``ctrl_clk`` cycles
+       before ``core_rst_n`` rises always overlaps, one that falls 1 cycle
+       or more after never does, and either outcome can occur in between.
+     - ``test=reset_all`` (overlap) and ``test=reset_ctrl`` (no overlap).
+       The window between was not swept.
+   * - S-7
+     - The plan gave the second stage's resolve time as if it were clocked
+       200 ps early. At 900 MHz that would leave about 0.82 ns.
+     - minor
+     - The second stage taps the free tree at the gates' mean arrival,
+       about 95 ps ahead of the first stage at SS, so it has about 1.0 ns
+       at 900 MHz less the clock-to-output and setup. The plan now says so.
+       The specification sets no MTBF target.
+     - Sign-off ``slack`` of the release runs (the path between the two
+       stages is timed as an ordinary register path).
+   * - S-8
+     - A reset wire bounded to one period can push the first stage's
+       capture by a cycle, so counted from the pin the internal reset can
+       follow by four cycles, where the specification said two or three.
+     - minor
+     - The interface specification now counts the two or three cycles from
+       the arrival at the synchronizer and says that from the pin it can be
+       up to four. The routed wires take under 0.1 ns.
+     - Sign-off ``slack`` (the ``set_max_delay`` of each reset pin).
+   * - S-9
+     - The plan's speed-grade table said every port path loses 139 ps,
+       which is wrong for ``s_axi_*`` (278 ps) and the sector bus
+       (nothing), and it gave one reset bound for all three pins and no
+       port register window.
+     - minor
+     - The table now gives each interface, each reset pin's bound and the
+       port register window of each grade.
+     - Sign-off ``sdc`` and ``clocks`` of both grades.
+   * - S-10
+     - Run M1: ``rec_ready`` passed eight gate levels into the 66 stream
+       output registers, 87.7 ps short at 900 MHz.
+     - serious
+     - The hold select and the loaded and held values are kept nets,
+       written so that synthesis infers no load enable (plan, Speed
+       grades).
+     - Sign-off ``slack`` of the 900 MHz grade; ``test=stream`` and
+       ``test=random``.
+   * - S-11
+     - Run M1: the core reset reached the equalizer's gate enables 72.1 ps
+       late at 900 MHz, behind the hold buffers of the registers' reset.
+     - serious
+     - The gates take their reset from their own copy of the extension
+       register (plan, Resets).
+     - Sign-off ``slack`` of the 900 MHz grade; ``test=reset_all``,
+       ``test=reset_core``; the four-state reset run.

@@ -13,13 +13,30 @@ every number that you need to verify the block.
 Clocks and resets
 -----------------
 
-============  ==========  =========================================================
-Clock         Period      Use
-============  ==========  =========================================================
-core_clk      1.25 ns     sample pipeline, bitmaps, back end, record stream
-ctrl_clk      2.5 ns      AXI4-Lite slave and register file
-fmt_clk       1.6667 ns   the two sector bus stages
-============  ==========  =========================================================
+============  ==========  ==========  =========================================================
+Clock         800 MHz     900 MHz     Use
+============  ==========  ==========  =========================================================
+core_clk      1.25 ns     1.111 ns    sample pipeline, bitmaps, back end, record stream
+ctrl_clk      2.5 ns      2.222 ns    AXI4-Lite slave and register file
+fmt_clk       1.6667 ns   1.6667 ns   the two sector bus stages
+============  ==========  ==========  =========================================================
+
+The block comes in two speed grades from one layout, which differ only in
+the periods of ``core_clk`` and ``ctrl_clk``. Every latency, reset length
+and rate in this document is counted in cycles of a clock and holds in both
+grades. The port budgets are the same absolute times in both grades:
+
+=========================  ==============================  ===================
+Ports                      Budget outside the block        Clock
+=========================  ==============================  ===================
+``rc_*``                   560 ps input                    ``core_clk``
+``rec_*``                  500 ps input and output         ``core_clk``
+``s_axi_*``                1.25 ns input and output        ``ctrl_clk``
+``fmt_in_*``               670 ps input                    ``fmt_clk``
+``fmt_out_*``              670 ps output                   ``fmt_clk``
+=========================  ==============================  ===================
+
+Scan shift runs every clock at 100 MHz in both grades.
 
 ``ctrl_clk`` is ``core_clk`` divided by two outside the block. Its rising edges
 fall on every second rising edge of ``core_clk``, and the two are timed as
@@ -41,10 +58,24 @@ ctrl_rst_n    4 ``ctrl_clk`` cycles            the AXI slave, the register file 
 fmt_rst_n     4 ``fmt_clk`` cycles             the two bus valid bits only
 ============  ===============================  ====================================================
 
-The internal reset of a domain follows its pin by two or three cycles of its
-clock. When a control reset overlaps a core reset, the core stays in reset
-until the control reset has ended too, so that the core copies of the
-settings end up holding the register file's reset values. A port accepts nothing while the logic behind it is in reset:
+The internal reset of a domain follows the arrival of its pin's edge at the
+synchronizer by two or three cycles of its clock. The wire from each pin to
+its synchronizer is bounded to one period of its clock, so counted from the
+pin the internal reset can follow by up to four cycles. When a control
+reset overlaps a core reset, the core stays in reset until the control
+reset has ended too, so that the core copies of the settings end up holding
+the register file's reset values. Overlap is decided inside the block, where
+the two synchronizers differ in delay. A ``ctrl_rst_n`` that falls at least
+4 ``ctrl_clk`` cycles before ``core_rst_n`` rises always overlaps, and one
+that falls 1 ``ctrl_clk`` cycle or more after that rise never does. In
+between, either outcome can occur, and each is one of the two outcomes
+described here, with every core copy reset or every copy kept.
+
+While the core is in reset the weights load from the core copies of
+WEIGHT_INIT, which load from the register file, so the weights follow the
+register file one cycle behind. A write to WEIGHT_INIT that lands in the
+last two ``core_clk`` cycles of a core reset can therefore reach the copy but
+not the weights. Issue LOAD_WEIGHTS after the reset to load such a value. A port accepts nothing while the logic behind it is in reset:
 pairs on the read channel are not taken, ``s_axi_awready``, ``s_axi_wready``
 and ``s_axi_arready`` are low, ``s_axi_bvalid``, ``s_axi_rvalid``,
 ``rec_valid`` and ``fmt_out_valid`` are low.

@@ -3,7 +3,8 @@ Makatite-MDS implementation plan
 
 Makatite-MDS is the media surface defect scanner of the drive SoC. It is
 closed flat as one level, ``makatite_mds``, on a seven-metal ASAP7 stack
-(M8 and M9 removed) at 800 MHz at the SS corner. What the block does at its
+(M8 and M9 removed) at 900 MHz at the SS corner, and signed off on the same
+layout in two speed grades, 800 MHz and 900 MHz (Speed grades). What the block does at its
 ports and registers is in the interface specification; this document gives
 how it is built.
 
@@ -39,10 +40,10 @@ Internal interfaces
 -------------------
 
 Every core unit has ``clk`` (``core_clk``), ``rst`` (the synchronized core
-reset, active high, synchronous) and ``scan_en`` (test enable of its clock
-gates). Settings reach the units as the core copies kept in ``mds_regs``.
-Every clock gate's enable is ORed with ``rst``, so that gated registers see
-the reset.
+reset, active high, synchronous), ``gate_rst`` (the clock gates' copy of
+it) and ``scan_en`` (test enable of its clock gates). Settings reach the
+units as the core copies kept in ``mds_regs``. Every clock gate's enable is
+ORed with ``gate_rst``, so that gated registers see the reset.
 
 Sample pipeline
 ~~~~~~~~~~~~~~~
@@ -111,6 +112,15 @@ staging SRAM as records in the list format. At the end of the track
 one record a cycle, and swaps the two. For a flush, ``mds_merge`` streams
 the current list.
 
+The list SRAM is read ahead into four slot registers, and a read is issued
+only while a slot is free, so ``rec_ready`` never reaches an SRAM pin. The
+stream's output register set (``rec_data``, ``rec_last``, ``rec_valid``,
+the transfer toggle and the slot read pointer) loads the record of the
+slot under the read pointer whenever ``rec_valid`` is low or ``rec_ready``
+is high, and the pointer then moves to the next slot, whose record is
+already held there. A stall therefore keeps the record on the port and the
+next ones in their slots, and no record is sent twice or skipped.
+
 Control
 ~~~~~~~
 
@@ -119,24 +129,28 @@ For each setting register it raises a one-cycle write strobe, and the core
 copy of that register loads while the strobe is high; while the core is in
 reset, every copy loads from the register file. A command is a level in the
 control domain: ``mds_regs`` holds it pending until the core side takes it,
-then the core side acknowledges, and the control side clears it. The core
+then the core side acknowledges, and the control side clears it. The
+acknowledgement is a level too, which stays high until the pending bit has
+cleared, so the control side sees it at its next edge whichever
+``core_clk`` edge set it, and a command is taken once. The core
 side takes a stop or load at once and a flush only when no earlier flush is
 still outstanding (``flush_done`` from ``mds_merge`` ends one), and never
 while the core is in reset. Status read-back goes through a core-side
 multiplexer whose register the control side reads. Because ``ctrl_clk``
 rises on every second ``core_clk`` edge, these paths are timed as
-synchronous single-cycle paths of 1.25 ns and need no synchronizer.
+synchronous single-cycle paths of one ``core_clk`` period and need no
+synchronizer.
 
 Clocks
 ------
 
-==========  ==========  ===================  ==========================================
-Clock       Period      Setup / hold unc.    Drives
-==========  ==========  ===================  ==========================================
-core_clk    1.25 ns     38 / 8 ps            sample pipeline, bitmaps, back end, stream
-ctrl_clk    2.5 ns      38 / 8 ps            AXI4-Lite slave and register file
-fmt_clk     1.6667 ns   50 / 8 ps            the two sector bus stages
-==========  ==========  ===================  ==========================================
+==========  ===========  ===========  ===================  ==========================================
+Clock       800 MHz      900 MHz      Setup / hold unc.    Drives
+==========  ===========  ===========  ===================  ==========================================
+core_clk    1.25 ns      1.111 ns     38 / 8 ps            sample pipeline, bitmaps, back end, stream
+ctrl_clk    2.5 ns       2.222 ns     38 / 8 ps            AXI4-Lite slave and register file
+fmt_clk     1.6667 ns    1.6667 ns    50 / 8 ps            the two sector bus stages
+==========  ===========  ===========  ===================  ==========================================
 
 ``ctrl_clk`` is divided by two from the source of ``core_clk`` in the chip's
 clock controller, and its rising edges fall on every second ``core_clk``
@@ -200,8 +214,9 @@ check there, because the synchronizer resolves the arrival time.
 The core reset is the OR of two registers, the synchronizer's second stage
 and the register that extends it through an overlapping control reset, and
 it reaches every core register and the enable of every core clock gate. The
-gates sit on the free part of the ``core_clk`` tree, about 200 ps ahead of
-the registers, whose balanced tree carries the delay of the gated branches.
+gates sit on the free part of the ``core_clk`` tree, up to 200 ps ahead of
+the registers (about 95 ps for their mean at SS), whose balanced tree
+carries the delay of the gated branches.
 With the reset registers on that balanced tree, the gate enables were the
 worst setup paths of releases 1.0.1 and 1.1 (+36.5 ps at SS, nine buffer
 levels from the extension register to an equalizer gate). From release 1.2
@@ -213,7 +228,34 @@ launch, and that repair adds the hold delay they need. The first stage
 stays on the balanced tree, because it is the first register of the
 ``core_rst_n`` port and sign-off holds port registers within 5% of the
 period of the mean arrival (moved too, it stood 74 ps early in run T2). The
-second stage therefore has about 1.15 ns of the 1.25 ns cycle to resolve.
+second stage, clocked at the gates' mean, therefore has about 1.15 ns of
+the 1.25 ns cycle to resolve, and about 1.0 ns of the 1.111 ns cycle in the
+900 MHz grade, less the first stage's clock-to-output and the second
+stage's setup.
+
+From release 1.3 the core clock gates take their reset term from a copy
+of the extension register (``gate_reset_extended``), ORed with the
+synchronizer's second stage into ``core_gate_rst``, and the registers keep
+``core_rst``. The flow clocks the second stage and the copy from the free
+tree, and the registers' extension register stays on the register tree.
+On the 1.2 layout at 900 MHz (run M1) the enables of the equalizer's stage
+and update gates, which drive the largest gated branches and are clocked
+highest in the tree (about 158 ps at SS), were 72.1 ps short. The
+extension register then fed the gates and the registers alike, and its
+output carried four hold buffers (about 120 ps at SS) that its scan
+neighbour and the counters on the register tree needed, so every enable
+waited for them and for the reset's whole buffer tree. Split in two, the
+gates' reset has 75 loads and no hold need, and the registers' reset is
+launched from their own tree. Each extension register loads its own
+output ORed with the synchronizer's second stage, ANDed with the control
+reset. In every cycle of a core reset both load the control reset, so from
+the first cycle of any core reset they are equal and stay equal, and every
+gate opens and closes in the same cycles as before. The two registers keep
+separate feedback so that synthesis cannot merge them. Like every
+register, the copy is a scan flop and also drives its chain neighbour's
+scan input, so the hold delay that a later-clocked neighbour needs is
+placed on that branch alone by the repair, which buffers only the loads
+that miss hold.
 
 Registered copies of the core reset for each unit were weighed and left
 out. A copy that samples the core reset delays every unit's reset by a
@@ -222,6 +264,71 @@ reset follows the pin by two or three cycles). A copy that repeats the
 synchronizer's second stage makes the first stage feed several registers,
 and a separate synchronizer for each unit could let the units leave reset
 in different cycles.
+
+Speed grades
+------------
+
+From release 1.3 the block is signed off in two speed grades on one
+layout, 800 MHz and 900 MHz on ``core_clk``. The flow closes the layout at
+900 MHz (``GRADE = 900`` in ``flow/pnr.mk``), and the 800 MHz grade then
+has 139 ps more on every ``core_clk`` path. The SDC takes the grade from
+the variable ``GRADE``, which sign-off sets for each mode, and only these
+figures move with it:
+
+====================================================  ===========  ===========
+Figure                                                800 MHz      900 MHz
+====================================================  ===========  ===========
+``core_clk`` period                                   1.25 ns      1.111 ns
+``ctrl_clk`` period                                   2.5 ns       2.222 ns
+``fmt_clk`` period                                    1.6667 ns    1.6667 ns
+time inside the block for an ``rc_*`` input           0.69 ns      0.551 ns
+(``core_clk`` period less 560 ps)
+time inside the block for a ``rec_*`` path            0.75 ns      0.611 ns
+(``core_clk`` period less 500 ps)
+time inside the block for an ``s_axi_*`` path         1.25 ns      0.972 ns
+(``ctrl_clk`` period less 1.25 ns)
+time inside the block for an ``fmt_*`` path           0.997 ns     0.997 ns
+(``fmt_clk`` period less 670 ps)
+bound on ``core_rst_n`` and ``ctrl_rst_n`` into       1.25 and     1.111 and
+their synchronizers (one period of their clock)       2.5 ns       2.222 ns
+bound on ``fmt_rst_n`` (one ``fmt_clk`` period)       1.6667 ns    1.6667 ns
+port register window of sign-off (5% of the period),  62.5 and     55.6 and
+``core_clk`` and ``ctrl_clk``                         125 ps       111 ps
+====================================================  ===========  ===========
+
+The port budgets are the specification's absolute times in both grades, so
+every ``core_clk`` port path loses the whole 139 ps, every ``s_axi_*`` path
+the 278 ps of the longer ``ctrl_clk`` period, and the sector bus nothing. The scan ports keep the budgets of
+the 800 MHz periods in func mode (500 ps on ``core_clk`` chains), since there
+they only keep the chain ends constrained, and scan shift is 100 MHz in
+both grades. Paths between ``core_clk`` and ``ctrl_clk`` stay single-cycle
+paths of one ``core_clk`` period, with the 30 ps pin-skew allowance. Every
+latency of the interface specification is a count of clock edges and is
+the same in both grades, the seven-edge adaptation loop included.
+
+Timed at 900 MHz, the routed 1.2 layout (run M1) failed 70 endpoints, in two
+classes. Every other class (SRAM paths, the equalizer's data paths and
+adaptation loop, dilation into the merge point, counters, control and AXI)
+had positive slack at 900 MHz as it stood.
+
+===========================================  =========  ==========  =====================================
+Class                                        Endpoints  Worst      Fix in release 1.3
+===========================================  =========  ==========  =====================================
+``rec_ready`` into the stream output         64         -87.7 ps    ``out_hold`` kept as a net of its own
+registers
+core reset into the equalizer's clock gate   6          -72.1 ps    ``core_gate_rst`` (Resets)
+enables
+===========================================  =========  ==========  =====================================
+
+``rec_ready`` drives the load enable of the stream's output register set
+(``rec_data``, ``rec_last``, ``rec_valid``, the transfer toggle and the
+stream read pointer) directly, because a registered ready would repeat or
+lose a record. In 1.2 synthesis mapped that enable together with the next
+record's selection and the reset, and ``rec_ready`` passed eight gate
+levels to a ``rec_data`` input. From 1.3 the hold condition
+(``rec_valid`` high and ``rec_ready`` low) is a net that synthesis keeps, so
+``rec_ready`` passes one gate, the fanout buffers and the hold multiplexer.
+The logic is the same, so the ports behave exactly as before.
 
 Modes
 -----

@@ -29,12 +29,13 @@ set block [ord::get_db_block]
 set eco_hold_margin 10
 set eco_slew_margin 10
 
-# Setup repair aims at 13.5 ps over the +36.5 ps goal. On run R6's
-# database this stage's extraction equalled sign-off's, and its worst port
-# path read 0.6 ps better with the fast corner loaded too. The rest covers
-# the reroute after the repair, which moved endpoints that it left alone by
-# up to 5 ps (run R4).
-set eco_setup_margin 50
+# Setup repair aims at 20 ps at 900 MHz, where the layout is closed. On
+# run R6's database this stage's extraction equalled sign-off's, and its
+# worst port path read 0.6 ps better with the fast corner loaded too. The
+# reroute after the repair moved endpoints that it left alone by up to 5 ps
+# (run R4), and the rest is margin. The 800 MHz grade's +36.5 ps goal then
+# holds with its 139 ps of longer period.
+set eco_setup_margin 20
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 set_routing_layers -clock $::min_clock_routing_layer-$::max_routing_layer
 foreach {layer adjustment} $::route_adjustments {

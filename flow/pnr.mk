@@ -4,9 +4,12 @@ PNR_DIR      := $(BUILD)/pnr
 NETLIST      ?= $(BUILD)/synth/makatite_mds.v
 SDC_FILE     ?= constraints/makatite_mds.sdc
 SIGNOFF_MODE ?= func
+# The layout is closed at the 900 MHz grade, and the 800 MHz grade is
+# signed off on the same layout.
+GRADE        ?= 900
 PLACED_DB    := $(PNR_DIR)/3_4_detail_place.odb
 PNR_SETTINGS := flow/config.tcl flow/pnr_settings.tcl
-PNR_ENV      := NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) PNR_DIR=$(PNR_DIR) SIGNOFF_MODE=$(SIGNOFF_MODE)
+PNR_ENV      := NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) PNR_DIR=$(PNR_DIR) SIGNOFF_MODE=$(SIGNOFF_MODE) GRADE=$(GRADE)
 
 # The synthesized netlist counts by its synthesis stamp, and a netlist given
 # on the command line by its content.
@@ -25,7 +28,7 @@ PDN_HASH       := $(call stage_hash,$(FLOORPLAN_HASH),flow/pdn.tcl)
 SWAP_HASH      := $(call stage_hash,$(PDN_HASH),flow/scan_swap.tcl)
 GLOBAL_HASH    := $(call stage_hash,$(SWAP_HASH),flow/global_place.tcl flow/spare_cells.tcl)
 STITCH_HASH    := $(call stage_hash,$(GLOBAL_HASH),flow/scan_stitch.tcl)
-DETAIL_HASH    := $(call stage_hash,$(STITCH_HASH) $(SIGNOFF_MODE),flow/detail_place.tcl flow/layout_image.py $(SDC_FILE))
+DETAIL_HASH    := $(call stage_hash,$(STITCH_HASH) $(SIGNOFF_MODE) $(GRADE),flow/detail_place.tcl flow/layout_image.py $(SDC_FILE))
 
 STAMPS         := $(PNR_DIR)/stamps
 FLOORPLAN_STAMP := $(STAMPS)/2_1_floorplan.$(FLOORPLAN_HASH)

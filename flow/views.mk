@@ -5,14 +5,16 @@ VIEWS_STAMP    := $(STAMPS)/7_views.$(VIEWS_HASH)
 VIEW_DIR       := $(BUILD)/views
 VIEW_CORNERS   := slow typical fast
 VIEW_MODES     := func shift
+VIEW_GRADES    := 800 900
 RELEASE_DIR    := views
 RELEASE_VIEWS  := makatite_mds.lef makatite_mds_SS.lib makatite_mds_TT.lib makatite_mds_FF.lib \
-                  makatite_mds_func.sdc makatite_mds_shift.sdc makatite_mds_scan_chains.txt
+                  makatite_mds_func.sdc makatite_mds_shift.sdc makatite_mds_900_func.sdc makatite_mds_900_shift.sdc \
+                  makatite_mds_scan_chains.txt
 
 .PHONY: views release-views check-views
 views: $(VIEWS_STAMP)
 
-# Write the hand-off views, one session a corner and one a mode
+# Write the hand-off views, one session a corner and one a mode and grade
 # The constraints sessions read the slow corner's SPEF, so they come after
 # the corner sessions.
 $(VIEWS_STAMP): $(FINISH_STAMP) $(GDS_STAMP)
@@ -23,10 +25,10 @@ $(VIEWS_STAMP): $(FINISH_STAMP) $(GDS_STAMP)
 	    set -o pipefail; $(PNR_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner /usr/bin/time -f "Views $$corner: %e s, %M KB" \
 	        openroad -no_init -exit flow/views.tcl 2>&1 | tee $(PNR_DIR)/7_views_$$corner.log || exit 1; \
 	done
-	for mode in $(VIEW_MODES); do \
-	    set -o pipefail; $(PNR_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$$mode \
-	        openroad -no_init -exit flow/views.tcl 2>&1 | tee $(PNR_DIR)/7_views_$$mode.log || exit 1; \
-	done
+	for grade in $(VIEW_GRADES); do for mode in $(VIEW_MODES); do \
+	    set -o pipefail; $(PNR_ENV) GRADE=$$grade VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$$mode \
+	        openroad -no_init -exit flow/views.tcl 2>&1 | tee $(PNR_DIR)/7_views_$${mode}_$$grade.log || exit 1; \
+	done; done
 	set -o pipefail; PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) openroad -no_init -exit scripts/scan_chain_list.tcl 2>&1 \
 	    | tee $(PNR_DIR)/7_views_scan_chains.log
 	cp $(FINAL_GDS) $(VIEW_DIR)/makatite_mds.gds

@@ -28,7 +28,10 @@ if {$mode ne ""} {
     set ::clock_tree_built 1
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $::sdc_file
-    set sdc [file join $::view_dir ${::design}_$mode.sdc]
+    # Name the 800 MHz grade's constraints as in earlier releases
+    set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : 800}]
+    set prefix [expr {$grade == 800 ? $::design : "${::design}_$grade"}]
+    set sdc [file join $::view_dir ${prefix}_$mode.sdc]
     write_sdc -no_timestamp $sdc
 
     # Sort each run of derates

@@ -64,6 +64,8 @@ module makatite_mds #(
     logic         core_reset_synchronized;
     logic         core_reset_extended;
     logic         core_rst;
+    logic         gate_reset_extended;
+    logic         core_gate_rst;
     logic         ctrl_rst;
     logic         fmt_rst;
 
@@ -198,12 +200,25 @@ module makatite_mds #(
 
     assign core_rst = core_reset_synchronized || core_reset_extended;
 
+    // Reset the clock gates from a copy of the extension
+    // The gates are clocked some 100 ps ahead of the registers, so their
+    // reset term comes from a register and net of their own, which the flow
+    // clocks with the gates. The registers' reset then stays on the register
+    // tree and carries no hold delay to the gates. Both copies hold the same
+    // value from the first cycle of any core reset.
+    always_ff @(posedge core_clk) begin
+        gate_reset_extended <= (core_reset_synchronized || gate_reset_extended) && ctrl_rst;
+    end
+
+    assign core_gate_rst = core_reset_synchronized || gate_reset_extended;
+
     // Sample pipeline
     mds_equalizer #(
         .TAPS(TAPS)
     ) u_equalizer (
         .clk          (core_clk),
         .rst          (core_rst),
+        .gate_rst     (core_gate_rst),
         .scan_en      (scan_en),
         .rc_sample0   (rc_sample0),
         .rc_sample1   (rc_sample1),
@@ -233,6 +248,7 @@ module makatite_mds #(
     mds_tracker u_tracker (
         .clk           (core_clk),
         .rst           (core_rst),
+        .gate_rst      (core_gate_rst),
         .scan_en       (scan_en),
         .in_valid      (equalizer_valid),
         .in_stop       (equalizer_stop),
@@ -259,6 +275,7 @@ module makatite_mds #(
     mds_classifier u_classifier (
         .clk              (core_clk),
         .rst              (core_rst),
+        .gate_rst         (core_gate_rst),
         .scan_en          (scan_en),
         .in_valid         (tracker_valid),
         .in_stop          (tracker_stop),
@@ -291,6 +308,7 @@ module makatite_mds #(
     mds_bitmap u_bitmap (
         .clk            (core_clk),
         .rst            (core_rst),
+        .gate_rst       (core_gate_rst),
         .scan_en        (scan_en),
         .seg_valid      (seg_valid),
         .seg_cylinder   (seg_cylinder),
@@ -325,6 +343,7 @@ module makatite_mds #(
     mds_dilate u_dilate (
         .clk            (core_clk),
         .rst            (core_rst),
+        .gate_rst       (core_gate_rst),
         .scan_en        (scan_en),
         .task_valid     (task_valid),
         .task_flush     (task_flush),
@@ -360,6 +379,7 @@ module makatite_mds #(
     mds_rle u_rle (
         .clk               (core_clk),
         .rst               (core_rst),
+        .gate_rst          (core_gate_rst),
         .scan_en           (scan_en),
         .track_start       (track_start),
         .track_cylinder    (track_cylinder),
@@ -380,6 +400,7 @@ module makatite_mds #(
     mds_merge u_merge (
         .clk               (core_clk),
         .rst               (core_rst),
+        .gate_rst          (core_gate_rst),
         .scan_en           (scan_en),
         .merge_start       (merge_start),
         .run_count         (run_count),
@@ -410,6 +431,7 @@ module makatite_mds #(
         .ctrl_rst         (ctrl_rst),
         .core_clk         (core_clk),
         .core_rst         (core_rst),
+        .core_gate_rst    (core_gate_rst),
         .scan_en          (scan_en),
         .s_axi_awaddr     (s_axi_awaddr),
         .s_axi_awvalid    (s_axi_awvalid),

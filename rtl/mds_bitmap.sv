@@ -3,6 +3,7 @@
 module mds_bitmap (
     input  logic         clk,
     input  logic         rst,
+    input  logic         gate_rst,
     input  logic         scan_en,
     input  logic         seg_valid,
     input  logic [19:0]  seg_cylinder,
@@ -176,7 +177,7 @@ module mds_bitmap (
     // Gate the track bookkeeping on an event
     mds_clock_gate u_event_gate (
         .clk        (clk),
-        .enable     (seg_valid || rst),
+        .enable     (seg_valid || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (event_clk)
     );
@@ -259,7 +260,7 @@ module mds_bitmap (
     // Gate the track counters on a stored or dropped track
     mds_clock_gate u_count_gate (
         .clk        (clk),
-        .enable     (track_stored || track_dropped || rst),
+        .enable     (track_stored || track_dropped || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (count_clk)
     );
@@ -304,7 +305,7 @@ module mds_bitmap (
     // Gate the clear addresses while any bitmap clears
     mds_clock_gate u_clear_gate (
         .clk        (clk),
-        .enable     (clearing != 4'b0000 || rst),
+        .enable     (clearing != 4'b0000 || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (clear_clk)
     );
@@ -324,6 +325,7 @@ module mds_bitmap (
     mds_bitmap_queue u_queue (
         .clk            (clk),
         .rst            (rst),
+        .gate_rst       (gate_rst),
         .scan_en        (scan_en),
         .push           (push),
         .push_entry     (push_entry),
@@ -367,7 +369,7 @@ module mds_bitmap (
     // Gate the word buffer on a stored flag
     mds_clock_gate u_buffer_gate (
         .clk        (clk),
-        .enable     (write_pending || rst),
+        .enable     (write_pending || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (buffer_clk)
     );
@@ -401,7 +403,7 @@ module mds_bitmap (
     // Gate the request address and select on a read
     mds_clock_gate u_request_gate (
         .clk        (clk),
-        .enable     (read_enable || rst),
+        .enable     (read_enable || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (request_clk)
     );
@@ -475,7 +477,7 @@ module mds_bitmap (
     // Gate the channels on a read in flight
     mds_clock_gate u_channel_gate (
         .clk        (clk),
-        .enable     (select_delayed != 4'b0000 || rst),
+        .enable     (select_delayed != 4'b0000 || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (channel_clk)
     );

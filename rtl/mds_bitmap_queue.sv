@@ -3,6 +3,7 @@
 module mds_bitmap_queue (
     input  logic             clk,
     input  logic             rst,
+    input  logic             gate_rst,
     input  logic             scan_en,
     input  logic [2:0]       push,
     input  logic [2:0][12:0] push_entry,
@@ -68,7 +69,7 @@ module mds_bitmap_queue (
 
     mds_clock_gate u_request_gate (
         .clk        (clk),
-        .enable     (push != 3'b000 || rst),
+        .enable     (push != 3'b000 || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (request_clk)
     );
@@ -90,7 +91,7 @@ module mds_bitmap_queue (
     // Gate the entries on a request
     mds_clock_gate u_storage_gate (
         .clk        (clk),
-        .enable     (request != 3'b000 || rst),
+        .enable     (request != 3'b000 || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (storage_clk)
     );
@@ -135,7 +136,7 @@ module mds_bitmap_queue (
     // Gate the task register on an offer
     mds_clock_gate u_task_gate (
         .clk        (clk),
-        .enable     (offer || rst),
+        .enable     (offer || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (task_clk)
     );

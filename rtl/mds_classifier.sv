@@ -3,6 +3,7 @@
 module mds_classifier (
     input  logic        clk,
     input  logic        rst,
+    input  logic        gate_rst,
     input  logic        scan_en,
     input  logic        in_valid,
     input  logic        in_stop,
@@ -136,7 +137,7 @@ module mds_classifier (
     // Gate stage 1 on a pair or a stop
     mds_clock_gate u_stage1_gate (
         .clk        (clk),
-        .enable     (in_valid || in_stop || rst),
+        .enable     (in_valid || in_stop || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (stage1_clk)
     );
@@ -202,7 +203,7 @@ module mds_classifier (
     // Gate stage 2 on a pair
     mds_clock_gate u_stage2_gate (
         .clk        (clk),
-        .enable     (pair_valid || rst),
+        .enable     (pair_valid || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (stage2_clk)
     );
@@ -249,7 +250,7 @@ module mds_classifier (
     // Gate the event fields on a pending event
     mds_clock_gate u_event_gate (
         .clk        (clk),
-        .enable     (spare_valid || pair_closes || stop_closes || rst),
+        .enable     (spare_valid || pair_closes || stop_closes || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (event_clk)
     );
@@ -315,7 +316,7 @@ module mds_classifier (
     // Gate the segment counters on an event
     mds_clock_gate u_count_gate (
         .clk        (clk),
-        .enable     (seg_valid || rst),
+        .enable     (seg_valid || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (count_clk)
     );

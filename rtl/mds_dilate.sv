@@ -3,6 +3,7 @@
 module mds_dilate (
     input  logic         clk,
     input  logic         rst,
+    input  logic         gate_rst,
     input  logic         scan_en,
     input  logic         task_valid,
     input  logic         task_flush,
@@ -239,7 +240,7 @@ module mds_dilate (
 
     mds_clock_gate u_held_gate (
         .clk        (clk),
-        .enable     (arrival || rst),
+        .enable     (arrival || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (held_clk)
     );
@@ -289,7 +290,7 @@ module mds_dilate (
 
         mds_clock_gate u_gate (
             .clk        (clk),
-            .enable     ((queue_write && queue_tail == 2'(entry)) || rst),
+            .enable     ((queue_write && queue_tail == 2'(entry)) || gate_rst),
             .test_enable(scan_en),
             .gated_clk  (entry_clk)
         );
@@ -316,7 +317,7 @@ module mds_dilate (
 
     mds_clock_gate u_output_gate (
         .clk        (clk),
-        .enable     (out_from_queue || out_bypass || rst),
+        .enable     (out_from_queue || out_bypass || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (output_clk)
     );

@@ -3,6 +3,7 @@
 module mds_eq_update_cell (
     input  logic        clk,
     input  logic        rst,
+    input  logic        gate_rst,
     input  logic        scan_en,
     input  logic        term_load,
     input  logic        weight_load,
@@ -48,7 +49,7 @@ module mds_eq_update_cell (
     // Register the update term, t + 6
     mds_clock_gate u_term_gate (
         .clk        (clk),
-        .enable     (term_load | rst),
+        .enable     (term_load | gate_rst),
         .test_enable(scan_en),
         .gated_clk  (term_clk)
     );
@@ -80,7 +81,7 @@ module mds_eq_update_cell (
     // Accumulate, or load the initial weight
     mds_clock_gate u_weight_gate (
         .clk        (clk),
-        .enable     (weight_update | weight_load | rst),
+        .enable     (weight_update | weight_load | gate_rst),
         .test_enable(scan_en),
         .gated_clk  (weight_clk)
     );

@@ -5,6 +5,7 @@ module mds_equalizer #(
 ) (
     input  logic         clk,
     input  logic         rst,
+    input  logic         gate_rst,
     input  logic         scan_en,
     input  logic [7:0]   rc_sample0,
     input  logic [7:0]   rc_sample1,
@@ -98,7 +99,7 @@ module mds_equalizer #(
     for (genvar stage = 1; stage <= 5; stage++) begin : g_stage_gate
         mds_clock_gate u_gate (
             .clk        (clk),
-            .enable     (valid[stage - 1] | rst),
+            .enable     (valid[stage - 1] | gate_rst),
             .test_enable(scan_en),
             .gated_clk  (stage_clk[stage])
         );
@@ -287,6 +288,7 @@ module mds_equalizer #(
         mds_eq_update_cell u_update (
             .clk           (clk),
             .rst           (rst),
+            .gate_rst      (gate_rst),
             .scan_en       (scan_en),
             .term_load     (valid[5]),
             .weight_load   (cmd_load),

@@ -3,6 +3,7 @@
 module mds_merge (
     input  logic        clk,
     input  logic        rst,
+    input  logic        gate_rst,
     input  logic        scan_en,
     input  logic        merge_start,
     input  logic [7:0]  run_count,
@@ -99,6 +100,27 @@ module mds_merge (
     logic [7:0]  out_address;
 
     logic        out_load;
+    (* keep *)
+    logic        out_hold;
+    (* keep *)
+    logic        load_valid;
+    (* keep *)
+    logic        load_last;
+    (* keep *)
+    logic        load_toggle;
+    (* keep *)
+    logic [63:0] load_data;
+    (* keep *)
+    logic        held_valid;
+    (* keep *)
+    logic        held_last;
+    (* keep *)
+    logic        held_toggle;
+    (* keep *)
+    logic [63:0] held_data;
+    logic [63:0] list_record;
+    logic        load_new;
+    logic        load_same;
     logic        stream_avail;
     logic        sent_toggle;
     logic        sent_toggle_seen;
@@ -245,7 +267,7 @@ module mds_merge (
 
         mds_clock_gate u_gate (
             .clk        (clk),
-            .enable     ((list_arrive && list_write_pointer[1:0] == 2'(slot)) || rst),
+            .enable     ((list_arrive && list_write_pointer[1:0] == 2'(slot)) || gate_rst),
             .test_enable(scan_en),
             .gated_clk  (slot_clk)
         );
@@ -299,7 +321,7 @@ module mds_merge (
 
         mds_clock_gate u_gate (
             .clk        (clk),
-            .enable     ((stage_arrive && stage_write_pointer[1:0] == 2'(slot)) || rst),
+            .enable     ((stage_arrive && stage_write_pointer[1:0] == 2'(slot)) || gate_rst),
             .test_enable(scan_en),
             .gated_clk  (slot_clk)
         );
@@ -392,7 +414,7 @@ module mds_merge (
 
     mds_clock_gate u_write_data_gate (
         .clk        (clk),
-        .enable     (state == STATE_MERGE || rst),
+        .enable     (state == STATE_MERGE || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (write_data_clk)
     );
@@ -422,27 +444,35 @@ module mds_merge (
     // Load the output register. rec_ready reaches only the load enable of
     // this register set, which also holds the stream read pointer and a
     // toggle that flips on every transfer.
-    assign out_load = !rec_valid || rec_ready;
+    assign out_hold = rec_valid && !rec_ready;
+    assign out_load = !out_hold;
     assign stream_avail = state == STATE_STREAM && list_avail;
 
+    // Form the loaded and the held value from registers alone
+    // Both values and the hold select are kept as nets, and both values are
+    // written with AND and OR rather than as multiplexers of the register
+    // outputs. Synthesis then infers no load enable, so rec_ready passes one
+    // gate, the fanout buffers and the last multiplexer. Inferred as one
+    // enable with the record selection and the reset, it had passed eight
+    // gate levels.
+    assign list_record = slot_empty[list_read_pointer[1:0]] ? {2'b11, 62'd0}
+                       : {slot_first[list_read_pointer[1:0]], 1'b0, list_head[61:0]};
+    assign load_new = stream_avail && !rst;
+    assign load_same = !stream_avail && !rst;
+    assign load_valid = load_new;
+    assign load_last = load_new && slot_last[list_read_pointer[1:0]];
+    assign load_toggle = !rst && (sent_toggle ^ rec_valid);
+    assign load_data = (list_record & {64{load_new}}) | (rec_data & {64{load_same}});
+    assign held_valid = !rst && rec_valid;
+    assign held_last = !rst && rec_last;
+    assign held_toggle = !rst && sent_toggle;
+    assign held_data = rec_data & {64{!rst}};
+
     always_ff @(posedge clk) begin
-        if (rst) begin
-            rec_valid <= 1'b0;
-            rec_data <= 64'd0;
-            rec_last <= 1'b0;
-            sent_toggle <= 1'b0;
-        end else if (out_load) begin
-            rec_valid <= stream_avail;
-            rec_last <= stream_avail && slot_last[list_read_pointer[1:0]];
-            sent_toggle <= sent_toggle ^ rec_valid;
-            if (stream_avail) begin
-                if (slot_empty[list_read_pointer[1:0]]) begin
-                    rec_data <= {2'b11, 62'd0};
-                end else begin
-                    rec_data <= {slot_first[list_read_pointer[1:0]], 1'b0, list_head[61:0]};
-                end
-            end
-        end
+        rec_valid <= out_hold ? held_valid : load_valid;
+        rec_last <= out_hold ? held_last : load_last;
+        sent_toggle <= out_hold ? held_toggle : load_toggle;
+        rec_data <= out_hold ? held_data : load_data;
     end
 
     // Count transfers one cycle later from the toggle

@@ -7,6 +7,7 @@ module mds_regs #(
     input  logic         ctrl_rst,
     input  logic         core_clk,
     input  logic         core_rst,
+    input  logic         core_gate_rst,
     input  logic         scan_en,
 
     // AXI4-Lite slave
@@ -342,7 +343,7 @@ module mds_regs #(
         .WIDTH(16)
     ) u_track_segments_copy (
         .clk    (core_clk),
-        .rst    (core_rst),
+        .rst    (core_gate_rst),
         .scan_en(scan_en),
         .load   (track_segments_strobe),
         .setting(track_segments_setting[15:0]),
@@ -353,7 +354,7 @@ module mds_regs #(
         .WIDTH(5)
     ) u_eq_control_copy (
         .clk    (core_clk),
-        .rst    (core_rst),
+        .rst    (core_gate_rst),
         .scan_en(scan_en),
         .load   (eq_control_strobe),
         .setting(eq_control_setting[4:0]),
@@ -367,7 +368,7 @@ module mds_regs #(
         .WIDTH(11)
     ) u_slicer_target_copy (
         .clk    (core_clk),
-        .rst    (core_rst),
+        .rst    (core_gate_rst),
         .scan_en(scan_en),
         .load   (slicer_target_strobe),
         .setting(slicer_target_setting[10:0]),
@@ -378,7 +379,7 @@ module mds_regs #(
         .WIDTH(11)
     ) u_adapt_floor_copy (
         .clk    (core_clk),
-        .rst    (core_rst),
+        .rst    (core_gate_rst),
         .scan_en(scan_en),
         .load   (adapt_floor_strobe),
         .setting(adapt_floor_setting[10:0]),
@@ -389,7 +390,7 @@ module mds_regs #(
         .WIDTH(8)
     ) u_tracker_control_copy (
         .clk    (core_clk),
-        .rst    (core_rst),
+        .rst    (core_gate_rst),
         .scan_en(scan_en),
         .load   (tracker_control_strobe),
         .setting(tracker_control_setting[7:0]),
@@ -403,7 +404,7 @@ module mds_regs #(
         .WIDTH(20)
     ) u_asperity_copy (
         .clk    (core_clk),
-        .rst    (core_rst),
+        .rst    (core_gate_rst),
         .scan_en(scan_en),
         .load   (asperity_strobe),
         .setting({asperity_setting[24:16], asperity_setting[10:0]}),
@@ -417,7 +418,7 @@ module mds_regs #(
         .WIDTH(20)
     ) u_dropout_copy (
         .clk    (core_clk),
-        .rst    (core_rst),
+        .rst    (core_gate_rst),
         .scan_en(scan_en),
         .load   (dropout_strobe),
         .setting({dropout_setting[24:16], dropout_setting[10:0]}),
@@ -434,7 +435,7 @@ module mds_regs #(
                 .WIDTH(20)
             ) u_weight_init_copy (
                 .clk    (core_clk),
-                .rst    (core_rst),
+                .rst    (core_gate_rst),
                 .scan_en(scan_en),
                 .load   (weight_init_strobe[k]),
                 .setting(init_field[k]),

@@ -14,6 +14,7 @@ module mds_regs_copy #(
     logic gated_clk;
 
     // Load on the write strobe and on every cycle of the core reset
+    // rst is the clock gates' copy of the core reset.
     mds_clock_gate u_gate (
         .clk        (clk),
         .enable     (load | rst),

@@ -3,6 +3,7 @@
 module mds_rle (
     input  logic         clk,
     input  logic         rst,
+    input  logic         gate_rst,
     input  logic         scan_en,
     input  logic         track_start,
     input  logic [19:0]  track_cylinder,
@@ -118,7 +119,7 @@ module mds_rle (
 
         mds_clock_gate u_gate (
             .clk        (clk),
-            .enable     ((push && fifo_write_pointer == 1'(entry)) || rst),
+            .enable     ((push && fifo_write_pointer == 1'(entry)) || gate_rst),
             .test_enable(scan_en),
             .gated_clk  (entry_clk)
         );
@@ -176,7 +177,7 @@ module mds_rle (
     // Retire the lowest rise and fall every cycle
     mds_clock_gate u_edge_gate (
         .clk        (clk),
-        .enable     (word_busy || fifo_count != 2'd0 || rst),
+        .enable     (word_busy || fifo_count != 2'd0 || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (edge_clk)
     );
@@ -227,7 +228,7 @@ module mds_rle (
 
     mds_clock_gate u_event_gate (
         .clk        (clk),
-        .enable     (word_busy || rst),
+        .enable     (word_busy || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (event_clk)
     );
@@ -268,7 +269,7 @@ module mds_rle (
 
     mds_clock_gate u_write_gate (
         .clk        (clk),
-        .enable     (event_valid || rst),
+        .enable     (event_valid || gate_rst),
         .test_enable(scan_en),
         .gated_clk  (write_clk)
     );

@@ -3,6 +3,7 @@
 module mds_tracker (
     input  logic        clk,
     input  logic        rst,
+    input  logic        gate_rst,
     input  logic        scan_en,
     input  logic        in_valid,
     input  logic        in_stop,
@@ -90,14 +91,14 @@ module mds_tracker (
     // Gate each stage on its incoming valid bit
     mds_clock_gate u_baseline_gate (
         .clk        (clk),
-        .enable     (in_valid | rst),
+        .enable     (in_valid | gate_rst),
         .test_enable(scan_en),
         .gated_clk  (baseline_clk)
     );
 
     mds_clock_gate u_envelope_gate (
         .clk        (clk),
-        .enable     (valid1 | rst),
+        .enable     (valid1 | gate_rst),
         .test_enable(scan_en),
         .gated_clk  (envelope_clk)
     );

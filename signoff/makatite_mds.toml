@@ -1,15 +1,18 @@
 # Makatite-MDS sign-off configuration
 
-include = ["signoff/makatite_mds.limits.toml", "signoff/release-$release.toml"]
+include = ["signoff/makatite_mds.limits.toml", "signoff/release-$release.toml", "signoff/grade-$grade.toml"]
 patience = 4
 
 # core_clk and ctrl_clk come from one source, ctrl_clk divided by two
 related_clocks = [["core_clk", "ctrl_clk"]]
 
-# Release to sign off
-# Releases 1.0.1 and 1.1 are signed off from the commit that builds them.
+# Release and speed grade to sign off
+# Releases 1.0.1 and 1.1 are signed off from commit 2c5f68a and release
+# 1.2 from commit cca7584. Both grades of release 1.3 are signed off on one
+# layout, the 900 MHz grade with -D grade=900.
 [vars]
-release = "1.2"
+release = "1.3"
+grade = "800"
 
 # seven-layer views derived by make tech
 [platform]
@@ -53,14 +56,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/makatite_mds.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/makatite_mds.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

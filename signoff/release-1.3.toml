@@ -1,4 +1,4 @@
-# Makatite-MDS release 1.2
+# Makatite-MDS release 1.3
 
 design = "design.json"
 
@@ -6,17 +6,6 @@ design = "design.json"
 synth = "build/synth/makatite_mds.v"
 odb = "build/pnr/6_final.odb"
 gds = "build/pnr/6_final.gds"
-
-# hold margin for the chip's flat timing, which reads 4 to 6 ps worse than
-# the block alone
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.006
-
-# setup no worse than release 1.0.1 (run R2)
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0365
 
 # committed release views against the ones just built
 [[rebuilt]]

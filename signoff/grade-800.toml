@@ -1,0 +1,22 @@
+# Makatite-MDS 800 MHz grade
+
+[[mode]]
+name = "func"
+sdc = ["constraints/makatite_mds.sdc"]
+vars = { GRADE = "800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/makatite_mds.sdc"]
+vars = { GRADE = "800" }
+
+# hold margin for the chip's flat timing, which reads 4 to 6 ps worse than
+# the block alone
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+# setup no worse than release 1.0.1 (run R2)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0365

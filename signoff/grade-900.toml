@@ -1,0 +1,27 @@
+# Makatite-MDS 900 MHz grade
+
+name = "makatite_mds-900"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/makatite_mds.sdc"]
+vars = { GRADE = "900" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/makatite_mds.sdc"]
+vars = { GRADE = "900" }
+
+# core_clk at 900 MHz, ctrl_clk at half of it
+[[goal]]
+figure = "period_ns"
+max = 1.111
+
+[[goal]]
+figure = "period_ctrl_clk_ns"
+max = 2.222
+
+# hold margin for the chip's flat timing, as in the 800 MHz grade
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006

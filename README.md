@@ -21,6 +21,12 @@ c0, and the spare-cell clusters in black. `runs/routed.png` shows every
 wire of the same layout. Both are drawn by `make signoff`
 (`flow/pictures.mk`).
 
+**Release 1.3, a 900 MHz grade beside the 800 MHz grade on one layout, is
+in progress on this branch and not yet signed off.** Its RTL, constraints,
+flow and sign-off configurations are in place (plan, Speed grades), and
+the views in `views/` are still those of release 1.2. Run M1 timed the 1.2
+layout at 900 MHz (`runs/grade-m1.rst`).
+
 **Release 1.2 is signed off.** The release runs R9 and R10 were `make
 signoff` with 8 threads on two clean clones of commit cca7584, side by
 side, with empty build folders and an empty HOME, each from start to end
@@ -161,7 +167,7 @@ since the SRAMs have a typical-only Liberty view, which the SDC derates by
 | Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | R9, sign-off |
 | Hand-off views | committed views equal the rebuilt ones | 7 of 7; Liberty within 24.7 ps (3 ps or 5%) of flat timing | R9, sign-off `rebuilt`, `scripts/check_views.py` |
 | Repeatable build | a clean build reproduces the committed views | R9 and R10 equal in every database, DEF, GDS, picture and view, and equal to T5's | R9, R10, `scripts/build_checksums.sh` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R9, R10 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | R9, R10 |
 
 The locked `cells` setting of 96,000 is the planned size of the sign-off
 size check, which allows up to 1.5 times that many synthesized cells; the
