@@ -619,9 +619,21 @@ better and outputs worse, while the extraction equalled sign-off's
 global route and routed repair now read the constraints after their
 parasitics. The routed repair then reads the worst port path 0.6 ps better
 than sign-off, because it loads the fast corner too and picks the register
-nearest the mean at both. It repairs setup to 50 ps, 13.5 ps over the
-setup goal, which covers that and the up to 5 ps by which the reroute
-moves endpoints that it left alone.
+nearest the mean at both. From release 1.3 it repairs setup to 20 ps at
+900 MHz, which covers that, the up to 5 ps by which the reroute moves
+endpoints that it left alone, and some margin. In release 1.2 it aimed at
+50 ps at 800 MHz, 13.5 ps over that release's setup goal. The 800 MHz
+grade's goal of +36.5 ps now holds with the 139 ps of its longer period.
+
+From release 1.3 the stage first gives every output whose net also runs to
+loads inside the block a buffer of its own at the pin (70 outputs, most of
+them ``rec_data``). The Liberty view takes each output's net as a lumped
+load at its driver, so where that net also fed internal loads, their wire
+delay was missing from the model. On build U1, ``s_axi_wready``'s
+clock-to-output read 25.7 ps under flat timing at SS, over the views
+check's tolerance of 3 ps or 5%, and release 1.2 had stood at 24.7 ps on
+the same output. The buffer leaves the port a short net of its own, as
+every switching input already has.
 
 The router's first pass works in tiles of seven gcells (3.99 um). Where a
 kept wire has a vertex on its own pin's M2 bar exactly at a tile edge, and

@@ -113,8 +113,46 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair slew, setup and hold
+# Give each output that also feeds the block a buffer at its pin
+# The Liberty view takes each output's own net as a lumped load at the
+# driver. Where that net also runs to loads inside the block, the model
+# left out their wire delay, and s_axi_wready's clock-to-output read
+# 25.7 ps under flat timing at SS in build U1, over the tolerance of the
+# views check. A buffer at the pin leaves the port a short net of its own.
+# Constant outputs from tie cells never switch and keep their nets.
 set cells_before [llength [$block getInsts]]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+    }
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            incr sinks
+        }
+    }
+    if {$driver eq "" || $sinks == 0 || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]_port_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::buffer_cell] $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "ECO: $port_buffers outputs given a buffer at the pin"
+
+# Repair slew, setup and hold
 set_dont_use [get_lib_cells $::hold_cells]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin

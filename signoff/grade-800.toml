@@ -20,3 +20,7 @@ min = 0.006
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0365
+
+# the workload run at the 800 MHz grade's period, the testbench's default
+[power]
+workload = "test=workload"

@@ -25,3 +25,7 @@ max = 2.222
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
+
+# the workload run at the 900 MHz grade's period
+[power]
+workload = "test=workload +period_ns=1.111"

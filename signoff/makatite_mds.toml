@@ -98,7 +98,6 @@ reason = "registers are 32-bit words, so the low two address bits are ignored, a
 
 [power]
 mode = "func"
-workload = "test=workload"
 
 # The rails are fed only at the core ring, where the chip's M6 and M7 grid
 # meets the block, at points about 10 um apart on all four sides. The points
