@@ -141,10 +141,15 @@ foreach bterm [$block getBTerms] {
     }
     set name [string map {[ _ ] _} [$bterm getName]]_port_buffer
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::buffer_cell] $name]
-    set port_net [odb::dbNet_create $block ${name}_net]
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    set inner_net [odb::dbNet_create $block ${name}_net]
+    # Move the driver and the inner loads, so that the port keeps the net
+    # of its own name, which the netlist joins to the port
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
