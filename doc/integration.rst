@@ -3,16 +3,17 @@ Makatite-MDS integration notes
 
 ``makatite_mds`` is a hard block of 211.680 x 142.560 um on the seven-metal
 ASAP7 stack (M1 to M7), with about 48,000 standard cells and seven SRAM
-macros, closed flat at 800 MHz at the SS corner. You place it as one macro,
+macros, closed flat at the SS corner in two speed grades from one layout,
+800 MHz and 900 MHz on ``core_clk``. You place it as one macro,
 feed its supply at its core ring, clock it from three pins and route around
 it. What it does at its ports and registers is in the interface
 specification, and how it is built is in the implementation plan.
 
-The measured figures in this note come from the release run R9 of release
-1.2 and stand in the tables marked with it. Release 1.2 passes every
-sign-off check. A clean build of the release sources gives the same layout
-and views byte for byte (run R10), so the figures hold for any such
-build. The block also
+The measured figures in this note come from the release run R11 of release
+1.3 and stand in the tables marked with it. Release 1.3 passes every
+sign-off check in both speed grades. A clean build of the release sources
+gives the same layout and views byte for byte (run R12), so the figures
+hold for any such build. The block also
 carries 413 spare gates for a later metal-only ECO. Their inputs are tied
 low inside the block and their outputs are free, so they do not change
 anything at the ports.
@@ -81,6 +82,8 @@ makatite_mds_FF.spef          no         the same for FF
 makatite_mds_func.sdc         yes        the constraints of func mode as the final database
                                          read them
 makatite_mds_shift.sdc        yes        the same for shift mode
+makatite_mds_900_func.sdc     yes        the constraints of func mode of the 900 MHz grade
+makatite_mds_900_shift.sdc    yes        the same for shift mode
 makatite_mds_scan_chains.txt  yes        clock, length, polarity and register order of
                                          every scan chain
 makatite_mds.v                no         netlist without fill and tap cells
@@ -147,14 +150,22 @@ bus pins are placed by script and keep their places from run to run.
 Clocks
 ------
 
-==========  ==========  =========  ======================================================
-Pin         Function    Shift      Requirement at the pin
-==========  ==========  =========  ======================================================
-core_clk    1.25 ns     10 ns      running whenever ``core_rst_n`` is low or released
-ctrl_clk    2.5 ns      10 ns      ``core_clk`` divided by two, rising on every second rising
-                                   edge of ``core_clk``, within 30 ps of ``core_clk``
-fmt_clk     1.6667 ns   10 ns      asynchronous to the other two
-==========  ==========  =========  ======================================================
+==========  ===========  ===========  =========  ================================================
+Pin         800 MHz      900 MHz      Shift      Requirement at the pin
+==========  ===========  ===========  =========  ================================================
+core_clk    1.25 ns      1.111 ns     10 ns      running whenever ``core_rst_n`` is low or
+                                                 released
+ctrl_clk    2.5 ns       2.222 ns     10 ns      ``core_clk`` divided by two, rising on every
+                                                 second rising edge of ``core_clk``, within
+                                                 30 ps of ``core_clk``
+fmt_clk     1.6667 ns    1.6667 ns    10 ns      asynchronous to the other two
+==========  ===========  ===========  =========  ================================================
+
+The two grades are one layout, one netlist and one set of Liberty views.
+They differ only in their constraints: take ``makatite_mds_func.sdc`` and
+``makatite_mds_shift.sdc`` for the 800 MHz grade, and
+``makatite_mds_900_func.sdc`` and ``makatite_mds_900_shift.sdc`` for the
+900 MHz grade. The port budgets are the same absolute times in both.
 
 The SDC times ``core_clk`` and ``ctrl_clk`` as synchronous and adds a 30 ps
 pin-skew allowance to the setup and hold uncertainty between them in both
@@ -164,23 +175,24 @@ the paths between the two domains, and a hold failure cannot be cured by
 slowing the clock.
 
 ==========  =========================  =========================  ====================
-Run R9      Insertion delay (ps),      Pin transition (ps),       Widest port register
+Run R11     Insertion delay (ps),      Pin transition (ps),       Widest port register
             SS / TT / FF               SS / TT / FF               offset (ps), SS
 ==========  =========================  =========================  ====================
-core_clk    347.4 / 251.5 / 198.1      118.2 / 76.1 / 54.0        25.9
-ctrl_clk    395.4 / 289.3 / 227.3      18.9 / 12.3 / 8.8          5.3
-fmt_clk     323.6 / 243.1 / 197.3      26.9 / 17.7 / 13.4         53.8
+core_clk    335.5 / 242.1 / 190.3      124.4 / 80.2 / 57.0        37.7
+ctrl_clk    372.6 / 272.5 / 214.4      18.4 / 11.9 / 8.6          5.9
+fmt_clk     344.5 / 260.5 / 212.6      27.8 / 18.4 / 13.8         67.7
 ==========  =========================  =========================  ====================
 
 The insertion delay is the mean clock arrival at the block's registers after
 the pin, and the port register offset is the widest distance of a register
 on a port path from that mean, both from the sign-off ``clocks`` check. The
 offsets are within the check's limit of 5% of each clock's period at every
-corner. Every port budget counts from the mean, not from the pin. Balance
+corner and in both grades (55.6 ps on ``core_clk`` at 900 MHz). Every port
+budget counts from the mean, not from the pin. Balance
 the chip's tree so that the registers that exchange data with the block's
 ports are clocked that much after the block's clock pin. Note that inside
-the block ``ctrl_clk`` reaches its registers about 48 ps after ``core_clk``
-at SS (run R9). The block's own timing covers that, and the 30 ps limit
+the block ``ctrl_clk`` reaches its registers about 37 ps after ``core_clk``
+at SS (run R11). The block's own timing covers that, and the 30 ps limit
 above applies to the pins only.
 
 The block was timed with a ``BUFx2_ASAP7_75t_R`` driving every input pin,
@@ -304,20 +316,23 @@ Figures
 -------
 
 =========================  ==========================================================  ==================================
-Figure                     Run R9                                                      Source
+Figure                     Run R11                                                     Source
 =========================  ==========================================================  ==================================
-setup slack                +51.3 ps (func, SS), +1,189.6 ps (shift, SS)                sign-off ``slack``
-hold slack                 +8.8 ps (FF), +16.5 ps (TT), +23.1 ps (SS), both modes      sign-off ``slack``
-clock slew at registers    32.15 ps worst at TT, against 60 ps                         sign-off ``clocks``
-static IR drop             2.29% on VDD (16.1 mV) and 1.95% on VSS (13.7 mV),          sign-off ``ir``, 70 points a
-                           estimate                                                    rail on the ring
-power                      62.0 mW, estimate, of which 51.0 mW in the SRAMs            sign-off ``power``,
-                                                                                       ``test=workload``, func, TT
-scan chains                16 with 6,833 registers (580 on ``fmt_clk``, 528 on         ``makatite_mds_scan_chains.txt``,
-                           ``ctrl_clk``, 13 of 409 and one of 408 on ``core_clk``).    ``scripts/scan_shift_sim.py``
-                           13 chains invert, and every chain shifts.                   (16 of 16)
+setup slack, 800 MHz       +219.9 ps (func, SS), +1,182.6 ps (shift, SS)               sign-off ``slack``
+setup slack, 900 MHz       +80.9 ps (func, SS), +1,043.6 ps (shift, SS)                sign-off ``slack``,
+                                                                                       ``makatite_mds-900``
+hold slack                 +9.0 ps (FF), +14.7 ps (TT), +13.5 ps (SS), both modes      sign-off ``slack``
+                           and both grades
+clock slew at registers    38.56 ps worst at TT, against 60 ps                         sign-off ``clocks``
+static IR drop             2.29% on VDD (16.0 mV) and 1.87% on VSS at 800 MHz;         sign-off ``ir``, 70 points a
+                           2.38% and 1.93% at 900 MHz, estimates                       rail on the ring
+power                      61.9 mW at 800 MHz and 65.0 mW at 900 MHz, estimates,       sign-off ``power``,
+                           of which 51.0 and 52.8 mW in the SRAMs                      ``test=workload``, func, TT
+scan chains                16 with 6,834 registers (580 on ``fmt_clk``, 528 on         ``makatite_mds_scan_chains.txt``,
+                           ``ctrl_clk``, 14 of 409 on ``core_clk``).                   ``scripts/scan_shift_sim.py``
+                           14 chains invert, and every chain shifts.                   (16 of 16)
 Liberty views              within tolerance of flat timing at SS, TT and FF, largest   ``make check-views``
-                           difference 24.7 ps
+                           difference 11.2 ps
 =========================  ==========================================================  ==================================
 
 The slacks cover every path of the block, and those through an SRAM carry
@@ -325,14 +340,27 @@ the 10% derate and are estimates. The power comes from the testbench's
 sustained workload with activity from a simulation without cell delays, so
 it leaves out glitch power. Hold inside a block can read a few picoseconds
 worse in flat chip timing than in the block alone, so the block keeps
-8.8 ps at FF (run R9), against a goal of 6 ps. Time the chip flat with the
+9.0 ps at FF (run R11), against a goal of 6 ps. Time the chip flat with the
 block's netlist and SPEF at the fast corner before you rely on the Liberty
 view's hold figures.
 
 Releases
 --------
 
-Release 1.2 is the current release. At its ports and registers it is
+Release 1.3 is the current release. At its ports and registers it is
+exactly release 1.2, counted in clock cycles, and it comes in two speed
+grades from one layout: 800 MHz and 900 MHz on ``core_clk``. Choose the
+grade by the SDC that you time the block with. It is a new layout of the
+same outline, pins and pin order, so take all of its views from
+``views/``. For the chip it differs from 1.2 in its timing: the clock
+insertion delays and pin transitions in the table of Clocks are those of
+release 1.3, 69 outputs now leave through a buffer beside their pin, and
+at 900 MHz every port budget counts from the mean clock arrival as in the
+800 MHz grade, with 139 ps less of the period inside the block. Release 1.3
+is signed off in both grades by the release runs R11 and R12. Release 1.2
+is built from commit cca7584, which keeps its views.
+
+Release 1.2 is the previous release. At its ports and registers it is
 exactly release 1.1, whose TRACK_DROPS, RUN_DROPS and RECORD_DROPS stop at
 0xFFFFFFFF instead of wrapping (interface specification, Counter limits).
 It is a new layout of the same outline, pins and pin order, built from the

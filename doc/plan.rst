@@ -320,6 +320,32 @@ core reset into the equalizer's clock gate   6          -72.1 ps    ``core_gate_
 enables
 ===========================================  =========  ==========  =====================================
 
+Power and IR drop at 900 MHz are estimates, like those at 800 MHz. In
+release run R11 sign-off ran the testbench's workload at 1.25 ns for the
+800 MHz grade and at 1.111 ns for the 900 MHz grade (``+period_ns``), on the
+same netlist and parasitics:
+
+==============================  ===========  ===========
+Figure (R11, TT)                800 MHz      900 MHz
+==============================  ===========  ===========
+power in the workload           61.9 mW      65.0 mW
+of which in the SRAMs           51.0 mW      52.8 mW
+leakage                         1.01 mW      1.01 mW
+static IR drop, VDD / VSS       2.29% /      2.38% /
+                                1.87%        1.93%
+==============================  ===========  ===========
+
+Scaling every dynamic part of the 800 MHz power by 9/8 gives
+1.01 + 60.9 x 1.125 = 69.5 mW, an upper bound. Sign-off's figure is lower
+because the SRAMs' power is what the kit's fakeram Liberty gives for the
+activity, and it grows by only 3.7%. The IR check adds the specification's
+macro estimates (6 mW for each 256x128, 4 mW for each 256x64 and 3 mW for
+the 128x64, 35 mW in all), which are not tied to a clock. If every current,
+those estimates included, grew by 9/8, the drop would be at most
+2.29% x 1.125 = 2.58% on VDD, still under the 3% limit. Both figures rest
+on the fakeram Liberty and the specification's macro estimates, so analyse
+the block again when the SRAMs' own power models are available.
+
 ``rec_ready`` drives the load enable of the stream's output register set
 (``rec_data``, ``rec_last``, ``rec_valid``, the transfer toggle and the
 stream read pointer) directly, because a registered ready would repeat or
@@ -626,8 +652,11 @@ endpoints that it left alone, and some margin. In release 1.2 it aimed at
 grade's goal of +36.5 ps now holds with the 139 ps of its longer period.
 
 From release 1.3 the stage first gives every output whose net also runs to
-loads inside the block a buffer of its own at the pin (70 outputs, most of
-them ``rec_data``). The Liberty view takes each output's net as a lumped
+loads inside the block a buffer of its own at the pin (69 buffers, most of
+them on ``rec_data``, and one for ``s_axi_awready`` and ``s_axi_wready``,
+which share a register and a net). The driver and the inner loads move to a
+new net, and the port keeps the net of its own name, which the netlist
+joins to the port. The Liberty view takes each output's net as a lumped
 load at its driver, so where that net also fed internal loads, their wire
 delay was missing from the model. On build U1, ``s_axi_wready``'s
 clock-to-output read 25.7 ps under flat timing at SS, over the views
@@ -766,3 +795,29 @@ the tree read the constraints as sign-off does (Routed ECO). With both
 changes, build T5 passed sign-off with +51.3 ps of setup at SS and
 +8.8 ps of hold at FF, and the release runs R9 and R10 repeated it
 (``runs/release-r9.rst``).
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 900 MHz grade on the layout of the 800 MHz grade
+(Speed grades). Its RTL differs from release 1.2 in two places, the clock
+gates' copy of the core reset (Resets) and the stream output register set
+(Speed grades), and neither changes what is seen at the ports. The flow
+changes are the grade of the layout (``GRADE = 900``), the reset registers
+clocked with the gates (the second stage and the gates' copy, no longer the
+registers' extension register), the routed repair's setup target of 20 ps
+at 900 MHz and its buffers at the outputs (Routed ECO), and the views of
+each grade's constraints.
+
+The 800 MHz grade keeps the configuration ``makatite_mds`` and the goals
+of release 1.2, hold of at least +6 ps and setup of at least +36.5 ps. The
+900 MHz grade is the configuration ``makatite_mds-900``, the same file run
+with ``-D grade=900``. It includes the same locked limits, and its goals
+hold ``core_clk`` to at most 1.111 ns, ``ctrl_clk`` to at most 2.222 ns and
+hold to at least +6 ps. Its setup is held to 0 by the limits, since the
+locked period is the longest that either grade may use.
+
+Build U3 passed sign-off in both grades, with +219.9 ps of setup at SS at
+800 MHz, +80.9 ps at 900 MHz and +9.0 ps of hold at FF in both, and the
+release runs R11 and R12 repeated it (``runs/grade-u1.rst``,
+``runs/release-r11.rst``).

@@ -392,3 +392,53 @@ tap cells.
      - 0
      - 48,833
      - ``release-r9.rst``, ``paths-r9.txt``
+   * - M1
+     - R9's routed database (cca7584) with the SDC of 0460a19
+     - timing at 900 MHz, SS, sign-off's extraction
+     - -87.7 (core, 900 MHz), 70 failing endpoints; +51.3 at 800 MHz
+     - -4,159
+     - not timed
+     - as R9
+     - as R9
+     - as R9
+     - ``grade-m1.rst``
+   * - U0
+     - 0460a19's flow with the reset copy on the equalizer's gates alone
+     - clock tree, stopped
+     - -319.0 (core, 900 MHz), 196 failing endpoints, ideal clocks at detailed placement
+     - -13,255
+     - +14.0, ideal clocks
+     - not run
+     - not run
+     - not counted
+     - ``grade-u1.rst``
+   * - U1
+     - 0460a19
+     - sign-off
+     - +82.1 at 900 MHz, +221.1 at 800 MHz (sign-off's extraction)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 48,774
+     - ``grade-u1.rst`` (views 25.7 ps off flat timing; 900 MHz power run at 1.25 ns)
+   * - U2
+     - ba516e7 (U1 rebuilt from the routed repair)
+     - sign-off of the 800 MHz grade
+     - +219.9 at 800 MHz
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - not counted
+     - ``grade-u1.rst`` (equiv, rtl and structure failed on the moved output ports)
+   * - U3
+     - 24ab89a (U1 rebuilt from the routed repair)
+     - sign-off, both grades
+     - +219.9 at 800 MHz, +80.9 at 900 MHz (sign-off)
+     - 0
+     - +9.0 (FF, sign-off)
+     - 0
+     - 0
+     - 48,844
+     - ``grade-u1.rst``; views of 9603271

@@ -1,5 +1,5 @@
-Release 1.3: trials Y1 to Y3, builds U0 and U1
-==============================================
+Release 1.3: trials Y1 to Y3, builds U0 to U3
+=============================================
 
 Run M1 found two classes that fail at 900 MHz on the 1.2 layout:
 ``rec_ready`` into the stream output registers and the core reset into
@@ -104,3 +104,37 @@ parasitics:
    CLASS: registers       0 failing endpoints, worst over 150.0 ps
    PATH: port          82.1 ps  rec_ready -> rec_data_reg[31]/D  (18 points)
    GRADE: 800 MHz, slow corner, worst setup slack 221.1 ps, 0 failing endpoints, TNS 0.0 ps
+
+Sign-off of U1 and the output buffers (U2, U3)
+----------------------------------------------
+
+``make own-checks`` on U1 failed one check, the views:
+
+.. code-block:: text
+
+   FAIL views 3 corners, largest difference 25.6 ps 1 problems, first: SS s_axi_wready clock_to_output 487.0 ps in the model, 512.7 ps flat, over 25.6 ps
+
+``s_axi_wready`` shares its net with ``s_axi_awready`` and with loads inside
+the block, all driven by one INVx1 from the merged ready register. The
+Liberty view takes the output's net as a lumped load, so the wire delay to
+the inner loads was missing from the model. Release 1.2 had passed at
+24.7 ps on the same output. Sign-off of U1 passed in the 800 MHz grade
+(29 checks, ``record`` being written), and in the 900 MHz grade it failed
+only ``power`` and ``ir``, because the workload ran at 1.25 ns. The 900 MHz
+configuration now runs it with ``+period_ns=1.111``, which the testbench
+takes.
+
+U2 rebuilt from the routed repair, which now gives every output that also
+feeds the block a buffer at the pin. It moved the port to the buffer's new
+net. The views then agreed within 4.0 ps, but sign-off's ``equiv``, ``rtl``
+and ``structure`` failed on 69 nets with fighting drivers and loops,
+because the netlist joins each port to the net of its own name, which
+still held the old driver:
+
+.. code-block:: text
+
+   fail drivers: 69 nets with drivers that can fight not listed under [[allow]] what = "drivers": rec_data[0], rec_data[10], rec_data[11], rec_data[12], rec_data[13] and 64 more
+   fail outputs: 70 of 396 outputs differ from the synthesised netlist: rec_last, rec_valid, s_axi_arready, s_axi_awready, s_axi_wready and 65 more
+
+U3 moves the driver and the inner loads to the new net instead, so that
+each port keeps its own net.

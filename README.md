@@ -1,7 +1,8 @@
 # Makatite-MDS
 
 Makatite-MDS is the media surface defect scanner of the drive SoC. It takes
-two 8-bit read-channel samples every cycle at 800 MHz, equalizes them with a
+two 8-bit read-channel samples every cycle, at 800 MHz or 900 MHz by speed
+grade, equalizes them with a
 9-tap adaptive FIR (sign-error LMS), tracks their baseline and envelope,
 flags asperities and shallow dropouts for each 512-sample segment, spreads
 every flag to its neighbours across tracks and segments in four bitmap
@@ -9,11 +10,12 @@ SRAMs, and keeps a sorted list of defect runs that firmware sends to the
 buffer manager over a 64-bit stream. It also carries the disk formatter's
 288-bit sector bus across the die through two registers. Firmware controls
 it over AXI4-Lite. The block is closed flat as `makatite_mds` on a
-seven-metal ASAP7 stack (M8 and M9 removed) at the SS corner.
+seven-metal ASAP7 stack (M8 and M9 removed) at the SS corner, and one
+layout is signed off in both speed grades.
 
-![Routed block of release 1.2 by unit, release run R9](runs/floorplan.png)
+![Routed block of release 1.3 by unit, release run R11](runs/floorplan.png)
 
-The picture shows the routed block of release 1.2 by unit: the four bitmap
+The picture shows the routed block of release 1.3 by unit: the four bitmap
 SRAMs (B0 to B3) along the north edge with channels c0 and c1, the list
 SRAMs (L0, L1) and the staging SRAM (S) at the north-east, the sector bus
 register columns at the west and east edges with the repeater column in
@@ -21,23 +23,8 @@ c0, and the spare-cell clusters in black. `runs/routed.png` shows every
 wire of the same layout. Both are drawn by `make signoff`
 (`flow/pictures.mk`).
 
-**Release 1.3, a 900 MHz grade beside the 800 MHz grade on one layout, is
-in progress on this branch and not yet signed off.** Its RTL, constraints,
-flow and sign-off configurations are in place (plan, Speed grades), and
-the views in `views/` are still those of release 1.2. Run M1 timed the 1.2
-layout at 900 MHz (`runs/grade-m1.rst`).
-
-**Release 1.2 is signed off.** The release runs R9 and R10 were `make
-signoff` with 8 threads on two clean clones of commit cca7584, side by
-side, with empty build folders and an empty HOME, each from start to end
-without a stop (67 minutes). Both ended with `SIGNOFF PASS makatite_mds:
-30 passed`, `rebuilt` 7 of 7 among them, and every project check passing,
-and they gave the same products, 31 of 31 byte for byte, equal also to
-build T5's, from which cca7584 took its views (`runs/release-r9.rst`). The
-figures below are R9's. Commits after cca7584 change only the README,
-`doc/` and `runs/`, which the build does not read. The test command
-passed from a clean clone of cca7584 with an empty HOME (`.ci/run`: 4
-passed, 0 failed).
+**Release 1.3 is signed off in both speed grades, 800 MHz and 900 MHz, on
+one layout.** RELEASE_RUNS_PARAGRAPH
 
 ## Releases
 
@@ -47,13 +34,73 @@ passed, 0 failed).
 | 1.0.1 | 1.0's RTL and layout, with a repeatable build and 340 spare gates | 2c5f68a (`make signoff` builds 1.0.1 and then 1.1) | R2 on dfd4a1a; R4 and R5 on 2c5f68a |
 | 1.1 | saturating TRACK_DROPS, RUN_DROPS and RECORD_DROPS, as a metal-only ECO on the routed 1.0.1 database | 2c5f68a | R4 and R5 |
 | 1.2 | a base release with the 1.1 function in the RTL, hold and setup margin for chip timing, and a spare mix learned from the 1.1 ECO | cca7584, whose flow is that of f74c41c (`make signoff`) | R9 and R10 on cca7584: SIGNOFF PASS (R6 and R7 on 894fbda had failed clock slew at TT) |
+| 1.3 | a 900 MHz grade beside the 800 MHz grade on the same outline and pins, signed off on one layout | 9603271, whose flow is that of 24ab89a (`make signoff`) | R11 and R12 on 9603271 |
 
 To rebuild release 1.0.1 or 1.1, check out commit 2c5f68a in a clone of
 its own, with an empty `build/`, and run `make signoff THREADS=8`. It
 builds and signs off 1.0.1 and then the 1.1 ECO on its database, and R4
 and R5 show that it gives the same products each time. The views of 1.0.1
-are in `views/` and those of 1.1 in `views/1.1/` at that commit. This
-checkout builds only release 1.2.
+are in `views/` and those of 1.1 in `views/1.1/` at that commit. To
+rebuild release 1.2, do the same with commit cca7584, whose `make signoff
+THREADS=8` builds and signs off 1.2 alone (runs R9 and R10). This checkout
+builds release 1.3.
+
+## Release 1.3
+
+Release 1.3 adds a 900 MHz grade of `core_clk` (1.8 GS/s of samples, with
+`ctrl_clk` at 450 MHz) beside the 800 MHz grade, on the same outline, pins
+and port budgets. Both grades are one layout, one netlist and one set of
+Liberty views, and they differ only in their constraints
+(`views/makatite_mds_func.sdc` and `views/makatite_mds_900_func.sdc`, with
+their shift-mode files). At its ports the block behaves exactly as release
+1.2 does, in clock cycles, in both grades (interface specification, Clocks
+and resets).
+
+Run M1 timed the routed 1.2 layout at 900 MHz and found 70 failing
+endpoints in two classes, and every other class over 150 ps of slack
+(`runs/grade-m1.rst`). The changes follow from it (plan, Speed grades):
+
+- `rec_ready` passed eight gate levels into the 66 stream output registers
+  (-87.7 ps). The output register set is now written around a kept hold
+  select, with the loaded and held values in AND and OR, so synthesis
+  infers no load enable and `rec_ready` passes one gate, the fanout
+  buffers and the last multiplexer. Two other ways of writing it left the
+  levels as they were (trials Y1 and Y2, `runs/grade-u1.rst`).
+- The core reset reached the equalizer's clock gate enables behind four
+  hold buffers and the whole reset tree (-72.1 ps). Every core clock gate
+  now takes its reset from a copy of the extension register
+  (`core_gate_rst`), clocked with the gates, and the registers' reset is
+  launched from their own tree (plan, Resets).
+- The flow closes the layout at 900 MHz (`GRADE = 900`), and the routed
+  repair aims at 20 ps there. `make signoff` signs off both grades,
+  `signoff/makatite_mds.toml` for 800 MHz and the same file with `-D
+  grade=900` (configuration `makatite_mds-900`), whose goals hold
+  `core_clk` to 1.111 ns and `ctrl_clk` to 2.222 ns.
+- The routed repair gives each output that also feeds the block a buffer
+  at its pin, so the Liberty view no longer leaves out the wire to the
+  inner loads (`s_axi_wready` had read 25.7 ps under flat timing in build
+  U1).
+
+The design review of the changes (S-1 to S-11 in `doc/design_review.rst`)
+found no fault in the RTL, and its findings clarified the plan and the
+interface specification: the overlap window of a control reset, the cycle
+count of a reset from its pin, a WEIGHT_INIT write at the end of a core
+reset, and the speed-grade budgets.
+
+| Figure | 1.2 (R9), 800 MHz | 1.3 (R11), 800 MHz | 1.3 (R11), 900 MHz |
+|---|---|---|---|
+| Setup at SS, func | +51.3 ps | +219.9 ps | +80.9 ps |
+| Setup at TT / FF, func | +264.1 / +387.4 ps | +376.8 / +463.6 ps | +237.8 / +324.6 ps |
+| Hold at FF / TT / SS, both modes | +8.8 / +16.5 / +23.1 ps | +9.0 / +14.7 / +13.5 ps | the same |
+| Worst setup path | `rec_ready` to `rec_data_reg[42]` | `rec_ready` to `rec_data_reg[22]` | the same |
+| Clock slew at register pins, TT | 32.15 ps | 38.56 ps | the same |
+| Clock skew, insertion delay | 118.8 ps, 395.4 ps | 122.9 ps, 372.6 ps | the same |
+| Widest `core_clk` port register offset, SS | 25.9 ps (limit 62.5) | 37.7 ps (limit 62.5) | 37.7 ps (limit 55.6) |
+| Placed cells | 48,833 | 48,844 | the same |
+| Wire length | 333,222 um | 335,572 um | the same |
+| Power, workload at TT (estimate) | 62.0 mW | 61.9 mW | 65.0 mW |
+| Static IR drop, VDD / VSS (estimate) | 2.29% / 1.95% | 2.29% / 1.87% | 2.38% / 1.93% |
+| Views against flat timing | 24.7 ps | 11.2 ps | the same views |
 
 ## Release 1.2
 
@@ -138,36 +185,41 @@ The 1.2 columns are the failed release run R6 and the signed-off R9.
 ## Targets and results
 
 Run names refer to `runs/README.rst`. The figures are those of release run
-R9 (a clean clone of commit cca7584), and R10 gave the same. Figures of
-paths into or out of the SRAMs, and the power and IR drop, are estimates,
-since the SRAMs have a typical-only Liberty view, which the SDC derates by
-10%.
+R11 (a clean clone of commit 9603271), and R12 gave the same. Where a row
+gives one figure, it holds in both grades, since both are signed off on one
+layout. Figures of paths into or out of the SRAMs, and the power and IR
+drop, are estimates, since the SRAMs have a typical-only Liberty view,
+which the SDC derates by 10%.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock | 800 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +51.3 ps at SS (func), +1,189.6 ps (shift) | R9, sign-off `slack` |
-| Control and formatter clocks | 400 MHz and 600 MHz | met in both modes at SS, TT and FF | R9, sign-off `slack` |
-| Hold | met at SS, TT and FF in both modes; +6 ps goal of 1.2 | +8.8 ps at FF, +16.5 ps at TT, +23.1 ps at SS, in both modes | R9, sign-off `slack`, `goals` |
-| Throughput | 2.0 samples a cycle | 2.0 | R9, sign-off `bench` |
-| Size | about 48,000 placed cells, TAPS 8 to 16 | 48,833 placed at TAPS = 9, 436 of them spare gates and their tie cells (39,405 at synthesis) | R9, sign-off `placement`, `size` |
-| Outline and pins | 3:2 at 48% starting utilization, fixed at RTL freeze; pins as in 1.0.1 | die 211.680 x 142.560 um (30,177.1 um2), core 203.040 x 133.920 um; 48.1% at the floorplan with the spares, 52.3% routed; 268 pins equal to the 1.0.1 list and the 578 bus pins placed by rule | R9, sign-off `goals`, `scripts/utilization.tcl`; `scripts/check_placed.tcl` in `make ci` |
-| Sector bus | two register stages, 320 ps slew limit | one repeater a wire; far-end slew 154.0 ps worst, 83.9 ps median at SS, none over 256 ps | T5, `scripts/bus_wire_report.tcl` |
-| Slew, capacitance, fanout | Liberty limits | worst slew 0.274 ns of 0.32, no pin over its capacitance limit | R9, sign-off `electrical` |
-| Clock slew | 60 ps at the register pins | 32.15 ps at TT, at `u_tracker.valid1/CLK` | R9, sign-off `clocks` |
-| Static IR drop | at most 3% a rail, fed at the ring only | estimate: 2.29% on VDD (16.1 mV), 1.95% on VSS | R9, sign-off `ir` |
-| Power | estimate for the record | estimate: 62.0 mW in the workload at TT, 51.0 mW of it in the SRAMs | R9, sign-off `power` |
-| Vt mix | SLVT at most 32% | 14.4% SLVT | R9, `scripts/vt_mix.tcl` |
-| Grid track share | at most 35% of M6 and of M7 | 28.9% | R9, `scripts/grid_share.tcl` |
-| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations; 0 DRC markers in the judged rules; LVS passes, with metal and vias traced to the cell pins, since the kit has no LVS deck | R9, sign-off `routing`, `drc`, `lvs` |
-| GDS | no shape above M7 | M7 the highest layer | R9, `scripts/gds_layers.py` |
-| Scan | full scan, chains within a domain, at most 800 flops | 16 chains, 6,833 flops, at most 580 a chain, every chain shifts | R9, `scripts/scan_shift_sim.py` |
-| Reset behaviour | no control output unknown after reset | 11 of 11 outputs known | R9, `scripts/reset_x_sim.py` |
-| Function | bench, coverage 90%, mutants | 12 runs pass; 97.8% of lines, 97.9% of branches; mutants 100% and 95% | R9, sign-off |
-| Saturating drop counters | stop at 0xFFFFFFFF, as in 1.1 | 56 of 56 checks of the saturation testbench; 1.1 ECO netlist equal to the 1.2 RTL | `make saturate` in `make ci`; run Q1 |
-| Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | R9, sign-off |
-| Hand-off views | committed views equal the rebuilt ones | 7 of 7; Liberty within 24.7 ps (3 ps or 5%) of flat timing | R9, sign-off `rebuilt`, `scripts/check_views.py` |
-| Repeatable build | a clean build reproduces the committed views | R9 and R10 equal in every database, DEF, GDS, picture and view, and equal to T5's | R9, R10, `scripts/build_checksums.sh` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | R9, R10 |
+| Target | Specification | 800 MHz grade | 900 MHz grade | Source |
+|---|---|---|---|---|
+| Core clock | 800 or 900 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +219.9 ps at SS (func), +1,182.6 ps (shift) | setup +80.9 ps at SS (func), +1,043.6 ps (shift) | R11, sign-off `slack` |
+| Control and formatter clocks | 400 or 450 MHz, and 600 MHz | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | R11, sign-off `slack` |
+| Clock periods | 1.25 or 1.111 ns on `core_clk` | 1.25 ns | 1.111 ns (goal at most 1.111), `ctrl_clk` 2.222 ns | R11, sign-off `goals` |
+| Hold | met at SS, TT and FF in both modes; +6 ps goal | +9.0 ps at FF, +14.7 ps at TT, +13.5 ps at SS | the same | R11, sign-off `slack`, `goals` |
+| Setup goal of the 800 MHz grade | no worse than +36.5 ps (release 1.0.1) | +219.9 ps | | R11, sign-off `goals` |
+| Port budgets | the specification's absolute times in both grades | `rc_*` 560 ps, `rec_*` 500 ps, `s_axi_*` 1.25 ns, `fmt_*` 670 ps | the same | R11, sign-off `sdc` |
+| Throughput | 2.0 samples a cycle | 2.0 | 2.0 (workload at 1.111 ns) | R11, sign-off `bench`, `power` |
+| Size | about 48,000 placed cells, TAPS 8 to 16 | 48,844 placed at TAPS = 9, 436 of them spare gates and their tie cells (39,601 at synthesis) | the same | R11, sign-off `placement`, `size` |
+| Outline and pins | 3:2 at 48% starting utilization, fixed at RTL freeze; pins as in 1.0.1 | die 211.680 x 142.560 um (30,177.1 um2), core 203.040 x 133.920 um; 52.3% routed; 268 pins equal to the 1.0.1 list and the 578 bus pins placed by rule | the same | R11, sign-off `goals`, `scripts/utilization.tcl`; `scripts/check_placed.tcl` in `make ci` |
+| Sector bus | two register stages, 320 ps slew limit | one repeater a wire; far-end slew 152.2 ps worst, 84.7 ps median at SS, none over 256 ps | the same | U3, `scripts/bus_wire_report.tcl` |
+| Slew, capacitance, fanout | Liberty limits | worst slew 0.287 ns of 0.32, no pin over its capacitance limit | the same | R11, sign-off `electrical` |
+| Clock slew | 60 ps at the register pins at TT | 38.56 ps, at `mark_flush/CLK` | the same | R11, sign-off `clocks` |
+| Port registers | within 5% of the period of the mean clock arrival | 37.7 ps on `core_clk` (limit 62.5), 67.7 ps on `fmt_clk` (limit 83.3) | 37.7 ps on `core_clk` (limit 55.6) | R11, sign-off `clocks` |
+| Static IR drop | at most 3% a rail, fed at the ring only | estimate: 2.29% on VDD (16.0 mV), 1.87% on VSS | estimate: 2.38% on VDD (16.6 mV), 1.93% on VSS | R11, sign-off `ir` |
+| Power | estimate for the record | estimate: 61.9 mW in the workload at TT, 51.0 mW of it in the SRAMs | estimate: 65.0 mW, 52.8 mW of it in the SRAMs | R11, sign-off `power` |
+| Vt mix | SLVT at most 32% | 14.9% SLVT | the same | R11, `scripts/vt_mix.tcl` |
+| Grid track share | at most 35% of M6 and of M7 | 28.9% | the same | R11, `scripts/grid_share.tcl` |
+| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations; 0 DRC markers in the judged rules; LVS passes, with metal and vias traced to the cell pins, since the kit has no LVS deck | the same | R11, sign-off `routing`, `drc`, `lvs` |
+| GDS | no shape above M7 | M7 the highest layer | the same | R11, `scripts/gds_layers.py` |
+| Scan | full scan, chains within a domain, at most 800 flops | 16 chains, 6,834 flops, at most 580 a chain, every chain shifts | the same | R11, `scripts/scan_shift_sim.py` |
+| Reset behaviour | no control output unknown after reset | 11 of 11 outputs known | the same | R11, `scripts/reset_x_sim.py` |
+| Function | bench, coverage 90%, mutants | 12 runs pass; 97.8% of lines, 97.9% of branches; mutants 100% and 95% | the same | R11, sign-off |
+| Saturating drop counters | stop at 0xFFFFFFFF, as in 1.1 | 56 of 56 checks of the saturation testbench | the same | `make saturate` in `make ci` |
+| Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | the same | R11, sign-off |
+| Hand-off views | committed views equal the rebuilt ones | 9 of 9; Liberty within 11.2 ps (3 ps or 5%) of flat timing | the same views, with its own SDC | R11, sign-off `rebuilt`, `scripts/check_views.py` |
+| Repeatable build | a clean build reproduces the committed views | R11 and R12 equal in every database, DEF, GDS, picture and view, and equal to U3's | the same | R11, R12, `scripts/build_checksums.sh` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | R11, R12 |
 
 The locked `cells` setting of 96,000 is the planned size of the sign-off
 size check, which allows up to 1.5 times that many synthesized cells; the
@@ -182,12 +234,14 @@ repeater on each sector-bus wire, power grid, scan, placement with spare
 cells, clock trees with a buffer for outlying registers, routing, the
 routed repair, fill, GDS, the pictures and the hand-off views, all built by
 `make signoff`, which repeats exactly from a clean checkout; every sign-off
-check in both modes at SS, TT and FF, and the two goals of release 1.2;
+check in both modes at SS, TT and FF in both speed grades, with the hold
+and setup goals of the 800 MHz grade and the period goals of the 900 MHz
+grade;
 the project's own checks (scan shift through all 16 chains, four-state
 reset run, Vt mix, grid share, utilization, IR feed points on the ring, no
 GDS shape above M7, the views).
 
-Open: nothing of release 1.2's sign-off. Antenna checks are not
+Open: nothing of release 1.3's sign-off, in either grade. Antenna checks are not
 applicable, since the kit has no antenna rules. One control mutant
 survives, and none of sign-off's mutants falls in the saturation logic
 (see "Known limits").
@@ -198,8 +252,8 @@ survives, and none of sign-off's mutants falls in the saturation logic
   empty layout. SRAM-path timing, the power and the IR drop are estimates,
   and the GDS must be merged with the SRAMs' own layouts.
 - The Liberty models carry no OCV, and each output has one clock-to-output
-  table. The largest difference from flat timing is 24.7 ps in run R9
-  (within the check's 3 ps or 5%).
+  table. The largest difference from flat timing is 11.2 ps in run R11
+  (within the check's 3 ps or 5%), where release 1.2 stood at 24.7 ps.
 - One control mutant survives the sign-off testbench (95% of control
   mutants are caught, against the 70% bar): `request_enable` in
   `mds_bitmap` stuck at 1. It adds bitmap reads in idle cycles and loads
@@ -217,11 +271,21 @@ survives, and none of sign-off's mutants falls in the saturation logic
   check misses such wires, and make's retry of the stage (up to six
   attempts) routes them instead, at about ten minutes an attempt.
 - The outlier rule gives a register a buffer only beyond 60 um from its
-  clock driver. The farthest register left stands 47.2 um away, with
-  26.8 ps of clock slew at TT (run R9).
-- The second stage of the core reset synchronizer is clocked about 95 ps
-  ahead of its first stage at SS, so it has about 1.15 ns of the cycle to
-  resolve instead of 1.25 ns.
+  clock driver. The farthest register left stands 57.7 um away
+  (`u_classifier.segment_open`, run R11), and the worst clock pin slew at
+  TT is 38.56 ps.
+- The second stage of the core reset synchronizer is clocked with the clock
+  gates, about 90 ps ahead of its first stage at SS. In the 900 MHz grade
+  the path between the two stages has +830.4 ps of setup slack (build U1),
+  which is the time left to resolve. The specification sets no MTBF
+  target.
+- The power and IR drop of the 900 MHz grade come from the same testbench
+  workload run at 1.111 ns. The SRAM power in both is what the kit's
+  fakeram Liberty states for that activity, and the IR drop rests on the
+  specification's macro estimates (6, 4 and 3 mW), which are not scaled
+  with the clock (plan, Speed grades).
+- The review's window in which a control reset may or may not count as
+  overlapping a core reset was not swept in simulation (finding S-6).
 - Repeatability was shown at 8 threads on this machine with its installed
   tools. Another thread count, machine or tool version may give another
   layout, which then needs `make release-views`.
@@ -234,12 +298,12 @@ survives, and none of sign-off's mutants falls in the saturation logic
 | `sim/` | simulation models of the kit's SRAMs and clock gate |
 | `model/` | the untimed, bit-exact reference model |
 | `tb/` | the self-checking top-level testbench (twelve runs, locked) and the saturation testbench |
-| `constraints/` | the SDC for the func and shift modes |
+| `constraints/` | the SDC for the func and shift modes of both speed grades |
 | `flow/` | the technology set-up script, synthesis and the OpenROAD stages, driven by make |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configuration of release 1.2 and the locked limits |
-| `views/` | the committed hand-off views of release 1.2 (generated, see `flow/views.mk`) |
-| `eco/` | the metal-only ECO steps, for a later change on a 1.2 database |
+| `signoff/` | the sign-off configuration of release 1.3, its two grades and the locked limits |
+| `views/` | the committed hand-off views of release 1.3, with an SDC for each grade (generated, see `flow/views.mk`) |
+| `eco/` | the metal-only ECO steps, for a later change on a routed database |
 | `doc/` | interface specification, plan, design review, integration notes |
 | `runs/` | the run table, a record of each run that decided something, worst paths |
 | `tests/` | inputs of the project's own checks and how each was seen to fail |
@@ -274,8 +338,8 @@ check-views` (the hand-off views and their check), `make release-views`
 (copies the views to `views/`), `make pictures` (the floorplan and routed
 pictures), `make saturate` (the saturation testbench), and `make signoff`,
 which builds everything from the checkout to GDS, the pictures and the
-hand-off views in `build/views/`, then runs the sign-off command in both
-modes and the project's own checks. To compare two builds, run
+hand-off views in `build/views/`, then runs the sign-off command for each
+speed grade, in both modes, and the project's own checks. To compare two builds, run
 `scripts/build_checksums.sh` on each build folder and diff the lists. The
 ECO targets (`make eco-signoff` and the steps before it) are described in
 `tests/README.rst`. Release run R9 took 67 minutes at 8 threads beside
