@@ -23,8 +23,13 @@ c0, and the spare-cell clusters in black. `runs/routed.png` shows every
 wire of the same layout. Both are drawn by `make signoff`
 (`flow/pictures.mk`).
 
-**Release 1.3 is signed off in both speed grades, 800 MHz and 900 MHz, on
-one layout.** RELEASE_RUNS_PARAGRAPH
+**Release 1.3, in two speed grades, 800 MHz and 900 MHz, on one layout,
+passed sign-off in build U3 and awaits its release runs.** Build U3 of
+commit 24ab89a ended `SIGNOFF PASS` for both `makatite_mds` (800 MHz) and
+`makatite_mds-900`, and every project check passed, and commit 9603271
+took its views. The release runs R11 and R12, clean clones of 9603271,
+had not ended when this was written, so the figures below that name R11
+are U3's until they do.
 
 ## Releases
 
