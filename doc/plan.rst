@@ -750,7 +750,7 @@ counter mix with two AO22 for an add.
 
 From release 1.2 the saturation is in the RTL, and the patch of release 1.1
 is no longer applied. Releases 1.0.1 and 1.1 are built from commit 2c5f68a.
-The ECO steps stay for the next metal-only change on a 1.2 database. make
+The ECO steps stay for the next metal-only change on a routed database. make
 reads them only when you give the change's patch, its counter list and its
 release (``ECO_PATCH``, ``ECO_CHANGES`` and ``ECO_RELEASE``, the last naming
 ``signoff/release-ECO_RELEASE.toml`` with its ``frozen`` table), and the
@@ -770,7 +770,7 @@ and its unrouting of wires that stop the router (Routed ECO), and a setup
 target of 30 ps for the repairs ahead of routing, since routing gave 17 ps
 over the global-route estimate in release 1.0.1.
 
-Its sign-off configuration (``signoff/release-1.2.toml``) adds two goals to
+Its sign-off configuration (``signoff/release-1.2.toml`` at commit cca7584) adds two goals to
 the specification's limits:
 
 ==================  =========  ============================================
