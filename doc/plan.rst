@@ -674,7 +674,9 @@ pins that had stopped the stage. The stage now unroutes every kept wire
 of that kind with the changed nets, and on R6's detailed route it then
 routed at its first attempt (run E2). make still runs the stage again,
 with the named nets unrouted, if the router stops on a pin for another
-reason.
+reason. In release 1.3 every build stopped so once, on
+``core_reset_extended/SE``, which the check had not flagged, and the second
+attempt routed (runs U1, U3, R11 and R12). That cause was not traced.
 
 Extraction rewrites every wire that it reads and drops the router's patch
 shapes, so the stage keeps a copy of every wire, puts it back on each net

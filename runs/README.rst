@@ -442,3 +442,13 @@ tap cells.
      - 0
      - 48,844
      - ``grade-u1.rst``; views of 9603271
+   * - R11, R12
+     - 9603271, two clean clones side by side, ``make signoff THREADS=8``, each from start to end without a stop (92 min) (release runs of 1.3)
+     - sign-off of both grades: SIGNOFF PASS, 30 passed each, ``rebuilt`` 9 of 9; every project check passes; routed repair routed at its second attempt (DRT-1231 on ``core_reset_extended/SE``); products equal to each other and to U3's, 33 of 33
+     - +219.9 at 800 MHz, +80.9 at 900 MHz (sign-off, SS)
+     - 0
+     - +9.0 (sign-off, FF)
+     - 0
+     - 0
+     - 48,844
+     - ``release-r11.rst``, ``paths-r11.txt``, ``paths-r11-900.txt``

@@ -84,11 +84,20 @@ detailed placement, ideal clocks  -15.1 ps    +14.0 ps   45 ``rec_ready`` endpoi
 clock tree and repair             +46.4 ps    +12.0 ps   5,446 hold buffers
 global route                      +53.7 ps    +11.6 ps   no overflow, 410,560 um
 detailed route, extracted         +82.2 ps    -10.8 ps   0 violations
-routed repair                     +82.7 ps    +9.0 ps    31 cells, 61 nets, one attempt
+routed repair                     +82.7 ps    +9.0 ps    31 cells, 61 nets, two attempts
 ================================  ==========  =========  ==========================================
 
-The routed repair unrouted one kept wire at a tile edge
-(``core_reset_extended/SE``) and routed at its first attempt.
+The routed repair's first attempt stopped with DRT-1231 on
+``core_reset_extended/SE``, which the tile-edge check had not flagged, so
+make ran the stage again with that net unrouted, and the second attempt
+routed with 0 violations (about ten minutes more). U3, R11 and R12 did the
+same on the same pin. The cause on this pin was not traced.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin core_reset_extended/SE does not have access point
+   ECO: unrouting net356 for its pin core_reset_extended/SE
+   Route: 0 violations after the ECO
 ``scripts/grade_paths.tcl`` on the routed database with sign-off's SS
 parasitics:
 

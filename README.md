@@ -23,13 +23,18 @@ c0, and the spare-cell clusters in black. `runs/routed.png` shows every
 wire of the same layout. Both are drawn by `make signoff`
 (`flow/pictures.mk`).
 
-**Release 1.3, in two speed grades, 800 MHz and 900 MHz, on one layout,
-passed sign-off in build U3 and awaits its release runs.** Build U3 of
-commit 24ab89a ended `SIGNOFF PASS` for both `makatite_mds` (800 MHz) and
-`makatite_mds-900`, and every project check passed, and commit 9603271
-took its views. The release runs R11 and R12, clean clones of 9603271,
-had not ended when this was written, so the figures below that name R11
-are U3's until they do.
+**Release 1.3 is signed off in both speed grades, 800 MHz and 900 MHz,
+on one layout.** The release runs R11 and R12 were `make signoff` with 8
+threads on two clean clones of commit 9603271, side by side, with empty
+build folders and an empty HOME, each from start to end without a stop
+(92 minutes). Both ended with `SIGNOFF PASS makatite_mds: 30 passed` and
+`SIGNOFF PASS makatite_mds-900: 30 passed`, `rebuilt` 9 of 9 among them,
+and every project check passing, and they gave the same products, 33 of 33
+byte for byte, equal also to build U3's, from which 9603271 took its views
+(`runs/release-r11.rst`). The figures below are R11's. Commits after
+9603271 change only the README, `doc/` and `runs/`, which the build does
+not read. The test command passed from a clean clone with an empty HOME
+(`.ci/run` on commit d61415f: 4 passed, 0 failed).
 
 ## Releases
 
@@ -275,6 +280,10 @@ survives, and none of sign-off's mutants falls in the saturation logic
   installed OpenROAD, not a flow setting. If a new version changes it, the
   check misses such wires, and make's retry of the stage (up to six
   attempts) routes them instead, at about ten minutes an attempt.
+  In release 1.3 the check misses one wire on the installed version too:
+  every build (U1, U3, R11, R12) stopped at the first attempt on
+  `core_reset_extended/SE` (DRT-1231), and the retry routed it. The cause
+  on that pin was not traced.
 - The outlier rule gives a register a buffer only beyond 60 um from its
   clock driver. The farthest register left stands 57.7 um away
   (`u_classifier.segment_open`, run R11), and the worst clock pin slew at
@@ -347,8 +356,8 @@ hand-off views in `build/views/`, then runs the sign-off command for each
 speed grade, in both modes, and the project's own checks. To compare two builds, run
 `scripts/build_checksums.sh` on each build folder and diff the lists. The
 ECO targets (`make eco-signoff` and the steps before it) are described in
-`tests/README.rst`. Release run R9 took 67 minutes at 8 threads beside
-R10 from an empty build folder to the last verdict: 32 minutes to the
-detailed route (19 of them in detailed routing), 15 in the routed repair,
-4 to the views and pictures, and 16 of sign-off and the project's
-checks.
+`tests/README.rst`. Release run R11 took 92 minutes at 8 threads beside
+R12 from an empty build folder to the last verdict: 32 minutes to the
+detailed route (20 of them in detailed routing), 25 in the routed repair
+(two attempts), 4 to the views and pictures, and 31 of the two sign-offs
+and the project's checks.
