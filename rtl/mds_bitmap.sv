@@ -440,6 +440,7 @@ module mds_bitmap (
 
     mds_sram_256x128 u_bitmap0 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .enable    (sram_enable[0]),
         .write     (sram_write[0]),
         .address   (sram_address[0]),
@@ -449,6 +450,7 @@ module mds_bitmap (
 
     mds_sram_256x128 u_bitmap1 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .enable    (sram_enable[1]),
         .write     (sram_write[1]),
         .address   (sram_address[1]),
@@ -458,6 +460,7 @@ module mds_bitmap (
 
     mds_sram_256x128 u_bitmap2 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .enable    (sram_enable[2]),
         .write     (sram_write[2]),
         .address   (sram_address[2]),
@@ -467,6 +470,7 @@ module mds_bitmap (
 
     mds_sram_256x128 u_bitmap3 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .enable    (sram_enable[3]),
         .write     (sram_write[3]),
         .address   (sram_address[3]),

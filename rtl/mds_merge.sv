@@ -425,6 +425,7 @@ module mds_merge (
 
     mds_sram_256x64 u_list0 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .enable    (list0_enable),
         .write     (list0_write),
         .address   (list0_address),
@@ -434,6 +435,7 @@ module mds_merge (
 
     mds_sram_256x64 u_list1 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .enable    (list1_enable),
         .write     (list1_write),
         .address   (list1_address),

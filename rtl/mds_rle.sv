@@ -283,6 +283,7 @@ module mds_rle (
     // has finished and the two never meet in one cycle.
     mds_sram_128x64 u_stage (
         .clk       (clk),
+        .scan_en   (scan_en),
         .enable    (stage_write || stage_read_enable),
         .write     (stage_write),
         .address   (stage_write ? stage_write_address : stage_read_address),
