@@ -452,3 +452,13 @@ tap cells.
      - 0
      - 48,844
      - ``release-r11.rst``, ``paths-r11.txt``, ``paths-r11-900.txt``
+   * - P1 (power)
+     - R11's build (9603271), read by ``scripts/power_breakdown.py``
+     - power breakdown of sign-off's workload power, both grades
+     - as R11
+     -
+     - as R11
+     - as R11
+     - as R11
+     - 61.92 mW (800 MHz), 65.04 mW (900 MHz) at TT; SRAM clock pins 15.06 and 16.93 mW
+     - ``power-p1.rst``
