@@ -21,6 +21,12 @@ min = 0.006
 figure = "setup_slack_ns"
 min = 0.0365
 
+# workload power at TT, two thirds of release 1.3's design part (26.9 mW,
+# run R11) on top of the 35.0 mW of macro estimates
+[[goal]]
+figure = "power_mw"
+max = 52.9
+
 # the workload run at the 800 MHz grade's period, the testbench's default
 [power]
 workload = "test=workload"

@@ -26,6 +26,17 @@ max = 2.222
 figure = "hold_slack_ns"
 min = 0.006
 
+# setup margin at SS, which power recovery must leave in place
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+# workload power at TT, two thirds of release 1.3's design part (30.0 mW,
+# run R11) on top of the 35.0 mW of macro estimates
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
 # the workload run at the 900 MHz grade's period
 [power]
 workload = "test=workload +period_ns=1.111"

@@ -7,11 +7,12 @@ patience = 4
 related_clocks = [["core_clk", "ctrl_clk"]]
 
 # Release and speed grade to sign off
-# Releases 1.0.1 and 1.1 are signed off from commit 2c5f68a and release
-# 1.2 from commit cca7584. Both grades of release 1.3 are signed off on one
-# layout, the 900 MHz grade with -D grade=900.
+# Releases 1.0.1 and 1.1 are signed off from commit 2c5f68a, release 1.2
+# from commit cca7584 and release 1.3 from commit 9603271. Both grades of
+# release 1.4 are signed off on one layout, the 900 MHz grade with
+# -D grade=900.
 [vars]
-release = "1.3"
+release = "1.4"
 grade = "800"
 
 # seven-layer views derived by make tech

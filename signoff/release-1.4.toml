@@ -1,4 +1,4 @@
-# Makatite-MDS release 1.3
+# Makatite-MDS release 1.4
 
 design = "design.json"
 
