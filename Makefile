@@ -20,7 +20,7 @@ include flow/checks.mk
 # Continuous integration: function checks, flow to placement, early sign-off, floorplan checks
 SIGNOFF_CONFIG := signoff/makatite_mds.toml
 
-.PHONY: function early check-placed saturate ci
+.PHONY: function early check-placed saturate reset-overlap reset-overlap-icarus ci
 function: tech
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
@@ -48,7 +48,46 @@ saturate:
 	set -o pipefail; $(SATURATE_DIR)/obj/Vmds_saturate_tb 2>&1 | tee $(SATURATE_DIR)/saturate.log
 	grep -q '^PASS saturate ' $(SATURATE_DIR)/saturate.log
 
-ci: function early check-placed saturate
+# Reset overlap sweep
+# The control reset is stepped across the release of the core reset in
+# quarter core cycles, from a random start state. RESET_OVERLAP_RTL names
+# other RTL to run it on, such as a copy with a patch of tests/cases/.
+RESET_OVERLAP_RTL ?= rtl
+RESET_OVERLAP_DIR ?= $(BUILD)/reset_overlap
+
+reset-overlap:
+	rm -rf $(RESET_OVERLAP_DIR)
+	mkdir -p $(RESET_OVERLAP_DIR)
+	@echo "reset-overlap: building mds_reset_overlap_tb on $(RESET_OVERLAP_RTL)"
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	    --top-module mds_reset_overlap_tb -Mdir $(RESET_OVERLAP_DIR)/obj sim/*.sv $(RESET_OVERLAP_RTL)/*.sv \
+	    tb/mds_reset_overlap_tb.sv \
+	    > $(RESET_OVERLAP_DIR)/build.log 2>&1 || { tail -20 $(RESET_OVERLAP_DIR)/build.log; echo "FAIL reset_overlap none the testbench did not build"; exit 1; }
+	timeout 300 $(RESET_OVERLAP_DIR)/obj/Vmds_reset_overlap_tb +verilator+rand+reset+2 +verilator+seed+1 \
+	    > $(RESET_OVERLAP_DIR)/reset_overlap.log 2>&1; \
+	status=$$?; grep -v '^ .*ns: reset_overlap: ' $(RESET_OVERLAP_DIR)/reset_overlap.log | tail -5; \
+	grep ' | ' $(RESET_OVERLAP_DIR)/reset_overlap.log | sed 's/^ *[0-9.]* ns: reset_overlap: //'; \
+	grep -q '^PASS reset_overlap ' $(RESET_OVERLAP_DIR)/reset_overlap.log && exit 0; \
+	grep -q '^FAIL reset_overlap ' $(RESET_OVERLAP_DIR)/reset_overlap.log || \
+	    echo "FAIL reset_overlap none the simulation ended without a verdict (status $$status)"; \
+	exit 1
+
+# Four-state run of the sweep's corners in Icarus
+# Icarus runs about a thousand times slower than Verilator here, so this
+# run takes one offset on each side of the window, with a 16-cycle core
+# reset on an even edge, and leaves out the single-setting references.
+reset-overlap-icarus:
+	rm -rf $(RESET_OVERLAP_DIR)-icarus
+	mkdir -p $(RESET_OVERLAP_DIR)-icarus
+	@echo "reset-overlap-icarus: building mds_reset_overlap_tb on $(RESET_OVERLAP_RTL)"
+	iverilog -g2012 -o $(RESET_OVERLAP_DIR)-icarus/sweep.vvp -s mds_reset_overlap_tb \
+	    sim/*.sv $(RESET_OVERLAP_RTL)/*.sv tb/mds_reset_overlap_tb.sv \
+	    > $(RESET_OVERLAP_DIR)-icarus/build.log 2>&1 || { grep -v 'constant selects' $(RESET_OVERLAP_DIR)-icarus/build.log | tail -20; echo "FAIL reset_overlap none the testbench did not build"; exit 1; }
+	set -o pipefail; timeout 1800 vvp -n $(RESET_OVERLAP_DIR)-icarus/sweep.vvp +base_references +one_combination \
+	    +first_offset=-8 +last_offset=2 +offset_step=10 2>&1 | tee $(RESET_OVERLAP_DIR)-icarus/reset_overlap.log
+	grep -q '^PASS reset_overlap ' $(RESET_OVERLAP_DIR)-icarus/reset_overlap.log
+
+ci: function early check-placed saturate reset-overlap
 
 # Sign off the routed block in both speed grades
 # The own checks run even when the sign-off command fails, so that one run

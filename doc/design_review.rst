@@ -610,8 +610,10 @@ from run M1.
        window: a ``ctrl_rst_n`` that falls at least 4 ``ctrl_clk`` cycles
        before ``core_rst_n`` rises always overlaps, one that falls 1 cycle
        or more after never does, and either outcome can occur in between.
-     - ``test=reset_all`` (overlap) and ``test=reset_ctrl`` (no overlap).
-       The window between was not swept.
+     - ``test=reset_all`` (overlap) and ``test=reset_ctrl`` (no overlap);
+       ``make reset-overlap`` (``tb/mds_reset_overlap_tb.sv``) sweeps the
+       window in quarter ``core_clk`` cycles, 260 cases, every one with all
+       copies reset or all kept (``runs/reset-overlap.rst``).
    * - S-7
      - The plan gave the second stage's resolve time as if it were clocked
        200 ps early. At 900 MHz that would leave about 0.82 ns.

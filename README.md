@@ -298,8 +298,13 @@ survives, and none of sign-off's mutants falls in the saturation logic
   fakeram Liberty states for that activity, and the IR drop rests on the
   specification's macro estimates (6, 4 and 3 mW), which are not scaled
   with the clock (plan, Speed grades).
-- The review's window in which a control reset may or may not count as
-  overlapping a core reset was not swept in simulation (finding S-6).
+- The window in which a control reset may or may not count as overlapping
+  a core reset (finding S-6) is swept on the RTL by `make reset-overlap`,
+  which `make ci` runs: every one of 260 cases left all core copies reset
+  or all kept, and in the simulation the outcome changes 1.1 to 1.4
+  `ctrl_clk` cycles ahead of the core reset's release, by the `core_clk`
+  edge of that release (`runs/reset-overlap.rst`). No gate-level run with
+  delays was made.
 - Repeatability was shown at 8 threads on this machine with its installed
   tools. Another thread count, machine or tool version may give another
   layout, which then needs `make release-views`.
@@ -311,7 +316,7 @@ survives, and none of sign-off's mutants falls in the saturation logic
 | `rtl/` | the block, one module per file, with SRAM, clock gate and reset synchronizer wrappers |
 | `sim/` | simulation models of the kit's SRAMs and clock gate |
 | `model/` | the untimed, bit-exact reference model |
-| `tb/` | the self-checking top-level testbench (twelve runs, locked) and the saturation testbench |
+| `tb/` | the self-checking top-level testbench (twelve runs, locked), the saturation testbench and the reset overlap sweep |
 | `constraints/` | the SDC for the func and shift modes of both speed grades |
 | `flow/` | the technology set-up script, synthesis and the OpenROAD stages, driven by make |
 | `scripts/` | the project's own checks and reports |
@@ -336,7 +341,8 @@ into `build/tech/` at build time.
     make -j2 ci
 
 This runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL and the saturation testbench, and beside them takes the
+checks on the RTL, the saturation testbench and the reset overlap sweep,
+and beside them takes the
 block through synthesis, floorplan, scan insertion and placement, runs
 `signoff run --early` on the placed database, and holds the placed design
 to the fixed outline, the floorplan, the bus repeaters, the spare cells and
@@ -350,7 +356,9 @@ project's own checks on the placed database), `make ring-sources` (writes
 the IR feed points after an outline change), `make views` and `make
 check-views` (the hand-off views and their check), `make release-views`
 (copies the views to `views/`), `make pictures` (the floorplan and routed
-pictures), `make saturate` (the saturation testbench), and `make signoff`,
+pictures), `make saturate` (the saturation testbench), `make reset-overlap` (the
+reset overlap sweep, with `make reset-overlap-icarus` for a four-state run
+of two cases), and `make signoff`,
 which builds everything from the checkout to GDS, the pictures and the
 hand-off views in `build/views/`, then runs the sign-off command for each
 speed grade, in both modes, and the project's own checks. To compare two builds, run
