@@ -87,7 +87,21 @@ reset-overlap-icarus:
 	    +first_offset=-8 +last_offset=2 +offset_step=10 2>&1 | tee $(RESET_OVERLAP_DIR)-icarus/reset_overlap.log
 	grep -q '^PASS reset_overlap ' $(RESET_OVERLAP_DIR)-icarus/reset_overlap.log
 
-ci: function early check-placed saturate reset-overlap
+# SRAM clock gate mutants
+# GATE_MUTANT_PATCHES names other patches, such as a bad case, and
+# GATE_MUTANTS_EACH=1 builds the testbench once for every mutant instead of
+# once for all of them.
+GATE_MUTANT_PATCHES ?= $(sort $(wildcard tests/cases/gate_mutant_close_*.patch tests/cases/gate_mutant_open_*.patch))
+GATE_MUTANTS_EACH   ?=
+GATE_MUTANTS_DIR    := $(BUILD)/gate_mutants
+
+.PHONY: gate-mutants
+gate-mutants:
+	mkdir -p $(GATE_MUTANTS_DIR)
+	set -o pipefail; $(PYTHON_EXE) scripts/gate_mutants.py --threads $(THREADS) --out $(GATE_MUTANTS_DIR) \
+	    $(if $(GATE_MUTANTS_EACH),--each) $(GATE_MUTANT_PATCHES) 2>&1 | tee $(GATE_MUTANTS_DIR)/gate_mutants.log
+
+ci: function early check-placed saturate reset-overlap gate-mutants
 
 # Sign off the routed block in both speed grades
 # The own checks run even when the sign-off command fails, so that one run

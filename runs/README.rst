@@ -462,3 +462,13 @@ tap cells.
      - as R11
      - 61.92 mW (800 MHz), 65.04 mW (900 MHz) at TT; SRAM clock pins 15.06 and 16.93 mW
      - ``power-p1.rst``
+   * - K1 to K4
+     - 38e7030, ``make gate-mutants THREADS=3`` (K1, 67 s), the same with one build for each mutant (K2, K4) and on the bad input (K3)
+     - SRAM clock gate mutants against the testbench: 17 closing killed, 9 opening survivors; the bitmap's upper-half mutant missed (K4); K3 failed as it must
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``gate-mutants.rst``
