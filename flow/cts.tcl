@@ -25,19 +25,31 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $::clock_wire_layer
 set_wire_rc -signal -layer $::signal_wire_layer
 
-# Detach the SRAM clock pins
+# Detach the SRAM clock gates
 # The builder would give the SRAMs a macro tree of their own and clock them
-# far ahead of the registers, so each gets its own buffer after the tree.
+# far ahead of the registers, so each SRAM's clock gate leaves the tree and
+# gets its own feed after it.
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set iterm [$inst findITerm clk]
-    lappend srams [list $inst [[$iterm getNet] getName]]
-    $iterm disconnect
+    set gate NULL
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::clock_gate_cell} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "NULL"} {
+        puts "Error: [$inst getName] has no clock gate of its own"
+        exit 1
+    }
+    lappend srams [list $inst $gate]
+    lappend sram_gates [$gate getName]
+    [$gate findITerm CLK] disconnect
 }
-puts "CTS: [llength $srams] SRAM clock pins detached"
+puts "CTS: [llength $srams] SRAM clock gates detached"
 
 # Build the trees
 clock_tree_synthesis \
@@ -242,13 +254,14 @@ while {[llength $pending]} {
 }
 puts "CTS: [llength $tree_nets] nets in the free core_clk tree"
 
-# Feed each SRAM from its own buffers
+# Feed each SRAM clock gate from its own buffer
 # The SRAM clock pins sit at the top of the macro row, some 80 um from the
 # tree, and that much wire on a tree net would slow its registers. So a
 # strong buffer taps the tree beside the tap net's driver and drives the
-# long wire to a small buffer at the SRAM clock pin. The feed's delay is
-# taken as a fixed part and a part for each um between tap and pin, and
-# each round corrects it by what was measured for that SRAM.
+# long wire to the SRAM's clock gate, which moves beside the clock pin and
+# drives it through a small buffer. The feed's delay is taken as a fixed
+# part and a part for each um between tap and pin, and each round corrects
+# it by what was measured for that SRAM.
 foreach candidate $tree_nets {
     lassign $candidate net driver
     dict set tap_arrival [$net getName] [pin_arrival $driver core_clk slow]
@@ -256,7 +269,7 @@ foreach candidate $tree_nets {
 set target [expr {$core_mean - $::sram_clock_advance}]
 set feeds {}
 foreach entry $srams {
-    lassign $entry inst net_name
+    lassign $entry inst gate
     set pin_box [[$inst findITerm clk] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -264,10 +277,11 @@ foreach entry $srams {
     set side [expr {2 * $pin_x < [$macro_box xMin] + [$macro_box xMax] ? -1 : 1}]
     set x [expr {$pin_x + $side * int($::macro_halo * 1000 + 1000)}]
     set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+    $gate setLocation $x $pin_y
     set pin_buffer [add_buffer $block $::sram_clock_buffer ${name}_clock_buffer \
-        [$block findNet core_clk] [list [$inst findITerm clk]] $x $pin_y]
+        [[$gate findITerm GCLK] getNet] [list [$inst findITerm clk]] $x $pin_y]
     set drive_buffer [add_buffer $block $::sram_feed_buffer ${name}_clock_feed \
-        [$block findNet core_clk] [list [$pin_buffer findITerm A]] $x $pin_y]
+        [$block findNet core_clk] [list [$gate findITerm CLK]] $x $pin_y]
     dict set feeds [$inst getName] [list $drive_buffer $pin_x $pin_y 0.0]
 }
 
@@ -312,14 +326,14 @@ for {set round 0} {$round < $::sram_feed_rounds} {incr round} {
 }
 
 # Clock the core reset registers with the clock gates
-# The core reset reaches the enable of every core clock gate. The gates sit
+# The core reset reaches the enable of every core register clock gate. The gates sit
 # on the free tree some 200 ps ahead of the registers, whose balanced tree
 # carries the gated branches' delay, so a reset register on that tree left
 # the enables 36 ps of setup (release 1.0.1). Both reset registers tap the
 # free tree where its arrival meets the gates' mean, near the register.
 set gate_arrivals {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
+    if {[[$inst getMaster] getName] ne $::clock_gate_cell || [$inst getName] in $sram_gates} {
         continue
     }
     set arrival [pin_arrival [$inst getName]/CLK core_clk slow]

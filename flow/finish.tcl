@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] route_settings.tcl]
 set_thread_count $::threads
 read_db [file join $::pnr_dir 5_3_eco.odb]
+source [file join [file dirname [info script]] vt_swap.tcl]
 
 # Fill every empty site
 filler_placement $::fill_cells

@@ -7,7 +7,7 @@ REPAIR_HASH    := $(call stage_hash,$(CTS_HASH),flow/cts_repair.tcl)
 GROUTE_HASH    := $(call stage_hash,$(REPAIR_HASH),flow/global_route.tcl)
 DROUTE_HASH    := $(call stage_hash,$(GROUTE_HASH),flow/detail_route.tcl)
 ECO_HASH       := $(call stage_hash,$(DROUTE_HASH),flow/eco.tcl)
-FINISH_HASH    := $(call stage_hash,$(ECO_HASH),flow/finish.tcl)
+FINISH_HASH    := $(call stage_hash,$(ECO_HASH),flow/finish.tcl flow/vt_swap.tcl)
 GDS_HASH       := $(call stage_hash,$(FINISH_HASH),flow/gds_clear_dates.py scripts/gds_layers.py)
 
 CTS_STAMP      := $(STAMPS)/4_1_cts.$(CTS_HASH)
