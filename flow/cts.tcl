@@ -278,6 +278,7 @@ foreach entry $srams {
     set x [expr {$pin_x + $side * int($::macro_halo * 1000 + 1000)}]
     set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
     $gate setLocation $x $pin_y
+    join_channel $block $gate
     set pin_buffer [add_buffer $block $::sram_clock_buffer ${name}_clock_buffer \
         [[$gate findITerm GCLK] getNet] [list [$inst findITerm clk]] $x $pin_y]
     set drive_buffer [add_buffer $block $::sram_feed_buffer ${name}_clock_feed \

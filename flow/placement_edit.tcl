@@ -19,6 +19,20 @@ proc legalize {block} {
     detailed_placement -max_displacement $::max_displacement
 }
 
+# Put a cell into the channel fence that holds its location
+# A bitmap's clock pin faces its channel, and legalization would push a
+# clock gate placed beside it out of the fence, 20 um or more away (build
+# B1), so the gate joins the channel's group.
+proc join_channel {block inst} {
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            [lindex [$region getGroups] 0] addInst $inst
+        }
+    }
+}
+
 # Insert a buffer ahead of some loads
 proc add_buffer {block master name input_net loads x y} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
