@@ -87,10 +87,34 @@ reset-overlap-icarus:
 	    +first_offset=-8 +last_offset=2 +offset_step=10 2>&1 | tee $(RESET_OVERLAP_DIR)-icarus/reset_overlap.log
 	grep -q '^PASS reset_overlap ' $(RESET_OVERLAP_DIR)-icarus/reset_overlap.log
 
+# Full-length bitmap testbench
+# Tracks of 32,768 segments write and read every word of every bitmap,
+# which no test of the locked testbench reaches. BITMAP_REACH_RTL names
+# other RTL to run it on, such as a copy with a gate mutant.
+BITMAP_REACH_RTL ?= rtl
+BITMAP_REACH_DIR ?= $(BUILD)/bitmap_reach
+
+.PHONY: bitmap-reach
+bitmap-reach:
+	rm -rf $(BITMAP_REACH_DIR)
+	mkdir -p $(BITMAP_REACH_DIR)
+	@echo "bitmap-reach: building mds_bitmap_reach_tb on $(BITMAP_REACH_RTL)"
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	    --top-module mds_bitmap_reach_tb -Mdir $(BITMAP_REACH_DIR)/obj sim/*.sv $(BITMAP_REACH_RTL)/*.sv \
+	    model/mds_model.sv tb/mds_bitmap_reach_tb.sv \
+	    > $(BITMAP_REACH_DIR)/build.log 2>&1 || { tail -20 $(BITMAP_REACH_DIR)/build.log; echo "FAIL bitmap_reach none the testbench did not build"; exit 1; }
+	timeout 120 $(BITMAP_REACH_DIR)/obj/Vmds_bitmap_reach_tb +verilator+seed+1 > $(BITMAP_REACH_DIR)/bitmap_reach.log 2>&1; \
+	status=$$?; grep ': bitmap_reach: ' $(BITMAP_REACH_DIR)/bitmap_reach.log | head -40; \
+	grep -q '^PASS bitmap_reach ' $(BITMAP_REACH_DIR)/bitmap_reach.log && { grep '^PASS bitmap_reach ' $(BITMAP_REACH_DIR)/bitmap_reach.log; exit 0; }; \
+	grep '^FAIL bitmap_reach ' $(BITMAP_REACH_DIR)/bitmap_reach.log || \
+	    echo "FAIL bitmap_reach none the simulation ended without a verdict (status $$status)"; \
+	exit 1
+
 # SRAM clock gate mutants
-# GATE_MUTANT_PATCHES names other patches, such as a bad case, and
-# GATE_MUTANTS_EACH=1 builds the testbench once for every mutant instead of
-# once for all of them.
+# Each mutant runs against the locked testbench and the full-length bitmap
+# testbench. GATE_MUTANT_PATCHES names other patches, such as a bad case,
+# and GATE_MUTANTS_EACH=1 builds both testbenches once for every mutant
+# instead of once for all of them.
 GATE_MUTANT_PATCHES ?= $(sort $(wildcard tests/cases/gate_mutant_close_*.patch tests/cases/gate_mutant_open_*.patch))
 GATE_MUTANTS_EACH   ?=
 GATE_MUTANTS_DIR    := $(BUILD)/gate_mutants

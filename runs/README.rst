@@ -472,3 +472,13 @@ tap cells.
      - not run
      - not run
      - ``gate-mutants.rst``
+   * - K5 to K9
+     - parent aafeb16, ``make gate-mutants THREADS=3`` with the full-length bitmap testbench (K5, 114 s and 152 s), ``make bitmap-reach`` on ``rtl/`` (K6) and on the bitmap's upper-half mutant (K7), the bad input (K8), one build for each of the seven new bitmap mutants (K9)
+     - SRAM clock gate mutants against both testbenches: 24 closing killed, 9 opening survivors; the bitmap's upper-half mutant of K4 is killed; K7 and K8 failed as they must
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``gate-mutants.rst``

@@ -1,4 +1,4 @@
-SRAM clock gate mutants: runs K1 to K4
+SRAM clock gate mutants: runs K1 to K9
 ======================================
 
 Commit 38e7030 placed a clock gate (``mds_clock_gate``, ICGx1) in front of
@@ -102,23 +102,130 @@ must:
    FAIL gate_mutants 1 closing mutants missed: bad_close_256x128_test_enable_low
    make: *** [Makefile:62: gate-mutants] Error 1
 
-Listed miss
------------
+Miss of K4
+----------
 
-``gate_mutant_miss_close_256x128_upper_half.patch`` closes the bitmap gate
-for words 128 to 255 (``address[7]``), which hold segments 16,384 to 32,767
-of a track. It survived every test in K4. The longest track that the
-testbench writes has 1024 segments (words 0 to 7), so no test reaches the
-upper half of a bitmap. By the same reasoning a closing condition on any of
-address bits 3 to 7 would survive, although only bit 7 was run. The patch stays out of the default set, so that ``make
-gate-mutants`` passes, and it stays listed here until a test writes a track
-of more than 16,384 segments.
+The patch then named ``gate_mutant_miss_close_256x128_upper_half.patch``
+closes the bitmap gate for words 128 to 255 (``address[7]``), which hold
+segments 16,384 to 32,767 of a track. It survived every test in K4. The
+longest track that the testbench writes has 1024 segments (words 0 to 7),
+so no test reaches the upper half of a bitmap. By the same reasoning a
+closing condition on any of address bits 3 to 7 would survive, although
+only bit 7 was run. The patch was kept out of the default set, so that
+``make gate-mutants`` passed, and it was listed as a miss.
+
+The full-length bitmap testbench (runs K5 to K9 below) now kills it, so
+it is in the default set as ``gate_mutant_close_256x128_upper_half.patch``.
+
+Full-length bitmap testbench: runs K5 to K9
+-------------------------------------------
+
+``tb/mds_bitmap_reach_tb.sv`` scans tracks of 32,768 segments, so every word
+of every bitmap is written, read by dilation and checked in the records
+against the reference model (``tests/README.rst``, Full-length bitmap
+testbench). ``scripts/gate_mutants.py`` now builds it beside the locked
+testbench and runs it as a thirteenth run on every mutant. A closing mutant
+is killed when any of the 13 runs fails. The upper-half mutant of the
+bitmap wrapper moved into the default set, with four more mutants that
+close the bitmap gate when one of address bits 3 to 6 is set and two that
+close it in the upper half for writes only or for reads only, 33 patches in
+all.
+
+The runs were made with ``THREADS=3`` on the sources of the commit that
+added the testbench, whose parent is aafeb16:
+
+====  ====================================================================  ==========  =======================================
+Run   Command                                                               Time        Ended with
+====  ====================================================================  ==========  =======================================
+K5    ``make gate-mutants``, one build of each testbench for all 33         114 s and   ``PASS gate_mutants 24 closing killed,
+      patches, run twice                                                    152 s       9 opening survivors``
+K6    ``make bitmap-reach`` on ``rtl/``                                     21 s        ``PASS bitmap_reach 1565/1565 checks,
+                                                                                        1525 records``
+K7    ``make bitmap-reach`` on a copy of ``rtl/`` with                      18 s        ``FAIL bitmap_reach 804/1576 checks,
+      ``gate_mutant_close_256x128_upper_half.patch``                                    768 records differ``
+K8    ``make gate-mutants`` on the bad input                                43 s        ``FAIL gate_mutants 1 closing mutants
+                                                                                        missed: bad_close_256x128_test_enable_low``
+K9    ``make gate-mutants GATE_MUTANTS_EACH=1`` on the seven new bitmap     5 min 23 s  ``PASS gate_mutants 7 closing killed,
+      patches                                                                           0 opening survivors``
+====  ====================================================================  ==========  =======================================
+
+Every mutant of K1 kept its verdict in K5, and the unpatched design passed
+12 of 12 tests and the bitmap testbench first. Both runs of K5 gave the same
+verdicts and the same first failures. The second ran while other jobs kept
+the machine's load average near 23 on 15 cores, and its two builds took
+30 s (``mds_tb``) and 17 s (``mds_bitmap_reach_tb``). K9 built both
+testbenches for each mutant and gave the same verdicts and first failures
+as K5, as did the build of K7. The seven bitmap mutants below survive
+every test of the locked testbench and are killed by the bitmap testbench
+alone:
+
+======================================  ========  ========  ===================================================
+Mutant                                  Kind      Verdict   Catching run, first failure
+======================================  ========  ========  ===================================================
+``close_256x128_upper_half``            closing   killed    bitmap_reach: record 65 reads segment 16383
+                                                            length 9, expected segment 16506 length 9
+``close_256x128_upper_half_reads``      closing   killed    bitmap_reach: the same
+``close_256x128_upper_half_writes``     closing   killed    bitmap_reach: record 64 carries ``rec_last``,
+                                                            the list ends after 64 runs
+``close_256x128_address_bit3_set``      closing   killed    bitmap_reach: record 5 reads segment 1023
+                                                            length 3, expected segment 1145 length 18
+``close_256x128_address_bit4_set``      closing   killed    bitmap_reach: record 9 reads segment 2047
+                                                            length 7, expected segment 2164 length 18
+``close_256x128_address_bit5_set``      closing   killed    bitmap_reach: record 17 reads segment 4095
+                                                            length 14, expected segment 4213 length 15
+``close_256x128_address_bit6_set``      closing   killed    bitmap_reach: record 33 reads segment 8191
+                                                            length 11, expected segment 8308 length 21
+======================================  ========  ========  ===================================================
+
+The upper-half mutants of the list and staging wrappers are now caught by
+two runs, the test overflow and the bitmap testbench, whose flushes of 256
+records fill the list.
+
+The failures show what a closed read does. Record 65 of K7 belongs to the
+first track (cylinder 100, bitmap 0), and its run should start at segment
+16506 in word 128. The gate passes no edge for words 128 and up, so the
+macro holds the data of word 127 on its output, and dilation reads that
+data again for every upper word. The flags of word 127, at offsets 0 to 6,
+then appear at the start of word 128, and record 65 reads segments 16383
+to 16391 after dilation. With only the writes closed, the upper words keep
+their start contents, which Verilator sets to zero, and the list of the
+first track ends after its 64 lower runs.
+
+Some lines of K5 and K7:
+
+.. code-block:: text
+
+   gate_mutants: unpatched: 12 of 12 tests and bitmap_reach pass
+   gate_mutants: close_256x128_upper_half: caught by 1 of 13 runs, first bitmap_reach: FAIL bitmap_reach 804/1576 checks, 768 records differ, first: record 65 reads 0x0001905fff800480 last 0 (segment 16383 length 9), expected 0x000190603d000480 last 0 (segment 16506 length 9)
+   gate_mutants: 114 s
+   PASS gate_mutants 24 closing killed, 9 opening survivors
+
+   FAIL bitmap_reach 804/1576 checks, 768 records differ, first: record 65 reads 0x0001905fff800480 last 0 (segment 16383 length 9), expected 0x000190603d000480 last 0 (segment 16506 length 9)
+   make: *** [Makefile:103: bitmap-reach] Error 1
+
+=================================  ============================  ============================
+Figure                             Before (K1, K4)               After (K5)
+=================================  ============================  ============================
+Patches in the default set         26                            33
+Runs on each mutant                12 tests                      12 tests and bitmap_reach
+Closing mutants killed             17, upper half of the         24
+                                   bitmap missed
+Time on three threads              67 s                          114 s and 152 s
+=================================  ============================  ============================
+
+The bitmap testbench adds a build of about 17 s and runs in about 0.25 s
+on each mutant (40 us of simulated time, 0.237 s in K6).
 
 Not checked
 -----------
 
 The runs judge function only. No run measured the power that the gates
 save, and none ran scan shift through the gated macros. The shared build of
-K1 feeds every variant of a wrapper the same inputs and picks one variant's
-read data by a plusarg, which sign-off's bench build does not do. K2 and K4
-cover that difference for the 27 patches of these runs.
+K1 and K5 feeds every variant of a wrapper the same inputs and picks one
+variant's read data by a plusarg, which sign-off's bench build does not do.
+K2 and K4 cover that difference for the patches of K1, and K7 and K9 for
+the seven bitmap mutants. The bitmap testbench starts from memories that
+Verilator sets to zero, so a mutant that leaves upper words unwritten is
+seen through lost flags, and no run started the macros from random
+contents. It holds ``rec_ready`` high and drops no track, since the model
+has no timing.

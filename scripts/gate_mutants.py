@@ -22,10 +22,15 @@ VERILATOR_OPTIONS = [
     "--timing", "--timescale", "1ns/1ps",
     "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
     "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
-    "--cc", "--main", "--exe", "--prefix", "Vbench", "--top-module", "mds_tb", "-o", "bench",
+    "--cc", "--main", "--exe", "--prefix", "Vbench", "-o", "bench",
     "--x-initial", "unique", "--x-assign", "unique",
     "--output-groups", "3", "--output-split-cfuncs", "1000",
 ]
+
+# Full-length bitmap testbench, built with the same options
+REACH_TOP = "mds_bitmap_reach_tb"
+REACH_FILES = ["model/mds_model.sv", "tb/mds_bitmap_reach_tb.sv"]
+REACH_NAME = "bitmap_reach"
 
 
 def say(message):
@@ -66,19 +71,18 @@ def patched_copy(patch, folder):
     return changed
 
 
-# Build the testbench on one set of RTL files
-def build(folder, rtl_files, threads):
-    design = json.loads((ROOT / "design.json").read_text())
-    bench_files = [str(ROOT / name) for name in design["bench"]["files"]]
+# Build one testbench on one set of RTL files
+def build(folder, rtl_files, threads, top, files, label):
+    bench_files = [str(ROOT / name) for name in files]
     models = [str(path) for path in sorted((ROOT / "sim").glob("*.sv"))]
-    objects = folder / "obj"
+    objects = folder / f"obj_{label}"
     if objects.exists():
         shutil.rmtree(objects)
     command = ["verilator"] + VERILATOR_OPTIONS + [
-        "--Mdir", str(objects),
+        "--top-module", top, "--Mdir", str(objects),
         f"-I{ROOT / 'model'}", f"-I{ROOT / 'tb'}", f"-I{ROOT}",
     ] + models + [str(path) for path in rtl_files] + bench_files
-    log = folder / "build.log"
+    log = folder / f"build_{label}.log"
     with open(log, "w") as stream:
         stream.write(" ".join(command) + "\n")
         stream.flush()
@@ -97,6 +101,21 @@ def build(folder, rtl_files, threads):
     if result.returncode != 0 or not (objects / "bench").exists():
         return None
     return objects / "bench"
+
+
+# Build the locked testbench and the full-length bitmap testbench
+def build_both(folder, rtl_files, threads):
+    design = json.loads((ROOT / "design.json").read_text())
+    binaries = {}
+    for label, top, files in [("bench", design["bench"]["top"], design["bench"]["files"]),
+                              ("reach", REACH_TOP, REACH_FILES)]:
+        started = time.time()
+        binary = build(folder, rtl_files, threads, top, files, label)
+        if binary is None:
+            return None, folder / f"build_{label}.log"
+        say(f"built {top} in {time.time() - started:.0f} s")
+        binaries[label] = binary
+    return binaries, None
 
 
 # Run one test and judge it as the bench judges a run
@@ -121,13 +140,39 @@ def run_test(binary, plusargs, period, extra, log):
     return False, f"exit {result.returncode}, no BENCH PASS"
 
 
-def run_tests(binary, tests, period, extra, folder, threads):
+# Run the full-length bitmap testbench, which ends with its own PASS or FAIL line
+def run_reach(binary, period, extra, log):
+    command = [str(binary), "+verilator+seed+1"] + extra + [f"+period_ns={period}"]
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=RUN_SECONDS)
+    except subprocess.TimeoutExpired:
+        log.write_text(" ".join(command) + "\ntime-out\n")
+        return False, f"hang, no end within {RUN_SECONDS} s"
+    output = result.stdout + result.stderr
+    log.write_text(" ".join(command) + "\n" + output)
+    lines = output.splitlines()
+    verdicts = [line for line in lines if line.startswith(f"PASS {REACH_NAME} ") or line.startswith(f"FAIL {REACH_NAME} ")]
+    errors = [line for line in lines if "%Error" in line]
+    if result.returncode == 0 and verdicts and verdicts[-1].startswith("PASS ") and not errors:
+        return True, ""
+    if verdicts and verdicts[-1].startswith("FAIL "):
+        return False, verdicts[-1].strip()
+    if errors:
+        return False, errors[0].strip()
+    return False, f"exit {result.returncode}, no PASS {REACH_NAME}"
+
+
+# Run the locked tests and the bitmap testbench side by side
+def run_tests(binaries, tests, period, extra, folder, threads):
     folder.mkdir(parents=True, exist_ok=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
+        reach = pool.submit(run_reach, binaries["reach"], period, extra, folder / f"run.{REACH_NAME}.log")
         futures = {}
         for plusargs in tests:
             name = plusargs.strip("+").replace(" +", ",")
-            futures[name] = pool.submit(run_test, binary, plusargs, period, extra, folder / f"run.{name}.log")
+            futures[name] = pool.submit(run_test, binaries["bench"], plusargs, period, extra,
+                                        folder / f"run.{name}.log")
+        futures[REACH_NAME] = reach
         return {name: future.result() for name, future in futures.items()}
 
 
@@ -190,7 +235,7 @@ def main():
     parser.add_argument("patches", nargs="*", type=Path)
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "gate_mutants")
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--each", action="store_true", help="build the testbench once for every mutant")
+    parser.add_argument("--each", action="store_true", help="build both testbenches once for every mutant")
     options = parser.parse_args()
     started = time.time()
 
@@ -205,7 +250,9 @@ def main():
     for patch in patches:
         if not patch.is_file():
             stop(f"{patch} is missing")
-    say(f"{len(patches)} patches, {len(tests)} tests, core_clk period {period} ns, {options.threads} threads")
+    runs = len(tests) + 1
+    say(f"{len(patches)} patches, {len(tests)} tests of the locked testbench and {REACH_NAME}, "
+        f"core_clk period {period} ns, {options.threads} threads")
     out = options.out
     out.mkdir(parents=True, exist_ok=True)
 
@@ -251,41 +298,41 @@ def main():
             (base / f"{wrapper}.sv").write_text(selector(wrapper, variants))
             rtl_files = [base / f"{wrapper}.sv" if path.name == f"{wrapper}.sv" else path for path in rtl_files]
             rtl_files += [base / f"{module}.sv" for _, module in variants]
-    say(f"building the unpatched testbench with {len(shared)} mutants beside the wrappers")
-    binary = build(base, rtl_files, options.threads)
-    if binary is None:
-        stop(f"the unpatched testbench did not build, see {base / 'build.log'}")
+    say(f"building both testbenches on the unpatched design with {len(shared)} mutants beside the wrappers")
+    binaries, failed_log = build_both(base, rtl_files, options.threads)
+    if binaries is None:
+        stop(f"the unpatched testbench did not build, see {failed_log}")
 
     # Run the unpatched design first
-    results = run_tests(binary, tests, period, [], base / "runs", options.threads)
+    results = run_tests(binaries, tests, period, [], base / "runs", options.threads)
     failed = [name for name, (passed, _) in results.items() if not passed]
     if failed:
         name = failed[0]
-        stop(f"unpatched design fails {len(failed)} of {len(tests)} tests, first {name}: {results[name][1]}")
-    say(f"unpatched: {len(tests)} of {len(tests)} tests pass")
+        stop(f"unpatched design fails {len(failed)} of {runs} runs, first {name}: {results[name][1]}")
+    say(f"unpatched: {len(tests)} of {len(tests)} tests and {REACH_NAME} pass")
 
     # Run every mutant
     for mutant in mutants:
         if mutant in shared:
-            mutant_binary = binary
+            mutant_binaries = binaries
             extra = [f"+gate_mutant={mutant['number']}"]
         else:
-            say(f"{mutant['name']}: building its own testbench")
+            say(f"{mutant['name']}: building its own testbenches")
             files = [mutant["folder"] / "rtl" / name for name in rtl_order]
-            mutant_binary = build(mutant["folder"], files, options.threads)
-            if mutant_binary is None:
-                stop(f"{mutant['name']} did not build, see {mutant['folder'] / 'build.log'}")
+            mutant_binaries, failed_log = build_both(mutant["folder"], files, options.threads)
+            if mutant_binaries is None:
+                stop(f"{mutant['name']} did not build, see {failed_log}")
             extra = []
-        results = run_tests(mutant_binary, tests, period, extra, mutant["folder"] / "runs", options.threads)
+        results = run_tests(mutant_binaries, tests, period, extra, mutant["folder"] / "runs", options.threads)
         caught = [(name, reason) for name, (passed, reason) in results.items() if not passed]
         mutant["caught"] = caught
         if caught:
-            say(f"{mutant['name']}: caught by {len(caught)} of {len(tests)} tests, first {caught[0][0]}: "
+            say(f"{mutant['name']}: caught by {len(caught)} of {runs} runs, first {caught[0][0]}: "
                 f"{caught[0][1]}")
         elif mutant["kind"] == "open":
             say(f"{mutant['name']}: survivor, it only opens the gate, so it cannot change function")
         else:
-            say(f"{mutant['name']}: MISSED, every test passes although it closes the gate")
+            say(f"{mutant['name']}: MISSED, every run passes although it closes the gate")
 
     # Write the table of verdicts
     with open(out / "verdicts.txt", "w") as stream:

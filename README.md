@@ -341,8 +341,9 @@ into `build/tech/` at build time.
     make -j2 ci
 
 This runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, the saturation testbench and the reset overlap sweep,
-and beside them takes the
+checks on the RTL, the saturation testbench, the reset overlap sweep and
+the SRAM clock gate mutants (against the testbench and the full-length
+bitmap testbench), and beside them takes the
 block through synthesis, floorplan, scan insertion and placement, runs
 `signoff run --early` on the placed database, and holds the placed design
 to the fixed outline, the floorplan, the bus repeaters, the spare cells and
@@ -358,7 +359,8 @@ check-views` (the hand-off views and their check), `make release-views`
 (copies the views to `views/`), `make pictures` (the floorplan and routed
 pictures), `make saturate` (the saturation testbench), `make reset-overlap` (the
 reset overlap sweep, with `make reset-overlap-icarus` for a four-state run
-of two cases), and `make signoff`,
+of two cases), `make bitmap-reach` (tracks of 32,768 segments in every
+bitmap), `make gate-mutants` (the SRAM clock gate mutants), and `make signoff`,
 which builds everything from the checkout to GDS, the pictures and the
 hand-off views in `build/views/`, then runs the sign-off command for each
 speed grade, in both modes, and the project's own checks. To compare two builds, run
