@@ -125,7 +125,21 @@ gate-mutants:
 	set -o pipefail; $(PYTHON_EXE) scripts/gate_mutants.py --threads $(THREADS) --out $(GATE_MUTANTS_DIR) \
 	    $(if $(GATE_MUTANTS_EACH),--each) $(GATE_MUTANT_PATCHES) 2>&1 | tee $(GATE_MUTANTS_DIR)/gate_mutants.log
 
-ci: function early check-placed saturate reset-overlap gate-mutants
+# SRAM read data scramble
+# SRAM_SCRAMBLE_PATCH names an RTL patch to run it on, such as a bad case,
+# and SRAM_SCRAMBLE_KIT=1 builds with the kit's models of sim/ instead.
+SRAM_SCRAMBLE_PATCH ?=
+SRAM_SCRAMBLE_KIT   ?=
+SRAM_SCRAMBLE_DIR   ?= $(BUILD)/sram_scramble
+
+.PHONY: sram-scramble
+sram-scramble:
+	mkdir -p $(SRAM_SCRAMBLE_DIR)
+	set -o pipefail; $(PYTHON_EXE) scripts/sram_scramble.py --threads $(THREADS) --out $(SRAM_SCRAMBLE_DIR) \
+	    $(if $(SRAM_SCRAMBLE_PATCH),--patch $(SRAM_SCRAMBLE_PATCH)) $(if $(SRAM_SCRAMBLE_KIT),--kit-models) \
+	    2>&1 | tee $(SRAM_SCRAMBLE_DIR)/sram_scramble.log
+
+ci: function early check-placed saturate reset-overlap gate-mutants sram-scramble
 
 # Sign off the routed block in both speed grades
 # The own checks run even when the sign-off command fails, so that one run

@@ -482,3 +482,13 @@ tap cells.
      - not run
      - not run
      - ``gate-mutants.rst``
+   * - W1 to W5
+     - RTL of 7c30ba8, ``make sram-scramble THREADS=3`` (W1, 43 s), the same on the two bad inputs with the scramble models (W2, W4) and with the kit's models (W3, W5)
+     - testbench with SRAM models that spoil read data after its cycle, 12 tests at 1.25 and 1.111 ns, random and ``'x`` words: W1 48 of 48 pass; W2 10 and W4 2 of 48 pass, as they must; W3 and W5 24 of 24 pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``sram-scramble.rst``

@@ -72,9 +72,11 @@ def patched_copy(patch, folder):
 
 
 # Build one testbench on one set of RTL files
-def build(folder, rtl_files, threads, top, files, label):
+def build(folder, rtl_files, threads, top, files, label, model_files=None):
     bench_files = [str(ROOT / name) for name in files]
-    models = [str(path) for path in sorted((ROOT / "sim").glob("*.sv"))]
+    if model_files is None:
+        model_files = sorted((ROOT / "sim").glob("*.sv"))
+    models = [str(path) for path in model_files]
     objects = folder / f"obj_{label}"
     if objects.exists():
         shutil.rmtree(objects)
@@ -104,13 +106,13 @@ def build(folder, rtl_files, threads, top, files, label):
 
 
 # Build the locked testbench and the full-length bitmap testbench
-def build_both(folder, rtl_files, threads):
+def build_both(folder, rtl_files, threads, model_files=None):
     design = json.loads((ROOT / "design.json").read_text())
     binaries = {}
     for label, top, files in [("bench", design["bench"]["top"], design["bench"]["files"]),
                               ("reach", REACH_TOP, REACH_FILES)]:
         started = time.time()
-        binary = build(folder, rtl_files, threads, top, files, label)
+        binary = build(folder, rtl_files, threads, top, files, label, model_files)
         if binary is None:
             return None, folder / f"build_{label}.log"
         say(f"built {top} in {time.time() - started:.0f} s")

@@ -325,7 +325,7 @@ survives, and none of sign-off's mutants falls in the saturation logic
 | `eco/` | the metal-only ECO steps, for a later change on a routed database |
 | `doc/` | interface specification, plan, design review, integration notes |
 | `runs/` | the run table, a record of each run that decided something, worst paths |
-| `tests/` | inputs of the project's own checks and how each was seen to fail |
+| `tests/` | inputs of the project's own checks and how each was seen to fail, and the SRAM models of the read data scramble |
 
 ## Tools
 
@@ -341,9 +341,10 @@ into `build/tech/` at build time.
     make -j2 ci
 
 This runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, the saturation testbench, the reset overlap sweep and
-the SRAM clock gate mutants (against the testbench and the full-length
-bitmap testbench), and beside them takes the
+checks on the RTL, the saturation testbench, the reset overlap sweep, the
+SRAM clock gate mutants (against the testbench and the full-length bitmap
+testbench) and both testbenches with SRAM models that spoil read data after
+its cycle, and beside them takes the
 block through synthesis, floorplan, scan insertion and placement, runs
 `signoff run --early` on the placed database, and holds the placed design
 to the fixed outline, the floorplan, the bus repeaters, the spare cells and
@@ -360,7 +361,9 @@ check-views` (the hand-off views and their check), `make release-views`
 pictures), `make saturate` (the saturation testbench), `make reset-overlap` (the
 reset overlap sweep, with `make reset-overlap-icarus` for a four-state run
 of two cases), `make bitmap-reach` (tracks of 32,768 segments in every
-bitmap), `make gate-mutants` (the SRAM clock gate mutants), and `make signoff`,
+bitmap), `make gate-mutants` (the SRAM clock gate mutants), `make
+sram-scramble` (both testbenches with SRAM read data spoiled after its
+cycle, `tests/README.rst`), and `make signoff`,
 which builds everything from the checkout to GDS, the pictures and the
 hand-off views in `build/views/`, then runs the sign-off command for each
 speed grade, in both modes, and the project's own checks. To compare two builds, run
