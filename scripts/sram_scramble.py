@@ -102,8 +102,8 @@ def main():
         variant, period, name, reason = failures[0]
         stop(f"{runs - len(failures)}/{runs} runs with the {models_text}, first {name} at {period} ns "
              f"with {variant} words: {reason}")
-    print(f"PASS sram_scramble {runs}/{runs} runs with the {models_text}, {len(tests)} tests at "
-          f"{' and '.join(str(period) for period in PERIODS)} ns", flush=True)
+    print(f"PASS sram_scramble {runs}/{runs} runs with the {models_text}, {len(tests)} tests and the bitmap "
+          f"testbench at {' and '.join(str(period) for period in PERIODS)} ns", flush=True)
 
 
 if __name__ == "__main__":
