@@ -258,19 +258,24 @@ if {$changed == 0 && $removed == 0} {
 }
 
 # Unroute kept wires that end on a pin at a router tile edge
-# The router's first pass works in tiles of seven gcells (3.99 um), and it
-# stopped with DRT-1231 (a pin without access point) where a kept wire had
-# a vertex on its own pin's M2 bar at a tile edge and the pin's access
-# points all lay in the next tile. On run R6's database only the wires to
-# the SE pins of u_rle.cylinder[5] and u_merge.gen_stage_slot[0].slot_data[33]
-# had such a vertex, and with their nets unrouted here the first attempt
-# routed clean (run E2).
-set tile_gcells 7
+# The router works in tiles of seven gcells (3.99 um), and it stopped with
+# DRT-1231 (a pin without access point) where a kept wire had a vertex on
+# its own pin's M2 bar at a tile edge and the pin's access points all lay
+# in the next tile. On run R6's database only the wires to the SE pins of
+# u_rle.cylinder[5] and u_merge.gen_stage_slot[0].slot_data[33] had such a
+# vertex, and with their nets unrouted here the first attempt routed clean
+# (run E2).
+# The router shifts its tiles from one pass to the next, so every gcell
+# line is taken as a tile edge. On run R11's database the wire to
+# core_reset_extended/SE had its vertex on gcell line 170 (x = 96.9 um),
+# two gcells past a first-pass edge, and the router stopped in its third
+# pass.
 set gcell_grid [$block getGCellGrid]
-foreach axis {x y} lines [list [$gcell_grid getGridX] [$gcell_grid getGridY]] {
-    for {set i 0} {$i < [llength $lines]} {incr i $tile_gcells} {
-        set tile_edge($axis,[lindex $lines $i]) 1
-    }
+foreach x [$gcell_grid getGridX] {
+    set tile_edge(x,$x) 1
+}
+foreach y [$gcell_grid getGridY] {
+    set tile_edge(y,$y) 1
 }
 set tech [ord::get_db_tech]
 set routing_layers {}
