@@ -676,7 +676,13 @@ routed at its first attempt (run E2). make still runs the stage again,
 with the named nets unrouted, if the router stops on a pin for another
 reason. In release 1.3 every build stopped so once, on
 ``core_reset_extended/SE``, which the check had not flagged, and the second
-attempt routed (runs U1, U3, R11 and R12). That cause was not traced.
+attempt routed (runs U1, U3, R11 and R12). That wire's vertex lies on gcell
+line 170, two lines past a first-pass edge, and the router stopped in its
+third pass, whose tiles are shifted. The check therefore takes every gcell
+line as a tile edge, and on R11's detailed route it flags 38 wires. With 6
+threads the stage routed at its first attempt with the old check and with
+the new one, and gave the same database, so it is not shown that the new
+check ends the stop in a build with 8 threads (runs E3 and E4).
 
 Extraction rewrites every wire that it reads and drops the router's patch
 shapes, so the stage keeps a copy of every wire, puts it back on each net

@@ -492,3 +492,23 @@ tap cells.
      - not run
      - not run
      - ``sram-scramble.rst``
+   * - E3
+     - a167112, the routed repair alone on a copy of R11's detailed route, 6 threads
+     - routed repair: first attempt routed with 0 violations (R11 stopped there on ``core_reset_extended/SE`` with 8 threads); the check flagged no net
+     - +81.5 (routed repair's extraction, SS, 900 MHz)
+     - 0
+     - +9.0 (routed repair's extraction, FF)
+     - 0
+     - 0
+     - 101 cells added, 201 nets changed
+     - ``eco-e3.rst``
+   * - E4
+     - bf8d175 (every gcell line a tile edge), as E3
+     - routed repair: the check flagged 38 nets, ``net356`` among them; first attempt routed with 0 violations; database equal to E3's byte for byte
+     - +81.5 (routed repair's extraction, SS, 900 MHz)
+     - 0
+     - +9.0 (routed repair's extraction, FF)
+     - 0
+     - 0
+     - 101 cells added, 201 nets changed
+     - ``eco-e3.rst``

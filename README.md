@@ -33,8 +33,11 @@ and every project check passing, and they gave the same products, 33 of 33
 byte for byte, equal also to build U3's, from which 9603271 took its views
 (`runs/release-r11.rst`). The figures below are R11's. Commits after
 9603271 change only the README, `doc/` and `runs/`, which the build does
-not read. The test command passed from a clean clone with an empty HOME
-(`.ci/run` on commit d61415f: 4 passed, 0 failed).
+not read, and the routed repair's check of kept wires (bf8d175). No full
+build has been run with that check yet, so a build of this checkout can
+differ from release 1.3 in its routed repair (Known limits). The test
+command passed from a clean clone with an empty HOME (`.ci/run` on commit
+d61415f: 4 passed, 0 failed).
 
 ## Releases
 
@@ -275,15 +278,19 @@ survives, and none of sign-off's mutants falls in the saturation logic
   mutant would survive it. The saturation testbench, which preloads the
   counters inside the design and so cannot be part of sign-off, kills
   every one of ten hand mutants of that logic (`tests/README.rst`).
-- The routed repair's check for wires that stop the router assumes the
-  router's first-pass tile of seven gcells, a built-in setting of the
-  installed OpenROAD, not a flow setting. If a new version changes it, the
+- The routed repair's check for wires that stop the router assumes that
+  the router's tiles end on gcell lines, which is how the installed
+  OpenROAD works, not a flow setting. If a new version changes it, the
   check misses such wires, and make's retry of the stage (up to six
   attempts) routes them instead, at about ten minutes an attempt.
-  In release 1.3 the check misses one wire on the installed version too:
-  every build (U1, U3, R11, R12) stopped at the first attempt on
-  `core_reset_extended/SE` (DRT-1231), and the retry routed it. The cause
-  on that pin was not traced.
+  Every build of release 1.3 (U1, U3, R11, R12) stopped at the first
+  attempt on `core_reset_extended/SE` (DRT-1231), and the retry routed it.
+  That wire ends on a gcell line that only the router's later passes take
+  as a tile edge, and the check, which took the first pass's edges alone,
+  passed it. After release 1.3 the check takes every gcell line. With 6
+  threads the stage routed at its first attempt with either check (runs
+  E3 and E4), so it is not yet shown that a build with 8 threads no longer
+  needs the retry (`runs/eco-e3.rst`).
 - The outlier rule gives a register a buffer only beyond 60 um from its
   clock driver. The farthest register left stands 57.7 um away
   (`u_classifier.segment_open`, run R11), and the worst clock pin slew at
