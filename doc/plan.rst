@@ -679,10 +679,9 @@ reason. In release 1.3 every build stopped so once, on
 attempt routed (runs U1, U3, R11 and R12). That wire's vertex lies on gcell
 line 170, two lines past a first-pass edge, and the router stopped in its
 third pass, whose tiles are shifted. The check therefore takes every gcell
-line as a tile edge, and on R11's detailed route it flags 38 wires. With 6
-threads the stage routed at its first attempt with the old check and with
-the new one, and gave the same database, so it is not shown that the new
-check ends the stop in a build with 8 threads (runs E3 and E4).
+line as a tile edge, and flags 38 wires on R11's detailed route. There,
+with 5 threads, the stage stopped on that pin as R11 had with the old
+check, and routed at its first attempt with the new one (runs E5 and E6).
 
 Extraction rewrites every wire that it reads and drops the router's patch
 shapes, so the stage keeps a copy of every wire, puts it back on each net

@@ -494,7 +494,7 @@ tap cells.
      - ``sram-scramble.rst``
    * - E3
      - a167112, the routed repair alone on a copy of R11's detailed route, 6 threads
-     - routed repair: first attempt routed with 0 violations (R11 stopped there on ``core_reset_extended/SE`` with 8 threads); the check flagged no net
+     - routed repair: first attempt routed with 0 violations, where R11 stopped on ``core_reset_extended/SE`` with 8 threads; the check flagged no net
      - +81.5 (routed repair's extraction, SS, 900 MHz)
      - 0
      - +9.0 (routed repair's extraction, FF)
@@ -505,6 +505,26 @@ tap cells.
    * - E4
      - bf8d175 (every gcell line a tile edge), as E3
      - routed repair: the check flagged 38 nets, ``net356`` among them; first attempt routed with 0 violations; database equal to E3's byte for byte
+     - +81.5 (routed repair's extraction, SS, 900 MHz)
+     - 0
+     - +9.0 (routed repair's extraction, FF)
+     - 0
+     - 0
+     - 101 cells added, 201 nets changed
+     - ``eco-e3.rst``
+   * - E5, E7
+     - a167112, as E3 with 5 threads (E5) and 4 threads (E7)
+     - routed repair: first attempt stopped in the third pass with DRT-1231 on ``core_reset_extended/SE``, as R11's did
+     - not reached
+     -
+     - not reached
+     - 0
+     - stopped
+     - 101 cells added, 201 nets changed
+     - ``eco-e3.rst``
+   * - E6
+     - bf8d175, as E5 (5 threads)
+     - routed repair: the check flagged 38 nets, ``net356`` among them; first attempt routed with 0 violations; database equal to E4's byte for byte
      - +81.5 (routed repair's extraction, SS, 900 MHz)
      - 0
      - +9.0 (routed repair's extraction, FF)

@@ -1,5 +1,5 @@
-Routed repair: runs E3 and E4 on R11's detailed route
-=====================================================
+Routed repair: runs E3 to E7 on R11's detailed route
+====================================================
 
 In every build of release 1.3 (U1, U3, R11, R12) the routed repair's first
 attempt stopped in the router's third pass, and make's retry, with the
@@ -60,36 +60,53 @@ The retry in ``flow/route.mk`` is unchanged and stays for any other stop.
 Runs
 ----
 
-E3 and E4 ran the stage alone, side by side, each on its own copy of R11's
+E3 to E7 ran the stage alone, each on its own copy of R11's
 ``5_2_detail_route.odb`` and technology folder, with the stage's own
-environment (grade 900, func mode) and 6 threads. E3 ran the check as
-released (a167112), E4 the check of bf8d175.
+environment (grade 900, func mode). E3, E5 and E7 ran the check as
+released (a167112), E4 and E6 the check of bf8d175. Runs were held to 6
+threads or fewer, and E3 and E4 ran side by side, as did E5, E6 and E7.
+Every run's repair added 101 cells and changed 201 nets, as R11's did.
 
-================================  =============  =============  ==========  ==========
-Figure                            R11, first     R11, retry     E3          E4
-                                  attempt
-================================  =============  =============  ==========  ==========
-Threads                           8              8              6           6
-Nets flagged by the check         0              0              0           38
-Violations after pass 0           730            777            972         972
-Violations after pass 1           467            471            484         484
-Violations after pass 2           stopped        466            471         471
-Violations at the end             stopped        0              0           0
-Extracted setup / hold (ps)       not reached    81.5 / 9.0     81.5 / 9.0  81.5 / 9.0
-Stage time (s)                    656.6          806.0          1,219.7     1,216.4
-================================  =============  =============  ==========  ==========
+==========  ========  =======  =======  ===================  ==================  ========
+Run         Check     Threads  Flagged  Violations after     End                 Time (s)
+                                        passes 0, 1 and 2
+==========  ========  =======  =======  ===================  ==================  ========
+R11, first  released  8        0        730, 467, stopped    DRT-1231            656.6
+R11, retry  released  8        0        777, 471, 466        0 violations        806.0
+E3          released  6        0        972, 484, 471        0 violations        1,219.7
+E4          bf8d175   6        38       972, 484, 471        0 violations        1,216.4
+E5          released  5        0        730, 467, stopped    DRT-1231            1,472.2
+E6          bf8d175   5        38       972, 484, 471        0 violations        1,331.0
+E7          released  4        0        730, 467, stopped    DRT-1231            1,655.8
+==========  ========  =======  =======  ===================  ==================  ========
 
-E3 did not stop. With 6 threads the router takes its tiles in another
-order than with 8, and its first pass already ended with 972 violations
-where R11's had 730, so the stop on ``core_reset_extended/SE`` could not be
-replayed under the 6-thread limit. E3 and E4 wrote databases and SPEF
-files that are equal byte for byte, so on this order the 38 kept wires
-make no difference.
+E5 and E7 stopped exactly as R11 did, in the third pass on
+``core_reset_extended/SE``, and their first pass gave the same violations,
+layer by layer, as R11's. E3 did not stop: with 6 threads the router's
+first pass ended with 972 violations on the same input, and the stop did
+not occur. E3 and E4 wrote databases and SPEF files that are equal byte
+for byte, and both read setup +81.5 ps and hold +9.0 ps on the
+extraction after the repair, as R11's retry did.
 
-In both runs the wire of ``net356`` again ends with a break at
-x = 96.900 um on the SE pin's bar, as it does in R11's database after the
-retry. The router thus makes such a break by itself, and unrouting the
-kept wire does not rule out a stop in a later pass.
+E6 is the test of the fix. With the same thread count as E5, it flagged
+the 38 nets and routed at its first attempt:
+
+.. code-block:: text
+
+   ECO: unrouting net356, whose wire ends on its pin core_reset_extended/SE at a tile edge
+   [INFO DRT-0199]   Number of violations = 0.
+   Route: 0 violations after the ECO
+   ECO: extracted after repair, setup 81.5 ps, hold 9.0 ps, 0 slew and 0 capacitance misses
+   Stage 5_3_eco: 1331.02 s, 11274904 KB
+
+Its database and SPEF are equal byte for byte to E4's. The stage took
+22 minutes in one attempt, where E5's stop alone took 25 minutes beside
+other runs, and R11's two attempts 24 minutes.
+
+In E3 the wire of ``net356`` again ends with a break at x = 96.900 um on
+the SE pin's bar, as it does in R11's database after the retry. The router
+thus makes such a break by itself, and the check cannot rule out every
+stop.
 
 The retry rule was run by ``make eco`` in a scratch build folder, with
 the detailed route stamp taken as old and a stand-in ``openroad`` on the
@@ -101,8 +118,9 @@ on its first attempt.
 Not checked
 -----------
 
-- The first attempt with 8 threads, the number of the release runs, was
-  not run, so it is not shown that the fix ends the stop in those builds.
+- The stage was not run with 8 threads, the number of the release runs.
+  E5 and E7 gave R11's violation counts in every pass before the stop,
+  and the 8-thread build was not repeated with the fix.
 - The tile shift of each pass was taken from the router's behaviour, not
   from its code. The check does not depend on it.
 - Sign-off was not run on E4's database.

@@ -287,10 +287,11 @@ survives, and none of sign-off's mutants falls in the saturation logic
   attempt on `core_reset_extended/SE` (DRT-1231), and the retry routed it.
   That wire ends on a gcell line that only the router's later passes take
   as a tile edge, and the check, which took the first pass's edges alone,
-  passed it. After release 1.3 the check takes every gcell line. With 6
-  threads the stage routed at its first attempt with either check (runs
-  E3 and E4), so it is not yet shown that a build with 8 threads no longer
-  needs the retry (`runs/eco-e3.rst`).
+  passed it. After release 1.3 the check takes every gcell line. On R11's
+  detailed route with 5 threads, the stage stopped on that pin with the
+  old check and routed at its first attempt with the new one (runs E5 and
+  E6, `runs/eco-e3.rst`). It was not run with 8 threads, and the router
+  can still make such a wire by itself, so the retry stays.
 - The outlier rule gives a register a buffer only beyond 60 um from its
   clock driver. The farthest register left stands 57.7 um away
   (`u_classifier.segment_open`, run R11), and the worst clock pin slew at
