@@ -147,3 +147,9 @@ set ::scan_chain_count 16
 set ::max_chain_length 800
 set ::scan_column_width 8.0
 set ::synchronizer_first_stage {*stage1_n*}
+
+# Core reset registers clocked with the clock gates
+# The synchronizer's second stage feeds both resets, and the gates' copy of
+# the extension register feeds only the gates. The registers' extension
+# register stays on the register tree. Scan keeps them off the chain ends.
+set ::early_reset_registers {u_core_reset.stage2_n gate_reset_extended}

@@ -34,12 +34,6 @@ set ::fmt_late_registers {^(fmt_out_valid|u_bus\.g_lane\\?\[[0-9]+\\?\]\.(data2|
 set ::fmt_skew_buffer BUFx4_ASAP7_75t_L
 set ::fmt_column_skew 90
 
-# Core reset registers clocked with the clock gates
-# The synchronizer's second stage feeds both resets, and the gates' copy of
-# the extension register feeds only the gates. The registers' extension
-# register stays on the register tree.
-set ::early_reset_registers {u_core_reset.stage2_n gate_reset_extended}
-
 # ctrl_clk root balancing
 set ::balance_buffer BUFx4_ASAP7_75t_L
 set ::ctrl_clk_offset 25

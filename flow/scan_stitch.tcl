@@ -153,9 +153,29 @@ dict for {domain members} $flops {
             }
         }
 
-        # Keep a synchronizer's first stage off the chain's end
-        if {[string match $::synchronizer_first_stage [[lindex $order end] getName]]} {
-            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        # Keep synchronizer first stages and early reset registers off the ends
+        # A chain's first and last flops are port registers, which sign-off
+        # holds within 5% of the period of the mean clock arrival, and the
+        # early reset registers are clocked with the clock gates, about 75 ps
+        # ahead at SS (build B2 ended chain 13 on u_core_reset.stage2_n). The
+        # nearest other flop moves to the end instead, so a first stage stays
+        # just before its second stage.
+        set inner {}
+        foreach inst $order {
+            set name [$inst getName]
+            if {[string match $::synchronizer_first_stage $name] || $name in $::early_reset_registers} {
+                lappend inner $inst
+            }
+        }
+        while {[lindex $order end] in $inner} {
+            for {set index [expr {[llength $order] - 1}]} {[lindex $order $index] in $inner} {incr index -1} {}
+            set moved [lindex $order $index]
+            set order [concat [lreplace $order $index $index] [list $moved]]
+        }
+        while {[lindex $order 0] in $inner} {
+            for {set index 0} {[lindex $order $index] in $inner} {incr index} {}
+            set moved [lindex $order $index]
+            set order [concat [list $moved] [lreplace $order $index $index]]
         }
         lappend chain_list [list $domain $order]
     }
