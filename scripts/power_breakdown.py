@@ -348,15 +348,23 @@ def breakdown(build, run, units, fanout, leakage):
     rows = []
     sram_clock = 0.0
     sram_saving = 0.0
+    core_rate = toggle(activity, "core_clk")[0]
     for name, (cell, internal, switching, leak, whole) in sorted(macros.items()):
         if cell not in energy:
             fail(f"no Liberty clk energy for {cell}")
         clk_rate = toggle(activity, f"{name}.clk")[0]
         enable = toggle(activity, f"{name}.ce_in")[1]
         clock_pin = energy[cell] * clk_rate
-        if abs(clock_pin - internal) > 0.01 * internal:
-            fail(f"{name}: clk pin {uw(clock_pin):.1f} uW does not account for its internal {uw(internal):.1f} uW")
-        saving = clock_pin * (1 - enable)
+        if clock_pin > 1.01 * internal:
+            fail(f"{name}: clk pin {uw(clock_pin):.1f} uW is more than its internal {uw(internal):.1f} uW")
+        if clk_rate > 0.99 * core_rate and clock_pin < 0.99 * internal:
+            fail(f"{name}: free-running clk pin {uw(clock_pin):.1f} uW does not account for its internal "
+                 f"{uw(internal):.1f} uW")
+
+        # Edges without an access
+        # A free-running clock pin toggles at the core clock's rate, a gated
+        # one about as often as ce_in is high.
+        saving = energy[cell] * max(0.0, clk_rate - core_rate * enable)
         sram_clock += clock_pin
         sram_saving += saving
         rows.append([name, cell, f"{energy[cell] * 1e12:.3f}", f"{clk_rate:.3g}", f"{mw(clock_pin):.3f}",
