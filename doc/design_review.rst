@@ -659,3 +659,139 @@ from run M1.
        register (plan, Resets).
      - Sign-off ``slack`` of the 900 MHz grade; ``test=reset_all``,
        ``test=reset_core``; the four-state reset run.
+
+Release 1.4 review
+------------------
+
+Release 1.4 puts a clock gate in front of each SRAM's clock, open only in
+the cycles of an access, and changes nothing else in the RTL. One reader
+who had only the interface specification and the changed plan worked
+cases through SRAM reads and writes at gate open and close, scan shift and
+capture, the resets and their overlap, the adaptation loop, and the timing
+of the gate enable. Findings G-1 to G-14 are that reading's. It found the
+gates' function sound and the cycle counts unchanged, and its faults are
+in the plan's account of where the gates sit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The plan said in one place that the SRAM gates are fed from the
+       register tree and in another from the free tree, and it gave the
+       80 ps advance only as "as in 1.3".
+     - minor
+     - The plan (Clocks) now says that each gate is fed from a net of the
+       free tree ahead of every clock gate, chosen so that the macro's
+       clock pin sees the edge 80 ps ahead of the register mean at SS,
+       and why.
+     - The clock tree step's log of builds B2 and B3 (each macro's clock
+       against the register mean); sign-off ``slack`` and ``clocks``.
+   * - G-2
+     - The channel fences admit only read logic, pin drivers and buffers,
+       so a bitmap's gate placed beside its clock pin would be pushed out
+       of the channel.
+     - serious
+     - It was: in build B1 the four bitmap gates stood 20 to 30 um from
+       their clock pins. From build B2 each gate joins its channel's fence
+       (plan, SRAM clock gates).
+     - Build B3's database (gate positions, ``runs/power-b1-b3.rst``);
+       sign-off ``clocks`` (clock pin slew at TT).
+   * - G-3
+     - The plan said that every clock gate's enable takes the reset term,
+       but the SRAM gates take none.
+     - minor
+     - The plan (Internal interfaces, Resets) now names the SRAM gates as
+       the exception.
+     - Sign-off ``equiv`` and ``rtl``; the four-state reset run.
+   * - G-4
+     - The plan did not say whether the SRAM gates count in the gates'
+       mean arrival to which the reset registers are clocked.
+     - minor
+     - They do not, and the plan (SRAM clock gates) says so.
+     - The clock tree step's log of B3 ("75 core_clk clock gates").
+   * - G-5
+     - The cost of the gate and pin buffer ahead of the macro's clock was
+       stated but not measured.
+     - minor
+     - Measured on B3 (``scripts/sram_gate_paths.tcl``).
+     - ``runs/power-b1-b3.rst``; sign-off ``slack`` (setup, hold and
+       clock gating checks) of both grades.
+   * - G-6
+     - Glitch safety rests on the gate's setup, and the plan did not say
+       that sign-off times the gating checks or where the test enable
+       enters the gate.
+     - minor
+     - The plan now says both. The kit's ICG is a
+       ``latch_posedge_precontrol`` cell, so the test enable enters ahead
+       of the latch.
+     - Sign-off ``slack`` (gating checks in both modes and every corner).
+   * - G-7
+     - The kit's model set read data to unknown on an edge without
+       ``ce_in``, which made a stale use of read data visible. With the
+       gate that edge is gone, so a stale use would pass unseen.
+     - serious
+     - A test now spoils the read data of every SRAM 1.5 periods after
+       the edge that loaded it (``make sram-scramble``, in ``make ci``).
+     - Runs W1 to W5 (``runs/sram-scramble.rst``): both testbenches pass
+       at both periods, and two slot patches that load a held word late
+       fail it.
+   * - G-8
+     - The plan did not say what read data holds after a write, nor that
+       the macro's ``ce_in`` stays connected.
+     - wording
+     - The plan (SRAM clock gates) now says both.
+     - Documented only.
+   * - G-9
+     - The plan said that the macros' outputs feed only registers that
+       shift, which is not so in capture, and it did not say how
+       ``scan_en`` is timed.
+     - minor
+     - The plan now describes capture and says that ``scan_en`` changes
+       only with the clocks stopped, as the integration notes require.
+     - Documented only; the chains are checked by the scan shift
+       simulation of the netlist.
+   * - G-10
+     - After scan the SRAMs hold what shift wrote, and neither document
+       asked for a reset before normal operation.
+     - minor
+     - The interface specification and the integration notes now ask for
+       all three resets after scan.
+     - The four-state reset run starts from unknown registers and
+       memories and finds no unknown output after the resets.
+   * - G-11
+     - With no reset term, the gate's latch is unknown from power-up until
+       the enables are known.
+     - minor
+     - No change. An edge that an unknown latch lets through before the
+       core reset can only write or read the macro, as an edge of the
+       free clock could in 1.3.
+     - The four-state reset run on the 1.4 RTL (``scripts/reset_x_sim.py``)
+       starts from unknown registers, latches and memories, and every
+       control output is known after the resets (11 of 11). No test
+       checks that no word is read after a reset before it is written.
+   * - G-12
+     - The plan's "seven edges from error to weight" named the wrong
+       ends of the loop.
+     - wording
+     - The plan now counts from a sample pair to the weight update that it
+       causes.
+     - ``test=adapt`` of the testbench.
+   * - G-13
+     - The plan had no section for release 1.4.
+     - minor
+     - Added (plan, Release 1.4).
+     - Documented only.
+   * - G-14
+     - 1.345 pJ a clock edge at 800 MHz gives half the stated 15.06 mW,
+       and the plan did not say that the saving rests on the kit's model.
+     - wording
+     - The Liberty charges both transitions, and the plan and the
+       integration notes now say that a real macro may charge a disabled
+       edge much less.
+     - Records P1 and ``runs/power-b1-b3.rst``.

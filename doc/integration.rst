@@ -9,10 +9,10 @@ feed its supply at its core ring, clock it from three pins and route around
 it. What it does at its ports and registers is in the interface
 specification, and how it is built is in the implementation plan.
 
-The measured figures in this note come from the release run R11 of release
-1.3 and stand in the tables marked with it. Release 1.3 passes every
+The measured figures in this note come from the release run R13 of release
+1.4 and stand in the tables marked with it. Release 1.4 passes every
 sign-off check in both speed grades. A clean build of the release sources
-gives the same layout and views byte for byte (run R12), so the figures
+gives the same layout and views byte for byte (run R14), so the figures
 hold for any such build. The block also
 carries 413 spare gates for a later metal-only ECO. Their inputs are tied
 low inside the block and their outputs are free, so they do not change
@@ -175,12 +175,12 @@ the paths between the two domains, and a hold failure cannot be cured by
 slowing the clock.
 
 ==========  =========================  =========================  ====================
-Run R11     Insertion delay (ps),      Pin transition (ps),       Widest port register
+Run R13     Insertion delay (ps),      Pin transition (ps),       Widest port register
             SS / TT / FF               SS / TT / FF               offset (ps), SS
 ==========  =========================  =========================  ====================
-core_clk    335.5 / 242.1 / 190.3      124.4 / 80.2 / 57.0        37.7
-ctrl_clk    372.6 / 272.5 / 214.4      18.4 / 11.9 / 8.6          5.9
-fmt_clk     344.5 / 260.5 / 212.6      27.8 / 18.4 / 13.8         67.7
+core_clk    358.2 / 258.9 / 204.0      125.8 / 80.9 / 57.2        33.6
+ctrl_clk    398.4 / 291.5 / 229.3      19.9 / 12.9 / 9.2          6.5
+fmt_clk     343.2 / 259.8 / 212.2      27.4 / 18.1 / 13.6         71.6
 ==========  =========================  =========================  ====================
 
 The insertion delay is the mean clock arrival at the block's registers after
@@ -191,8 +191,8 @@ corner and in both grades (55.6 ps on ``core_clk`` at 900 MHz). Every port
 budget counts from the mean, not from the pin. Balance
 the chip's tree so that the registers that exchange data with the block's
 ports are clocked that much after the block's clock pin. Note that inside
-the block ``ctrl_clk`` reaches its registers about 37 ps after ``core_clk``
-at SS (run R11). The block's own timing covers that, and the 30 ps limit
+the block ``ctrl_clk`` reaches its registers about 40 ps after ``core_clk``
+at SS (run R13). The block's own timing covers that, and the 30 ps limit
 above applies to the pins only.
 
 The block was timed with a ``BUFx2_ASAP7_75t_R`` driving every input pin,
@@ -278,7 +278,9 @@ gives the ports, clock, length, polarity and register order of each chain
 for your pattern generator.
 
 In shift, ``scan_en`` is high throughout and all three clocks run at 10 ns
-(100 MHz) from their own pins. ``scan_en`` is a static mode pin, timed under
+(100 MHz) from their own pins. Shift writes the SRAMs as well as the
+registers, so apply all three resets after scan before normal operation, as
+after power-up. ``scan_en`` is a static mode pin, timed under
 case analysis in both modes, so hold it low in functional operation and
 change it only while the clocks are stopped, since no path from it is
 timed. The SDC gives the tester 40% of the shift period on each side, so
@@ -312,27 +314,37 @@ estimates (6 mW for a 256x128, 4 mW for a 256x64, 3 mW for the 128x64) give,
 so the block's power and IR drop are estimates too. Time and analyse the
 block again when the SRAMs' corner views and power models are available.
 
+From release 1.4 each macro is clocked through a clock gate of its own
+(``<instance>.u_clock_gate.u_cell`` beside the ``u_sram`` instance), open
+only in the cycles in which the macro's ``ce_in`` is high, and throughout
+scan shift. The kit's fakeram Liberty charges an energy on every clock
+transition whatever ``ce_in`` is, so most of the power saved from release
+1.3 comes from the macros' clock pins. A real macro's model may charge a
+disabled edge much less, in which case the gates save much less in your
+chip's analysis than the figures below show.
+
 Figures
 -------
 
 =========================  ==========================================================  ==================================
-Figure                     Run R11                                                     Source
+Figure                     Run R13                                                     Source
 =========================  ==========================================================  ==================================
-setup slack, 800 MHz       +219.9 ps (func, SS), +1,182.6 ps (shift, SS)               sign-off ``slack``
-setup slack, 900 MHz       +80.9 ps (func, SS), +1,043.6 ps (shift, SS)                sign-off ``slack``,
+setup slack, 800 MHz       +196.0 ps (func, SS), +1,185.4 ps (shift, SS)               sign-off ``slack``
+setup slack, 900 MHz       +57.0 ps (func, SS), +1,046.4 ps (shift, SS)                sign-off ``slack``,
                                                                                        ``makatite_mds-900``
-hold slack                 +9.0 ps (FF), +14.7 ps (TT), +13.5 ps (SS), both modes      sign-off ``slack``
+hold slack                 +8.7 ps (FF), +13.3 ps (TT), +10.9 ps (SS), both modes      sign-off ``slack``
                            and both grades
-clock slew at registers    38.56 ps worst at TT, against 60 ps                         sign-off ``clocks``
-static IR drop             2.29% on VDD (16.0 mV) and 1.87% on VSS at 800 MHz;         sign-off ``ir``, 70 points a
-                           2.38% and 1.93% at 900 MHz, estimates                       rail on the ring
-power                      61.9 mW at 800 MHz and 65.0 mW at 900 MHz, estimates,       sign-off ``power``,
-                           of which 51.0 and 52.8 mW in the SRAMs                      ``test=workload``, func, TT
+clock slew at registers    34.53 ps worst at TT, against 60 ps                         sign-off ``clocks``
+static IR drop             1.73% on VDD (12.1 mV) and 1.50% on VSS at 800 MHz;         sign-off ``ir``, 70 points a
+                           1.74% and 1.53% at 900 MHz, estimates                       rail on the ring
+power                      47.07 mW at 800 MHz and 48.36 mW at 900 MHz, estimates,     sign-off ``power``,
+                           of which 36.33 and 36.39 mW in the SRAMs, 35.0 mW of them   ``test=workload``, func, TT
+                           the specification's macro estimates
 scan chains                16 with 6,834 registers (580 on ``fmt_clk``, 528 on         ``makatite_mds_scan_chains.txt``,
                            ``ctrl_clk``, 14 of 409 on ``core_clk``).                   ``scripts/scan_shift_sim.py``
                            14 chains invert, and every chain shifts.                   (16 of 16)
 Liberty views              within tolerance of flat timing at SS, TT and FF, largest   ``make check-views``
-                           difference 11.2 ps
+                           difference 10.8 ps
 =========================  ==========================================================  ==================================
 
 The slacks cover every path of the block, and those through an SRAM carry
@@ -340,27 +352,38 @@ the 10% derate and are estimates. The power comes from the testbench's
 sustained workload with activity from a simulation without cell delays, so
 it leaves out glitch power. Hold inside a block can read a few picoseconds
 worse in flat chip timing than in the block alone, so the block keeps
-9.0 ps at FF (run R11), against a goal of 6 ps. Time the chip flat with the
+8.7 ps at FF (run R13), against a goal of 6 ps. Time the chip flat with the
 block's netlist and SPEF at the fast corner before you rely on the Liberty
 view's hold figures.
 
 Releases
 --------
 
-Release 1.3 is the current release. At its ports and registers it is
+Release 1.4 is the current release. At its ports and registers it is
+exactly release 1.3, counted in clock cycles, in both speed grades, on the
+same outline, pins and pin order. Each SRAM is now clocked through a clock
+gate of its own, which lowers the workload power to 47.07 mW at 800 MHz and
+48.36 mW at 900 MHz, estimates that rest on the fakeram Liberty (see
+SRAMs). It is a new layout, so take all of its views from ``views/``: the
+clock insertion delays and pin transitions in the table of Clocks are those
+of release 1.4. Release 1.4 is signed off in both grades by the release
+runs R13 and R14. Release 1.3 is built from commit 9603271, which keeps its
+views.
+
+Release 1.3 is the previous release. At its ports and registers it is
 exactly release 1.2, counted in clock cycles, and it comes in two speed
 grades from one layout: 800 MHz and 900 MHz on ``core_clk``. Choose the
-grade by the SDC that you time the block with. It is a new layout of the
-same outline, pins and pin order, so take all of its views from
-``views/``. For the chip it differs from 1.2 in its timing: the clock
-insertion delays and pin transitions in the table of Clocks are those of
-release 1.3, 69 outputs now leave through a buffer beside their pin, and
+grade by the SDC that you time the block with. It was a new layout of the
+same outline, pins and pin order, with views of its own at commit
+9603271. For the chip it differed from 1.2 in its timing: its clock
+insertion delays and pin transitions were new, 69 outputs left through a
+buffer beside their pin, and
 at 900 MHz every port budget counts from the mean clock arrival as in the
 800 MHz grade, with 139 ps less of the period inside the block. Release 1.3
 is signed off in both grades by the release runs R11 and R12. Release 1.2
 is built from commit cca7584, which keeps its views.
 
-Release 1.2 is the previous release. At its ports and registers it is
+Release 1.2 is an earlier release. At its ports and registers it is
 exactly release 1.1, whose TRACK_DROPS, RUN_DROPS and RECORD_DROPS stop at
 0xFFFFFFFF instead of wrapping (interface specification, Counter limits).
 It is a new layout of the same outline, pins and pin order, built from the

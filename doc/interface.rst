@@ -36,7 +36,9 @@ Ports                      Budget outside the block        Clock
 ``fmt_out_*``              670 ps output                   ``fmt_clk``
 =========================  ==============================  ===================
 
-Scan shift runs every clock at 100 MHz in both grades.
+Scan shift runs every clock at 100 MHz in both grades. Shift also writes the
+SRAMs, so apply all three resets after scan before normal operation, as
+after power-up.
 
 ``ctrl_clk`` is ``core_clk`` divided by two outside the block. Its rising edges
 fall on every second rising edge of ``core_clk``, and the two are timed as
@@ -462,5 +464,6 @@ since the last core reset". A count taken as the difference of two reads
 stops growing once the counter is at the top, so test for 0xFFFFFFFF before
 you subtract. Only a core reset clears the drop counters (a control reset
 leaves them as they are), so reset the core between certification passes.
-Release 1.2 counts exactly as release 1.1 does. ID reads the same in every
-release, so tell releases 1.1 and 1.2 from 1.0.1 by the chip's revision.
+Releases 1.2, 1.3 and 1.4 count exactly as release 1.1 does. ID reads the
+same in every release, so tell releases 1.1 and later from 1.0.1 by the
+chip's revision.

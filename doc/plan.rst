@@ -42,8 +42,10 @@ Internal interfaces
 Every core unit has ``clk`` (``core_clk``), ``rst`` (the synchronized core
 reset, active high, synchronous), ``gate_rst`` (the clock gates' copy of
 it) and ``scan_en`` (test enable of its clock gates). Settings reach the
-units as the core copies kept in ``mds_regs``. Every clock gate's enable is
-ORed with ``gate_rst``, so that gated registers see the reset.
+units as the core copies kept in ``mds_regs``. Every register clock gate's
+enable is ORed with ``gate_rst``, so that gated registers see the reset. The
+SRAM clock gates are the exception, since a macro holds no reset state
+(SRAM clock gates).
 
 Sample pipeline
 ~~~~~~~~~~~~~~~
@@ -169,9 +171,15 @@ clock tree synthesis. The ``fmt_clk`` tree is balanced between the west and
 east bus register columns. Its root buffer stands near the block's centre,
 so from release 1.2 a BUFx12f beside the ``fmt_clk`` pin drives the wire to
 it, which the port's driving cell drove before (177.4 ps of transition at
-the pin at SS in run R2). SRAM clock pins are disconnected before clock tree
-synthesis and hung on the register tree afterwards, so that no macro is
-clocked far ahead of the registers that feed it.
+the pin at SS in run R2). Each SRAM is clocked through a clock gate of its
+own (SRAM clock gates). The builder would give the macros a tree of their
+own and clock them far ahead of the registers that feed them, so the flow
+takes the SRAM gates off the tree before clock tree synthesis. Afterwards
+each gate is fed by a BUFx12f from a net of the free part of the
+``core_clk`` tree (the part ahead of every clock gate), chosen so that the
+macro's clock pin sees the edge 80 ps ahead of the mean register arrival
+at SS. Every fakeram input needs about 50 ps of hold, which the advance
+gives, while the read data still reaches its registers in the cycle.
 
 The tree builder clusters registers at most 30 um across, but a register
 that the placer puts away from the rest of its gated branch can still
@@ -199,8 +207,9 @@ Resets
 Each clock has its own active-low reset pin, ``core_rst_n``, ``ctrl_rst_n``
 and ``fmt_rst_n``. Each is taken into its domain by a two-register
 synchronizer (``mds_reset_sync``) and then used as a synchronous reset. Every
-clock gate's enable is ORed with its domain's synchronized reset, so gated
-registers see the reset too. The minimum low time of each pin is 4 cycles of
+register clock gate's enable is ORed with its domain's synchronized reset,
+so gated registers see the reset too. The seven SRAM clock gates take no
+reset term. The minimum low time of each pin is 4 cycles of
 its own clock: 2 cycles pass the synchronizer with margin for an
 asynchronous edge, 1 cycle opens the clock gates' latches, and 1 cycle
 clocks the reset into every register. The core copies of the settings load
@@ -213,7 +222,8 @@ check there, because the synchronizer resolves the arrival time.
 
 The core reset is the OR of two registers, the synchronizer's second stage
 and the register that extends it through an overlapping control reset, and
-it reaches every core register and the enable of every core clock gate. The
+it reaches every core register and the enable of every core register
+clock gate. The
 gates sit on the free part of the ``core_clk`` tree, up to 200 ps ahead of
 the registers (about 95 ps for their mean at SS), whose balanced tree
 carries the delay of the gated branches.
@@ -355,6 +365,66 @@ levels to a ``rec_data`` input. From 1.3 the hold condition
 (``rec_valid`` high and ``rec_ready`` low) is a net that synthesis keeps, so
 ``rec_ready`` passes one gate, the fanout buffers and the hold multiplexer.
 The logic is the same, so the ports behave exactly as before.
+
+Power
+-----
+
+Sign-off's power figure is the power at TT in the testbench's workload. It
+includes the specification's macro estimates (6 mW for each 256x128, 4 mW
+for each 256x64 and 3 mW for the 128x64, 35.0 mW in all) as a constant, on
+top of what the fakeram Liberty gives for the SRAMs. In release 1.3 the
+seven SRAM clock pins took 15.06 mW of the 61.9 mW at 800 MHz and 16.93 mW
+of the 65.0 mW at 900 MHz, because the Liberty charges 1.345 pJ on every
+clock transition, rising and falling, whether ``ce_in`` is high or not,
+while the workload enables a
+bitmap in at most 5.3% of its cycles, a list SRAM in 0.3% and the staging
+SRAM in 0.14% (record P1, ``runs/power-p1.rst``). Everything else that the
+design can change came to 11.9 mW at 800 MHz, of which the clock tree took
+3.1 mW, registers 3.2 mW, logic 4.6 mW and leakage 1.0 mW.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper puts an ICGx1 gate in front of the macro's clock pin.
+The gate's enable is the macro's ``ce_in`` and its test enable is
+``scan_en``, and it takes no reset term. The gate latches ``ce_in`` OR
+``scan_en`` while ``core_clk`` is low, so the macro sees a rising edge in
+exactly the cycles in which it samples ``ce_in`` high, and reads and writes
+happen on the same edges as before. A read cycle loads ``rd_out``, which
+the unit takes in the next cycle as before. A write cycle writes its word
+and, in the kit's model, loads ``rd_out`` with the word it replaces. The
+macro's own ``ce_in`` pin stays connected. In a cycle
+with ``ce_in`` low the macro does nothing, with an edge or without one. The
+only difference is ``rd_out`` after such a cycle: the kit's model sets it
+to unknown on an edge without ``ce_in``, whereas the gated macro keeps the
+last word read. No unit uses ``rd_out`` except in the cycle after its own
+read, and the bitmap read channels mask every bitmap that the request did
+not select.
+
+The enables come from the units as in 1.3: the bitmaps' clear, store and
+read selection, the list SRAMs' registered enables and the staging SRAM's
+write and read. During a core reset the registered enables are low, and a
+bitmap clear after the reset enables its bitmap for each word it writes.
+In scan shift ``scan_en`` opens every gate, so the macros are clocked as
+in 1.3. They hold no scan state, and in shift their outputs reach only the
+D inputs of registers that take their scan input instead. In capture,
+which is the functional mode with ``scan_en`` low, the macros hold what
+shift wrote into them, so their contents after scan are undefined and a
+core reset must follow scan before normal operation, as after power-up.
+``scan_en`` changes only with the clocks stopped, so both modes hold it
+constant. The equalizer holds no SRAM, and the adaptation loop keeps its
+seven ``core_clk`` edges from a sample pair to the weight update that it
+causes (Sample pipeline).
+
+The enable must meet the gate's setup at the gate's clock pin, which sees
+the edge a gate and a pin buffer ahead of the macro, so each enable path
+loses that delay against 1.3. Sign-off times the gates' clock-gating setup
+and hold in every mode and corner, and a gate whose setup is met passes no
+glitch. The flow places each gate beside its macro's clock pin, inside the
+channel fence for a bitmap, with a BUFx4 between the gate and the pin
+(Clocks). The gates stay out of the mean arrival of the register clock
+gates to which the reset registers are clocked (Resets), because they take
+no reset term.
 
 Modes
 -----
@@ -682,6 +752,8 @@ third pass, whose tiles are shifted. The check therefore takes every gcell
 line as a tile edge, and flags 38 wires on R11's detailed route. There,
 with 5 threads, the stage stopped on that pin as R11 had with the old
 check, and routed at its first attempt with the new one (runs E5 and E6).
+In build B2 of release 1.4, with 8 threads, the check flagged 40 wires and
+the stage routed at its first attempt.
 
 Extraction rewrites every wire that it reads and drops the router's patch
 shapes, so the stage keeps a copy of every wire, puts it back on each net
@@ -828,3 +900,39 @@ Build U3 passed sign-off in both grades, with +219.9 ps of setup at SS at
 800 MHz, +80.9 ps at 900 MHz and +9.0 ps of hold at FF in both, and the
 release runs R11 and R12 repeated it (``runs/grade-u1.rst``,
 ``runs/release-r11.rst``).
+
+Release 1.4
+-----------
+
+Release 1.4 lowers the workload power on the outline, pins, port budgets
+and clocks of release 1.3, in both grades. Its one RTL change is the SRAM
+clock gates (Power), which record P1 traced to 15.06 mW of the 26.9 mW
+that the design adds at 800 MHz to the macro estimates. The record put the
+other candidates at under 1.2 mW together (gates for seldom-loading free
+registers, holding the equalizer's operands outside the read gate, a
+shorter root delay chain, SLVT to LVT swaps), so only the flow takes some
+of them up.
+
+The flow changes are these. The SRAM gates leave the tree before clock
+tree synthesis and are fed afterwards (Clocks). The finishing stage swaps
+every SLVT cell whose paths all keep 60 ps of setup at SS in the 900 MHz
+grade for its LVT twin (``flow/vt_swap.tcl``), which leaves the routed
+repair's 20 ps margin alone, since the swap's rounds return any cell that
+falls under 60 ps. The routed repair's kept-wire check takes every gcell
+line as a tile edge (Routed ECO). Scan keeps the early-clocked reset
+registers off the chain ends, because a chain end is a port register and
+build B2 ended a chain on ``u_core_reset.stage2_n``, 75.8 ps ahead of the
+register mean at SS against the limit of 62.5 ps.
+
+The register tree's root delay chain waits for the gated branches: the
+gate clock pins see the edge about 66 ps after the free tree's leaves
+would, and a gated branch takes another 68 ps from the gate to its
+registers (B2, TT). Clustering the gates as tightly as the registers
+(trial C1) took one buffer off the chain and left 27 gated branches more
+than 30 ps late against 9, so it was not kept, and the chain's power
+(0.06 mW) did not justify a tree built by hand.
+
+Each grade's configuration holds the workload power at TT to two thirds of
+release 1.3's design part on top of the macro estimates, at most 52.9 mW
+at 800 MHz and 55.0 mW at 900 MHz, beside its timing goals, and the
+900 MHz grade also holds setup at SS to at least +20 ps.

@@ -521,7 +521,7 @@ def main():
         results = []
         for run in arguments.runs:
             power, saving = breakdown(arguments.build, run, units, fanout, leakage)
-            results.append(f"{run} {power:.2f} mW (SRAM gates -{saving:.2f})")
+            results.append(f"{run} {power:.2f} mW (SRAM gates would save {max(saving, 0.0):.2f})")
     except Failure as failure:
         print(f"FAIL power_breakdown {failure}")
         return 1
