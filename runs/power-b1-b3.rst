@@ -107,7 +107,7 @@ sign-off hold at FF                            +9.0 ps      +8.2 ps      +8.7 ps
 workload power at TT, 800 MHz                  61.9 mW      47.07 mW     47.07 mW
 workload power at TT, 900 MHz                  65.0 mW      48.36 mW     48.36 mW
 static IR drop on VDD, 800 MHz                 2.29%        1.73%        1.73%
-SLVT share of the standard cells               14.9%        0.5%         B3SLVT
+SLVT share of the standard cells               14.9%        0.5%         0.5%
 placed cells                                   48,844       49,278      49,393
 =============================================  ===========  ===========  ===========
 
@@ -123,10 +123,30 @@ extraction:
 
 .. code-block:: text
 
-   B3GATEPATHS
+   Slack in ps at slow, GRADE 800
+   SRAM                           gate setup    gate hold  ce_in setup   ce_in hold
+   u_bitmap.u_bitmap0.u_sram           511.0        431.2        621.0        235.0
+   u_bitmap.u_bitmap1.u_sram           461.3        473.1        585.2        275.0
+   u_bitmap.u_bitmap2.u_sram           296.6        502.5        427.5        300.6
+   u_bitmap.u_bitmap3.u_sram           429.2        488.8        547.6        283.5
+   u_merge.u_list0.u_sram              719.3        333.0        841.4        146.3
+   u_merge.u_list1.u_sram              766.0        292.4        879.1        106.9
+   u_rle.u_stage.u_sram                665.7        324.4        782.4        133.8
+   Slack in ps at slow, GRADE 900
+   SRAM                           gate setup    gate hold  ce_in setup   ce_in hold
+   u_bitmap.u_bitmap0.u_sram           372.0        431.2        482.0        235.0
+   u_bitmap.u_bitmap1.u_sram           322.3        473.1        446.2        275.0
+   u_bitmap.u_bitmap2.u_sram           157.6        502.5        288.5        300.6
+   u_bitmap.u_bitmap3.u_sram           290.2        488.8        408.6        283.5
+   u_merge.u_list0.u_sram              580.3        333.0        702.4        146.3
+   u_merge.u_list1.u_sram              627.0        292.4        740.1        106.9
+   u_rle.u_stage.u_sram                526.7        324.4        643.4        133.8
 
-In R11 the same ``ce_in`` pins had between 368.0 and 761.2 ps of setup at
-SS at 900 MHz and at least 92.5 ps of hold.
+The gate enables have between 110 and 131 ps less setup than the ``ce_in``
+pins of the same macros, which is the gate and pin buffer ahead of the
+macro's clock with the gate's own setup, and the least of them is 157.6 ps
+at 900 MHz. In R11 the same ``ce_in`` pins had between 368.0 and 761.2 ps
+of setup at SS at 900 MHz and at least 92.5 ps of hold.
 
 Not checked
 -----------
