@@ -532,3 +532,53 @@ tap cells.
      - 0
      - 101 cells added, 201 nets changed
      - ``eco-e3.rst``
+   * - V1
+     - 7c30ba8's ``flow/vt_swap.tcl`` on R11's routed database
+     - SLVT to LVT swap alone, 900 MHz constraints, the stage's own timing
+     - +85.7 before, +83.6 after (routed repair's extraction, SS)
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 7,121 of 7,261 SLVT cells swapped
+     - ``power-b1-b3.rst``
+   * - B1
+     - 7c30ba8 (SRAM clock gates, 38e7030's RTL)
+     - detailed routing, stopped; tree and repair read
+     - -203.3 at placement (ideal clocks), +44.2 after the tree's repair
+     - 0
+     - +12.0 after the tree's repair
+     - not run
+     - not run
+     - bitmap gates 20 to 30 um from their clock pins
+     - ``power-b1-b3.rst``
+   * - C1
+     - B1's placement, gates clustered like registers (not kept)
+     - clock tree synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - register tree chain 9 cells against 10; 27 gated branches over 30 ps late against 9
+     - ``power-b1-b3.rst``
+   * - B2
+     - 47007ea with the routed repair of 112db48
+     - sign-off of both grades: SIGNOFF FAIL on ``clocks`` (``u_core_reset.stage2_n`` at a chain end, 75.8 ps from the mean), ``rebuilt`` and ``record``; power 47.07 and 48.36 mW
+     - +200.0 at 800 MHz, +61.0 at 900 MHz (sign-off, SS)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0
+     - 49,278
+     - ``power-b1-b3.rst``
+   * - B3
+     - 060c3ab
+     - sign-off of both grades: SIGNOFF PASS, 29 passed each, after ``make release-views`` and ``--record``; every project check passes; routed repair routed at its first attempt
+     - +196.0 at 800 MHz, +57.0 at 900 MHz (sign-off, SS)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0
+     - 0
+     - 49,393; power 47.07 mW at 800 MHz and 48.36 mW at 900 MHz
+     - ``power-b1-b3.rst``
