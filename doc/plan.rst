@@ -322,7 +322,7 @@ adaptation loop, dilation into the merge point, counters, control and AXI)
 had positive slack at 900 MHz as it stood.
 
 ===========================================  =========  ==========  =====================================
-Class                                        Endpoints  Worst      Fix in release 1.3
+Class                                        Endpoints  Worst       Fix in release 1.3
 ===========================================  =========  ==========  =====================================
 ``rec_ready`` into the stream output         64         -87.7 ps    ``out_hold`` kept as a net of its own
 registers

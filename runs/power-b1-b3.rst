@@ -108,7 +108,7 @@ workload power at TT, 800 MHz                  61.9 mW      47.07 mW     47.07 m
 workload power at TT, 900 MHz                  65.0 mW      48.36 mW     48.36 mW
 static IR drop on VDD, 800 MHz                 2.29%        1.73%        1.73%
 SLVT share of the standard cells               14.9%        0.5%         0.5%
-placed cells                                   48,844       49,278      49,393
+placed cells                                   48,844       49,278       49,393
 =============================================  ===========  ===========  ===========
 
 The setup lost against R11 at 900 MHz is the worst path, still

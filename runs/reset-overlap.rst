@@ -80,17 +80,17 @@ every copy kept. Outside the window each outcome was the documented one.
 Inside it, the outcome depends on the offset and on the ``core_clk`` edge
 on which the core reset is released, and not on the core reset length:
 
-=================================  ======================  =====================
-Control reset offset, ``core_clk``  ``core_rst_n`` release  Core copies
+=====================================  ======================  =====================
+Control reset offset, ``core_clk``     ``core_rst_n`` release  Core copies
 cycles (``ctrl_clk`` cycles)
-=================================  ======================  =====================
--12 to -8 (-6 to -4)               either edge             reset, as documented
--7.75 to -2.5 (-3.88 to -1.25)     either edge             reset
--2.25 to -1.5 (-1.12 to -0.75)     even edge               kept
--2.25 to -1.5 (-1.12 to -0.75)     odd edge                reset
--1.25 to +1.75 (-0.62 to +0.88)    either edge             kept
-+2 to +4 (+1 to +2)                either edge             kept, as documented
-=================================  ======================  =====================
+=====================================  ======================  =====================
+-12 to -8 (-6 to -4)                   either edge             reset, as documented
+-7.75 to -2.5 (-3.88 to -1.25)         either edge             reset
+-2.25 to -1.5 (-1.12 to -0.75)         even edge               kept
+-2.25 to -1.5 (-1.12 to -0.75)         odd edge                reset
+-1.25 to +1.75 (-0.62 to +0.88)        either edge             kept
++2 to +4 (+1 to +2)                    either edge             kept, as documented
+=====================================  ======================  =====================
 
 So in this zero-delay simulation the change between the two outcomes lies
 1.1 to 1.4 ``ctrl_clk`` cycles ahead of the release, well inside the
