@@ -91,13 +91,15 @@ The routed repair's first attempt stopped with DRT-1231 on
 ``core_reset_extended/SE``, which the tile-edge check had not flagged, so
 make ran the stage again with that net unrouted, and the second attempt
 routed with 0 violations (about ten minutes more). U3, R11 and R12 did the
-same on the same pin. The cause on this pin was not traced.
+same on the same pin. The cause was traced after release 1.3
+(``eco-e3.rst``).
 
 .. code-block:: text
 
    [ERROR DRT-1231] Pin core_reset_extended/SE does not have access point
    ECO: unrouting net356 for its pin core_reset_extended/SE
    Route: 0 violations after the ECO
+
 ``scripts/grade_paths.tcl`` on the routed database with sign-off's SS
 parasitics:
 
