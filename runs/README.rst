@@ -582,3 +582,13 @@ tap cells.
      - 0
      - 49,393; power 47.07 mW at 800 MHz and 48.36 mW at 900 MHz
      - ``power-b1-b3.rst``
+   * - R13, R14
+     - 43900e4, two clean clones side by side, ``make signoff THREADS=8``, each from start to end without a stop (89 min) (release runs of 1.4)
+     - sign-off of both grades: SIGNOFF PASS, 30 passed each, ``rebuilt`` 9 of 9, power goals met (47.07 and 48.36 mW); every project check passes; routed repair routed at its first attempt; products equal to each other and to B3's, 33 of 33
+     - +196.0 at 800 MHz, +57.0 at 900 MHz (sign-off, SS)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0
+     - 0
+     - 49,393
+     - ``release-r13.rst``, ``paths-r13.txt``, ``paths-r13-900.txt``

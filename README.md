@@ -13,9 +13,9 @@ it over AXI4-Lite. The block is closed flat as `makatite_mds` on a
 seven-metal ASAP7 stack (M8 and M9 removed) at the SS corner, and one
 layout is signed off in both speed grades.
 
-![Routed block of release 1.3 by unit, release run R11](runs/floorplan.png)
+![Routed block of release 1.4 by unit, build B3 and release runs R13 and R14](runs/floorplan.png)
 
-The picture shows the routed block of release 1.3 by unit: the four bitmap
+The picture shows the routed block of release 1.4 by unit: the four bitmap
 SRAMs (B0 to B3) along the north edge with channels c0 and c1, the list
 SRAMs (L0, L1) and the staging SRAM (S) at the north-east, the sector bus
 register columns at the west and east edges with the repeater column in
@@ -23,21 +23,21 @@ c0, and the spare-cell clusters in black. `runs/routed.png` shows every
 wire of the same layout. Both are drawn by `make signoff`
 (`flow/pictures.mk`).
 
-**Release 1.3 is signed off in both speed grades, 800 MHz and 900 MHz,
-on one layout.** The release runs R11 and R12 were `make signoff` with 8
-threads on two clean clones of commit 9603271, side by side, with empty
-build folders and an empty HOME, each from start to end without a stop
-(92 minutes). Both ended with `SIGNOFF PASS makatite_mds: 30 passed` and
-`SIGNOFF PASS makatite_mds-900: 30 passed`, `rebuilt` 9 of 9 among them,
-and every project check passing, and they gave the same products, 33 of 33
-byte for byte, equal also to build U3's, from which 9603271 took its views
-(`runs/release-r11.rst`). The figures below are R11's. Commits after
-9603271 change only the README, `doc/` and `runs/`, which the build does
-not read, and the routed repair's check of kept wires (bf8d175). No full
-build has been run with that check yet, so a build of this checkout can
-differ from release 1.3 in its routed repair (Known limits). The test
-command passed from a clean clone with an empty HOME (`.ci/run` on commit
-d61415f: 4 passed, 0 failed).
+**Release 1.4 is signed off in both speed grades, 800 MHz and 900 MHz,
+on one layout, with its workload power goals in force.** The release runs
+R13 and R14 were `make signoff` with 8 threads on two clean clones of
+commit 43900e4, side by side, with empty build folders and an empty HOME,
+each from start to end without a stop (89 minutes). Both ended with
+`SIGNOFF PASS makatite_mds: 30 passed` and `SIGNOFF PASS
+makatite_mds-900: 30 passed`, `rebuilt` 9 of 9 among them, and every
+project check passing, and they gave the same products, 33 of 33 byte for
+byte, equal also to build B3's, from which 43900e4 took its views
+(`runs/release-r13.rst`). The workload power at TT is 47.07 mW at 800 MHz
+and 48.36 mW at 900 MHz (goals at most 52.9 and 55.0 mW), down from 61.9
+and 65.0 mW in release 1.3. The figures below are R13's. Commits after
+43900e4 change only the README, `doc/` and `runs/`, which the build does
+not read. The test command passed from a clean clone with an empty HOME
+(CICOMMIT).
 
 ## Releases
 
@@ -48,6 +48,7 @@ d61415f: 4 passed, 0 failed).
 | 1.1 | saturating TRACK_DROPS, RUN_DROPS and RECORD_DROPS, as a metal-only ECO on the routed 1.0.1 database | 2c5f68a | R4 and R5 |
 | 1.2 | a base release with the 1.1 function in the RTL, hold and setup margin for chip timing, and a spare mix learned from the 1.1 ECO | cca7584, whose flow is that of f74c41c (`make signoff`) | R9 and R10 on cca7584: SIGNOFF PASS (R6 and R7 on 894fbda had failed clock slew at TT) |
 | 1.3 | a 900 MHz grade beside the 800 MHz grade on the same outline and pins, signed off on one layout | 9603271, whose flow is that of 24ab89a (`make signoff`) | R11 and R12 on 9603271 |
+| 1.4 | lower workload power in both grades, with a clock gate in front of each SRAM, on the same outline, pins and clocks | 43900e4, whose flow is that of 060c3ab (`make signoff`) | R13 and R14 on 43900e4 |
 
 To rebuild release 1.0.1 or 1.1, check out commit 2c5f68a in a clone of
 its own, with an empty `build/`, and run `make signoff THREADS=8`. It
@@ -55,8 +56,115 @@ builds and signs off 1.0.1 and then the 1.1 ECO on its database, and R4
 and R5 show that it gives the same products each time. The views of 1.0.1
 are in `views/` and those of 1.1 in `views/1.1/` at that commit. To
 rebuild release 1.2, do the same with commit cca7584, whose `make signoff
-THREADS=8` builds and signs off 1.2 alone (runs R9 and R10). This checkout
-builds release 1.3.
+THREADS=8` builds and signs off 1.2 alone (runs R9 and R10), and to rebuild
+release 1.3, with commit 9603271 (runs R11 and R12), which signs off both of
+its grades. This checkout builds release 1.4.
+
+## Release 1.4
+
+Release 1.4 lowers the block's workload power in both grades, on the
+outline, pins, port budgets, clocks, SRAMs, scan and resets of release 1.3.
+At its ports it behaves exactly as release 1.3 does, in clock cycles. Its
+one RTL change is a clock gate in front of each SRAM's clock, open only in
+the cycles in which the macro's `ce_in` is high, and throughout scan shift
+(plan, SRAM clock gates).
+
+Record P1 (`runs/power-p1.rst`) broke release 1.3's power down from R11's
+sign-off. Of the 26.9 mW that the design adds at 800 MHz to the
+specification's 35.0 mW of macro estimates, 15.06 mW went to the seven
+SRAM clock pins, because the kit's fakeram Liberty charges 1.345 pJ on
+every clock transition whether `ce_in` is high or not, and the workload
+enables each macro in at most 5.3% of its cycles. The other candidates
+(gates for seldom-loading free registers, holding the equalizer's operands
+outside the read gate, a shorter root delay chain, SLVT to LVT swaps) came
+to under 1.2 mW together. The changes follow from it:
+
+- A clock gate in front of each SRAM's clock, with its enable timed at
+  900 MHz. The flow places each beside its macro's clock pin, inside the
+  bitmap channels' fences, and feeds it from the free clock tree
+  (`runs/power-b1-b3.rst`).
+- The finishing stage swaps each SLVT cell whose paths all keep 60 ps of
+  setup at SS in the 900 MHz grade for its LVT twin, which takes SLVT from
+  14.9% to 0.5% of the cells and leaves the routed repair's 20 ps margin
+  alone.
+- The routed repair's kept-wire check takes every gcell line as a router
+  tile edge. Every build of 1.3 stopped once on `core_reset_extended/SE`
+  and needed a second attempt; builds B2 and B3 and the release runs R13 and
+  R14 routed at the first
+  (`runs/eco-e3.rst`).
+- Scan keeps the early-clocked core reset registers off the ends of every
+  chain, where build B2 had made `u_core_reset.stage2_n` a port register
+  75.8 ps ahead of the mean.
+- Each grade's sign-off configuration holds the workload power to at most
+  52.9 mW at 800 MHz and 55.0 mW at 900 MHz, and the 900 MHz grade holds
+  setup at SS to at least +20 ps.
+
+Workload power at TT by sign-off's groups, before (R11) and after (B3,
+whose products and figures R13 and R14 repeat):
+
+| Group (mW) | 1.3, 800 MHz | 1.4, 800 MHz | 1.3, 900 MHz | 1.4, 900 MHz |
+|---|---|---|---|---|
+| Total (`power_mw`) | 61.92 | 47.07 | 65.04 | 48.36 |
+| Macro, of which the specification's estimates | 50.97, 35.00 | 36.33, 35.00 | 52.84, 35.00 | 36.39, 35.00 |
+| Clock | 3.14 | 3.11 | 3.49 | 3.45 |
+| Sequential | 3.23 | 3.23 | 3.60 | 3.60 |
+| Combinational | 4.58 | 4.40 | 5.11 | 4.92 |
+| Internal | 21.62 | 6.89 | 24.25 | 7.70 |
+| Switching | 4.29 | 4.23 | 4.78 | 4.71 |
+| Leakage | 1.01 | 0.94 | 1.01 | 0.94 |
+
+The same power by unit, without the macro estimates
+(`scripts/power_breakdown.py`; the clock tree and the other flow-added
+cells are counted apart from the units):
+
+| Unit or group (mW) | 1.3, 800 MHz | 1.4, 800 MHz | 1.3, 900 MHz | 1.4, 900 MHz |
+|---|---|---|---|---|
+| SRAM macros (Liberty) | 15.97 | 1.33 | 17.84 | 1.39 |
+| of which the clock pins | 15.06 | 0.43 | 16.93 | 0.49 |
+| `u_equalizer` | 5.75 | 5.62 | 6.47 | 6.32 |
+| clock tree (buffers, delay chain, gates, dummies, SRAM feeds) | 3.14 | 3.11 | 3.49 | 3.45 |
+| `u_tracker` | 0.60 | 0.58 | 0.68 | 0.66 |
+| `u_bus` and its repeaters | 0.53 | 0.53 | 0.54 | 0.54 |
+| `u_merge` | 0.30 | 0.28 | 0.34 | 0.32 |
+| `u_rle`, `u_classifier`, `u_bitmap`, `u_dilate`, `u_regs` | 0.47 | 0.45 | 0.53 | 0.51 |
+| hold, port and repair buffers, top level | 0.16 | 0.17 | 0.17 | 0.18 |
+
+Of the 14.85 mW saved at 800 MHz, 14.63 mW comes from the SRAM clock pins,
+and of the 16.68 mW saved at 900 MHz, 16.44 mW. That part rests on the
+fakeram Liberty's energy for each clock edge: a real macro's model may
+charge a disabled edge much less, and the gates then save much less in
+the chip's analysis. The rest is spread over the logic (0.18 mW less
+combinational power at 800 MHz), the SRAM pin buffers, which now switch
+only when their gates open, and the Vt swap (0.07 mW of leakage). The register tree's root delay chain, which waits for the gated
+branches, is 10 cells in B3 against 8 in R11, and the clock tree has 1,508
+cells (3.11 mW) against 1,496 (3.14 mW). The one attempt to shorten the
+chain at its cause did not hold the gated branches together and was not
+kept (plan, Release 1.4).
+
+The design review of the change (G-1 to G-14 in `doc/design_review.rst`)
+found no fault in the gates' function. Its findings moved the bitmap
+gates into their channel fences, added a test that every unit uses SRAM
+read data only in the cycle after its read (`make sram-scramble`), and
+clarified the plan and the interface specification, including a reset
+after scan. New checks in `make ci` cover the change: 24 mutants that
+close an SRAM gate too often are all killed, by the testbench or a new
+full-length bitmap testbench, and 9 that only open one more often survive,
+as they must, since they cannot change function (`runs/gate-mutants.rst`).
+A sweep of the reset overlap window of finding S-6 is in `make ci` too
+(`runs/reset-overlap.rst`).
+
+| Figure | 1.3 (R11), 800 MHz | 1.4 (R13), 800 MHz | 1.3 (R11), 900 MHz | 1.4 (R13), 900 MHz |
+|---|---|---|---|---|
+| Workload power at TT (estimate) | 61.9 mW | 47.07 mW (goal at most 52.9) | 65.0 mW | 48.36 mW (goal at most 55.0) |
+| Setup at SS, func | +219.9 ps | +196.0 ps | +80.9 ps | +57.0 ps (goal at least +20) |
+| Setup at TT / FF, func | +376.8 / +463.6 ps | +370.5 / +462.5 ps | +237.8 / +324.6 ps | +231.5 / +323.5 ps |
+| Hold at FF / TT / SS, both modes | +9.0 / +14.7 / +13.5 ps | +8.7 / +13.3 / +10.9 ps | the same | the same |
+| Clock slew at register pins, TT | 38.56 ps | 34.53 ps | the same | the same |
+| Clock skew, insertion delay | 122.9 ps, 372.6 ps | 138.8 ps, 398.4 ps | the same | the same |
+| Widest `core_clk` port register offset, SS | 37.7 ps (limit 62.5) | 33.6 ps (limit 62.5) | 37.7 ps (limit 55.6) | 33.6 ps (limit 55.6) |
+| Static IR drop, VDD / VSS (estimate) | 2.29% / 1.87% | 1.73% / 1.50% | 2.38% / 1.93% | 1.74% / 1.53% |
+| SLVT share of the cells | 14.9% | 0.5% | the same | the same |
+| Placed cells | 48,844 | 49,393 | the same | the same |
 
 ## Release 1.3
 
@@ -198,7 +306,7 @@ The 1.2 columns are the failed release run R6 and the signed-off R9.
 ## Targets and results
 
 Run names refer to `runs/README.rst`. The figures are those of release run
-R11 (a clean clone of commit 9603271), and R12 gave the same. Where a row
+R13 (a clean clone of commit 43900e4), and R14 gave the same. Where a row
 gives one figure, it holds in both grades, since both are signed off on one
 layout. Figures of paths into or out of the SRAMs, and the power and IR
 drop, are estimates, since the SRAMs have a typical-only Liberty view,
@@ -206,33 +314,34 @@ which the SDC derates by 10%.
 
 | Target | Specification | 800 MHz grade | 900 MHz grade | Source |
 |---|---|---|---|---|
-| Core clock | 800 or 900 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +219.9 ps at SS (func), +1,182.6 ps (shift) | setup +80.9 ps at SS (func), +1,043.6 ps (shift) | R11, sign-off `slack` |
-| Control and formatter clocks | 400 or 450 MHz, and 600 MHz | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | R11, sign-off `slack` |
-| Clock periods | 1.25 or 1.111 ns on `core_clk` | 1.25 ns | 1.111 ns (goal at most 1.111), `ctrl_clk` 2.222 ns | R11, sign-off `goals` |
-| Hold | met at SS, TT and FF in both modes; +6 ps goal | +9.0 ps at FF, +14.7 ps at TT, +13.5 ps at SS | the same | R11, sign-off `slack`, `goals` |
-| Setup goal of the 800 MHz grade | no worse than +36.5 ps (release 1.0.1) | +219.9 ps | | R11, sign-off `goals` |
-| Port budgets | the specification's absolute times in both grades | `rc_*` 560 ps, `rec_*` 500 ps, `s_axi_*` 1.25 ns, `fmt_*` 670 ps | the same | R11, sign-off `sdc` |
-| Throughput | 2.0 samples a cycle | 2.0 | 2.0 (workload at 1.111 ns) | R11, sign-off `bench`, `power` |
-| Size | about 48,000 placed cells, TAPS 8 to 16 | 48,844 placed at TAPS = 9, 436 of them spare gates and their tie cells (39,601 at synthesis) | the same | R11, sign-off `placement`, `size` |
-| Outline and pins | 3:2 at 48% starting utilization, fixed at RTL freeze; pins as in 1.0.1 | die 211.680 x 142.560 um (30,177.1 um2), core 203.040 x 133.920 um; 52.3% routed; 268 pins equal to the 1.0.1 list and the 578 bus pins placed by rule | the same | R11, sign-off `goals`, `scripts/utilization.tcl`; `scripts/check_placed.tcl` in `make ci` |
+| Core clock | 800 or 900 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +196.0 ps at SS (func), +1,185.4 ps (shift) | setup +57.0 ps at SS (func, goal at least +20), +1,046.4 ps (shift) | R13, sign-off `slack`, `goals` |
+| Control and formatter clocks | 400 or 450 MHz, and 600 MHz | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | R13, sign-off `slack` |
+| Clock periods | 1.25 or 1.111 ns on `core_clk` | 1.25 ns | 1.111 ns (goal at most 1.111), `ctrl_clk` 2.222 ns | R13, sign-off `goals` |
+| Hold | met at SS, TT and FF in both modes; +6 ps goal | +8.7 ps at FF, +13.3 ps at TT, +10.9 ps at SS | the same | R13, sign-off `slack`, `goals` |
+| Setup goal of the 800 MHz grade | no worse than +36.5 ps (release 1.0.1) | +196.0 ps | | R13, sign-off `goals` |
+| Port budgets | the specification's absolute times in both grades | `rc_*` 560 ps, `rec_*` 500 ps, `s_axi_*` 1.25 ns, `fmt_*` 670 ps | the same | R13, sign-off `sdc` |
+| Throughput | 2.0 samples a cycle | 2.0 | 2.0 (workload at 1.111 ns) | R13, sign-off `bench`, `power` |
+| Size | about 48,000 placed cells, TAPS 8 to 16 | 49,393 placed at TAPS = 9, 436 of them spare gates and their tie cells (39,654 at synthesis) | the same | R13, sign-off `placement`, `size` |
+| Outline and pins | 3:2 at 48% starting utilization, fixed at RTL freeze; pins as in 1.0.1 | die 211.680 x 142.560 um (30,177.1 um2), core 203.040 x 133.920 um; 52.5% routed; 268 pins equal to the 1.0.1 list and the 578 bus pins placed by rule | the same | R13, sign-off `goals`, `scripts/utilization.tcl`; `scripts/check_placed.tcl` in `make ci` |
 | Sector bus | two register stages, 320 ps slew limit | one repeater a wire; far-end slew 152.2 ps worst, 84.7 ps median at SS, none over 256 ps | the same | U3, `scripts/bus_wire_report.tcl` |
-| Slew, capacitance, fanout | Liberty limits | worst slew 0.287 ns of 0.32, no pin over its capacitance limit | the same | R11, sign-off `electrical` |
-| Clock slew | 60 ps at the register pins at TT | 38.56 ps, at `mark_flush/CLK` | the same | R11, sign-off `clocks` |
-| Port registers | within 5% of the period of the mean clock arrival | 37.7 ps on `core_clk` (limit 62.5), 67.7 ps on `fmt_clk` (limit 83.3) | 37.7 ps on `core_clk` (limit 55.6) | R11, sign-off `clocks` |
-| Static IR drop | at most 3% a rail, fed at the ring only | estimate: 2.29% on VDD (16.0 mV), 1.87% on VSS | estimate: 2.38% on VDD (16.6 mV), 1.93% on VSS | R11, sign-off `ir` |
-| Power | estimate for the record | estimate: 61.9 mW in the workload at TT, 51.0 mW of it in the SRAMs | estimate: 65.0 mW, 52.8 mW of it in the SRAMs | R11, sign-off `power` |
-| Vt mix | SLVT at most 32% | 14.9% SLVT | the same | R11, `scripts/vt_mix.tcl` |
-| Grid track share | at most 35% of M6 and of M7 | 28.9% | the same | R11, `scripts/grid_share.tcl` |
-| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations; 0 DRC markers in the judged rules; LVS passes, with metal and vias traced to the cell pins, since the kit has no LVS deck | the same | R11, sign-off `routing`, `drc`, `lvs` |
-| GDS | no shape above M7 | M7 the highest layer | the same | R11, `scripts/gds_layers.py` |
-| Scan | full scan, chains within a domain, at most 800 flops | 16 chains, 6,834 flops, at most 580 a chain, every chain shifts | the same | R11, `scripts/scan_shift_sim.py` |
-| Reset behaviour | no control output unknown after reset | 11 of 11 outputs known | the same | R11, `scripts/reset_x_sim.py` |
-| Function | bench, coverage 90%, mutants | 12 runs pass; 97.8% of lines, 97.9% of branches; mutants 100% and 95% | the same | R11, sign-off |
+| Slew, capacitance, fanout | Liberty limits | no pin over its slew, capacitance or fanout limit | the same | R13, sign-off `electrical` |
+| Clock slew | 60 ps at the register pins at TT | 34.53 ps, at `rec_data_reg[7]/CLK` | the same | R13, sign-off `clocks` |
+| Port registers | within 5% of the period of the mean clock arrival | 33.6 ps on `core_clk` (limit 62.5), 71.6 ps on `fmt_clk` (limit 83.3) | 33.6 ps on `core_clk` (limit 55.6) | R13, sign-off `clocks` |
+| Static IR drop | at most 3% a rail, fed at the ring only | estimate: 1.73% on VDD (12.1 mV), 1.50% on VSS | estimate: 1.74% on VDD (12.2 mV), 1.53% on VSS | R13, sign-off `ir` |
+| Power | at most 52.9 mW (800 MHz) and 55.0 mW (900 MHz) in the workload at TT | estimate: 47.07 mW, 36.33 mW of it in the SRAMs (35.0 mW of estimates) | estimate: 48.36 mW, 36.39 mW of it in the SRAMs | R13, sign-off `power`, `goals` |
+| Vt mix | SLVT at most 32% | 0.5% SLVT | the same | R13, `scripts/vt_mix.tcl` |
+| Grid track share | at most 35% of M6 and of M7 | 28.9% | the same | R13, `scripts/grid_share.tcl` |
+| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations; 0 DRC markers in the judged rules; LVS passes, with metal and vias traced to the cell pins, since the kit has no LVS deck | the same | R13, sign-off `routing`, `drc`, `lvs` |
+| GDS | no shape above M7 | M7 the highest layer | the same | R13, `scripts/gds_layers.py` |
+| Scan | full scan, chains within a domain, at most 800 flops | 16 chains, 6,834 flops, at most 580 a chain, every chain shifts | the same | R13, `scripts/scan_shift_sim.py` |
+| Reset behaviour | no control output unknown after reset | 11 of 11 outputs known | the same | R13, `scripts/reset_x_sim.py` |
+| Function | bench, coverage 90%, mutants | 12 runs pass; 97.8% of lines, 97.9% of branches; mutants 100% and 95% | the same | R13, sign-off |
 | Saturating drop counters | stop at 0xFFFFFFFF, as in 1.1 | 56 of 56 checks of the saturation testbench | the same | `make saturate` in `make ci` |
-| Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | the same | R11, sign-off |
-| Hand-off views | committed views equal the rebuilt ones | 9 of 9; Liberty within 11.2 ps (3 ps or 5%) of flat timing | the same views, with its own SDC | R11, sign-off `rebuilt`, `scripts/check_views.py` |
-| Repeatable build | a clean build reproduces the committed views | R11 and R12 equal in every database, DEF, GDS, picture and view, and equal to U3's | the same | R11, R12, `scripts/build_checksums.sh` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | R11, R12 |
+| SRAM clock gates | a gate closed too often must fail a test | 24 closing mutants killed, 9 opening ones survive; both testbenches pass with read data spoiled after its cycle | the same | `make gate-mutants`, `make sram-scramble` in `make ci` |
+| Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | the same | R13, sign-off |
+| Hand-off views | committed views equal the rebuilt ones | 9 of 9; Liberty within 10.8 ps (3 ps or 5%) of flat timing | the same views, with its own SDC | R13, sign-off `rebuilt`, `scripts/check_views.py` |
+| Repeatable build | a clean build reproduces the committed views | R13 and R14 equal in every database, DEF, GDS, picture and view, and equal to B3's | the same | R13, R14, `scripts/build_checksums.sh` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | R13, R14 |
 
 The locked `cells` setting of 96,000 is the planned size of the sign-off
 size check, which allows up to 1.5 times that many synthesized cells; the
@@ -241,23 +350,24 @@ specification's size is about 48,000 placed cells.
 ## Closed and open
 
 Closed: the specification, reference model, RTL and testbenches; the
-bench, coverage and mutant checks and the saturation testbench, which CI
-runs; synthesis, the fixed floorplan with the pins of 1.0.1 and one
+bench, coverage and mutant checks, the saturation testbench, the reset
+overlap sweep, the SRAM clock gate mutants and the read-data spoiling run,
+which CI runs; synthesis, the fixed floorplan with the pins of 1.0.1 and one
 repeater on each sector-bus wire, power grid, scan, placement with spare
 cells, clock trees with a buffer for outlying registers, routing, the
 routed repair, fill, GDS, the pictures and the hand-off views, all built by
 `make signoff`, which repeats exactly from a clean checkout; every sign-off
-check in both modes at SS, TT and FF in both speed grades, with the hold
-and setup goals of the 800 MHz grade and the period goals of the 900 MHz
+check in both modes at SS, TT and FF in both speed grades, with each
+grade's power, hold and setup goals and the period goals of the 900 MHz
 grade;
 the project's own checks (scan shift through all 16 chains, four-state
 reset run, Vt mix, grid share, utilization, IR feed points on the ring, no
 GDS shape above M7, the views).
 
-Open: nothing of release 1.3's sign-off, in either grade. Antenna checks are not
-applicable, since the kit has no antenna rules. One control mutant
-survives, and none of sign-off's mutants falls in the saturation logic
-(see "Known limits").
+Open: nothing of release 1.4's sign-off, in either grade. Antenna checks
+are not applicable, since the kit has no antenna rules. One control mutant
+survives, none of sign-off's mutants falls in the saturation logic, and the
+register tree's root delay chain did not shrink (see "Known limits").
 
 ## Known limits
 
@@ -265,7 +375,7 @@ survives, and none of sign-off's mutants falls in the saturation logic
   empty layout. SRAM-path timing, the power and the IR drop are estimates,
   and the GDS must be merged with the SRAMs' own layouts.
 - The Liberty models carry no OCV, and each output has one clock-to-output
-  table. The largest difference from flat timing is 11.2 ps in run R11
+  table. The largest difference from flat timing is 10.8 ps in run R13
   (within the check's 3 ps or 5%), where release 1.2 stood at 24.7 ps.
 - One control mutant survives the sign-off testbench (95% of control
   mutants are caught, against the 70% bar): `request_enable` in
@@ -287,15 +397,27 @@ survives, and none of sign-off's mutants falls in the saturation logic
   attempt on `core_reset_extended/SE` (DRT-1231), and the retry routed it.
   That wire ends on a gcell line that only the router's later passes take
   as a tile edge, and the check, which took the first pass's edges alone,
-  passed it. After release 1.3 the check takes every gcell line. On R11's
+  passed it. From release 1.4 the check takes every gcell line. On R11's
   detailed route with 5 threads, the stage stopped on that pin with the
   old check and routed at its first attempt with the new one (runs E5 and
-  E6, `runs/eco-e3.rst`). It was not run with 8 threads, and the router
-  can still make such a wire by itself, so the retry stays.
+  E6, `runs/eco-e3.rst`), and builds B2 and B3 and the release runs R13
+  and R14 of release 1.4 routed at
+  the first attempt with 8 threads. The router can still make such a wire
+  by itself, so the retry stays.
+- The power saved from release 1.3 comes mostly from the SRAMs' clock
+  pins, and that part rests on the kit's fakeram Liberty, which charges
+  1.345 pJ on every clock transition whether `ce_in` is high or not. A
+  real macro's model may charge a disabled edge much less, and then the
+  gates save much less than these figures show.
+- The register tree's root delay chain, which waits for the gated
+  branches, grew from 8 cells in R11 to 10 in release 1.4 (0.06 mW). The
+  one attempt at its cause, clustering the clock gates as tightly as the
+  registers (trial C1), took one cell off and unbalanced 27 gated branches
+  by over 30 ps, so it was not kept (plan, Release 1.4).
 - The outlier rule gives a register a buffer only beyond 60 um from its
-  clock driver. The farthest register left stands 57.7 um away
-  (`u_classifier.segment_open`, run R11), and the worst clock pin slew at
-  TT is 38.56 ps.
+  clock driver. After the clock tree step of release 1.4 the farthest
+  register stands 51.9 um away (`fmt_out_valid`, build B3), and the worst
+  clock pin slew at TT is 34.53 ps (run R13).
 - The second stage of the core reset synchronizer is clocked with the clock
   gates, about 90 ps ahead of its first stage at SS. In the 900 MHz grade
   the path between the two stages has +830.4 ps of setup slack (build U1),
@@ -321,19 +443,19 @@ survives, and none of sign-off's mutants falls in the saturation logic
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the block, one module per file, with SRAM, clock gate and reset synchronizer wrappers |
+| `rtl/` | the block, one module per file, with SRAM (each with its clock gate), clock gate and reset synchronizer wrappers |
 | `sim/` | simulation models of the kit's SRAMs and clock gate |
 | `model/` | the untimed, bit-exact reference model |
-| `tb/` | the self-checking top-level testbench (twelve runs, locked), the saturation testbench and the reset overlap sweep |
+| `tb/` | the self-checking top-level testbench (twelve runs, locked), the saturation testbench, the reset overlap sweep and the full-length bitmap testbench |
 | `constraints/` | the SDC for the func and shift modes of both speed grades |
 | `flow/` | the technology set-up script, synthesis and the OpenROAD stages, driven by make |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configuration of release 1.3, its two grades and the locked limits |
-| `views/` | the committed hand-off views of release 1.3, with an SDC for each grade (generated, see `flow/views.mk`) |
+| `signoff/` | the sign-off configuration of release 1.4, its two grades with their power goals, and the locked limits |
+| `views/` | the committed hand-off views of release 1.4, with an SDC for each grade (generated, see `flow/views.mk`) |
 | `eco/` | the metal-only ECO steps, for a later change on a routed database |
 | `doc/` | interface specification, plan, design review, integration notes |
 | `runs/` | the run table, a record of each run that decided something, worst paths |
-| `tests/` | inputs of the project's own checks and how each was seen to fail, and the SRAM models of the read data scramble |
+| `tests/` | inputs of the project's own checks and how each was seen to fail, the SRAM clock gate mutants, and the SRAM models that spoil read data |
 
 ## Tools
 
@@ -377,8 +499,6 @@ hand-off views in `build/views/`, then runs the sign-off command for each
 speed grade, in both modes, and the project's own checks. To compare two builds, run
 `scripts/build_checksums.sh` on each build folder and diff the lists. The
 ECO targets (`make eco-signoff` and the steps before it) are described in
-`tests/README.rst`. Release run R11 took 92 minutes at 8 threads beside
-R12 from an empty build folder to the last verdict: 32 minutes to the
-detailed route (20 of them in detailed routing), 25 in the routed repair
-(two attempts), 4 to the views and pictures, and 31 of the two sign-offs
-and the project's checks.
+`tests/README.rst`. Release run R13 took 89 minutes at 8 threads beside
+R14 from an empty build folder to the last verdict, 24 of them in detailed
+routing and 16 in the routed repair (one attempt).
