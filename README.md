@@ -37,7 +37,7 @@ and 48.36 mW at 900 MHz (goals at most 52.9 and 55.0 mW), down from 61.9
 and 65.0 mW in release 1.3. The figures below are R13's. Commits after
 43900e4 change only the README, `doc/` and `runs/`, which the build does
 not read. The test command passed from a clean clone with an empty HOME
-(CICOMMIT).
+(`.ci/run` on commit 8087258: 7 passed, 0 failed).
 
 ## Releases
 
@@ -89,9 +89,8 @@ to under 1.2 mW together. The changes follow from it:
   alone.
 - The routed repair's kept-wire check takes every gcell line as a router
   tile edge. Every build of 1.3 stopped once on `core_reset_extended/SE`
-  and needed a second attempt; builds B2 and B3 and the release runs R13 and
-  R14 routed at the first
-  (`runs/eco-e3.rst`).
+  and needed a second attempt. Builds B2 and B3 and the release runs R13
+  and R14 routed at the first (`runs/eco-e3.rst`).
 - Scan keeps the early-clocked core reset registers off the ends of every
   chain, where build B2 had made `u_core_reset.stage2_n` a port register
   75.8 ps ahead of the mean.
@@ -323,7 +322,7 @@ which the SDC derates by 10%.
 | Throughput | 2.0 samples a cycle | 2.0 | 2.0 (workload at 1.111 ns) | R13, sign-off `bench`, `power` |
 | Size | about 48,000 placed cells, TAPS 8 to 16 | 49,393 placed at TAPS = 9, 436 of them spare gates and their tie cells (39,654 at synthesis) | the same | R13, sign-off `placement`, `size` |
 | Outline and pins | 3:2 at 48% starting utilization, fixed at RTL freeze; pins as in 1.0.1 | die 211.680 x 142.560 um (30,177.1 um2), core 203.040 x 133.920 um; 52.5% routed; 268 pins equal to the 1.0.1 list and the 578 bus pins placed by rule | the same | R13, sign-off `goals`, `scripts/utilization.tcl`; `scripts/check_placed.tcl` in `make ci` |
-| Sector bus | two register stages, 320 ps slew limit | one repeater a wire; far-end slew 152.2 ps worst, 84.7 ps median at SS, none over 256 ps | the same | U3, `scripts/bus_wire_report.tcl` |
+| Sector bus | two register stages, 320 ps slew limit | one repeater a wire; far-end slew 154.9 ps worst, 85.2 ps median at SS, none over 256 ps | the same | R13, `scripts/bus_wire_report.tcl` |
 | Slew, capacitance, fanout | Liberty limits | no pin over its slew, capacitance or fanout limit | the same | R13, sign-off `electrical` |
 | Clock slew | 60 ps at the register pins at TT | 34.53 ps, at `rec_data_reg[7]/CLK` | the same | R13, sign-off `clocks` |
 | Port registers | within 5% of the period of the mean clock arrival | 33.6 ps on `core_clk` (limit 62.5), 71.6 ps on `fmt_clk` (limit 83.3) | 33.6 ps on `core_clk` (limit 55.6) | R13, sign-off `clocks` |
