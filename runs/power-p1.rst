@@ -27,6 +27,9 @@ On R11 it ended with::
 
    PASS power_breakdown makatite_mds 61.92 mW (SRAM gates -14.63), makatite_mds-900 65.04 mW (SRAM gates -16.44)
 
+The script as it now stands writes the same saving as ``SRAM gates would
+save 14.63`` and counts the idle edges of gated macros too (0.00 on R13).
+
 Sign-off groups
 ---------------
 

@@ -219,11 +219,11 @@ def run_fanout(build, first_run, work):
                        SDC=need_file(os.path.join(power, "mode.sdc")),
                        LIBERTY=match.group(1).replace('"', ""),
                        OUTPUT=output)
-    helper = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_gate_fanout.tcl")
+    fanout_script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_gate_fanout.tcl")
     os.makedirs(work, exist_ok=True)
     progress(f"tracing the clock trees of {environment['DATABASE']} (log {output}.log)")
     with open(output + ".log", "w") as log:
-        result = subprocess.run(["openroad", "-no_init", "-exit", helper], env=environment,
+        result = subprocess.run(["openroad", "-no_init", "-exit", fanout_script], env=environment,
                                 stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not os.path.isfile(output):
         fail(f"clock_gate_fanout.tcl failed, see {output}.log")
@@ -502,8 +502,8 @@ def main():
     parser = argparse.ArgumentParser(description="Power breakdown of a sign-off run")
     parser.add_argument("build", help="build folder holding signoff/ and pnr/")
     parser.add_argument("runs", nargs="+", help="sign-off run names, e.g. makatite_mds makatite_mds-900")
-    parser.add_argument("--fanout", help="clock gate fanout file of an earlier run of the helper")
-    parser.add_argument("--work", default="build/power_breakdown", help="folder for the helper's output")
+    parser.add_argument("--fanout", help="clock gate fanout file of an earlier run of clock_gate_fanout.tcl")
+    parser.add_argument("--work", default="build/power_breakdown", help="folder for the output of clock_gate_fanout.tcl")
     arguments = parser.parse_args()
 
     try:
