@@ -35,7 +35,7 @@ byte, equal also to build B3's, from which 43900e4 took its views
 (`runs/release-r13.rst`). The workload power at TT is 47.07 mW at 800 MHz
 and 48.36 mW at 900 MHz (goals at most 52.9 and 55.0 mW), down from 61.9
 and 65.0 mW in release 1.3. The figures below are R13's. Commits after
-43900e4 change only the README, `doc/`, `runs/` and the summary line of
+43900e4 change only the README, `doc/`, `runs/` and
 `scripts/power_breakdown.py`, none of which the build reads. The test command passed from a clean clone with an empty HOME
 (`.ci/run` on commit 8087258: 7 passed, 0 failed).
 
