@@ -97,6 +97,7 @@ module makatite_mds #(
     logic [14:0]  equalizer_segment;
     logic [319:0] weights;
     logic         adapt_hold;
+    logic         equalizer_markers;
 
     // Tracker to classifier
     logic         tracker_valid;
@@ -107,6 +108,7 @@ module makatite_mds #(
     logic [19:0]  tracker_cylinder;
     logic [3:0]   tracker_head;
     logic [14:0]  tracker_segment;
+    logic         tracker_markers;
 
     // Classifier to bitmap
     logic         seg_valid;
@@ -117,6 +119,7 @@ module makatite_mds #(
     logic         seg_track_end;
     logic         seg_band_end;
     logic         mark_flush;
+    logic         classifier_markers;
     logic         track_open;
     logic [31:0]  sample_count;
     logic [31:0]  segment_count;
@@ -237,6 +240,7 @@ module makatite_mds #(
         .out_valid    (equalizer_valid),
         .out_stop     (equalizer_stop),
         .out_flush    (equalizer_flush),
+        .marker_busy  (equalizer_markers),
         .out_z0       (equalizer_z0),
         .out_z1       (equalizer_z1),
         .out_cylinder (equalizer_cylinder),
@@ -264,6 +268,7 @@ module makatite_mds #(
         .out_valid     (tracker_valid),
         .out_stop      (tracker_stop),
         .out_flush     (tracker_flush),
+        .marker_busy   (tracker_markers),
         .out_baseline  (tracker_baseline),
         .out_envelope  (tracker_envelope),
         .out_cylinder  (tracker_cylinder),
@@ -297,6 +302,7 @@ module makatite_mds #(
         .seg_track_end    (seg_track_end),
         .seg_band_end     (seg_band_end),
         .mark_flush       (mark_flush),
+        .marker_busy      (classifier_markers),
         .track_open       (track_open),
         .sample_count     (sample_count),
         .segment_count    (segment_count),
@@ -420,8 +426,8 @@ module makatite_mds #(
         .list_length       (list_length)
     );
 
-    // Combine the back-end busy states for STATUS
-    assign backend_busy = bitmap_busy | dilate_busy | streaming;
+    // Combine the back-end busy states and the stop and flush markers for STATUS
+    assign backend_busy = bitmap_busy | dilate_busy | streaming | equalizer_markers | tracker_markers | classifier_markers;
 
     // Control
     mds_regs #(

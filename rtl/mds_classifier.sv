@@ -25,6 +25,7 @@ module mds_classifier (
     output logic        seg_track_end,
     output logic        seg_band_end,
     output logic        mark_flush,
+    output logic        marker_busy,
     output logic        track_open,
     output logic [31:0] sample_count,
     output logic [31:0] segment_count,
@@ -246,6 +247,9 @@ module mds_classifier (
             spare_flush <= flush_marker && spare_loads;
         end
     end
+
+    // Show a stop or flush until the bitmap has taken its band end or flush mark
+    assign marker_busy = flush_marker | stop_closes | spare_valid | mark_flush | (seg_valid & seg_band_end);
 
     // Gate the event fields on a pending event
     mds_clock_gate u_event_gate (

@@ -24,6 +24,7 @@ module mds_equalizer #(
     output logic         out_valid,
     output logic         out_stop,
     output logic         out_flush,
+    output logic         marker_busy,
     output logic [11:0]  out_z0,
     output logic [11:0]  out_z1,
     output logic [19:0]  out_cylinder,
@@ -235,6 +236,7 @@ module mds_equalizer #(
     assign out_valid = valid[4];
     assign out_stop = stop[4];
     assign out_flush = flush[4];
+    assign marker_busy = |{stop, flush};
     assign out_z0 = z[0];
     assign out_z1 = z[1];
     assign {out_cylinder, out_head, out_segment} = tag4;

@@ -89,10 +89,12 @@ module mds_regs #(
 
     // Write channel
     logic        write_accept;
+    logic        write_handshake;
     logic        write_response;
 
     // Read channel
     logic        read_accept;
+    logic        read_handshake;
     logic        read_busy;
     logic        read_due;
     logic [11:6] read_group;
@@ -132,6 +134,7 @@ module mds_regs #(
     logic [2:0]  command_take;
     logic [2:0]  command_pulse;
     logic        flush_outstanding;
+    logic        command_busy;
 
     // Status read-back
     logic [3:0]  read_index;
@@ -175,12 +178,17 @@ module mds_regs #(
     assign s_axi_awready = write_accept;
     assign s_axi_wready  = write_accept;
 
+    // Carry out a write only if both valids are still high at the ready edge
+    // A master drops its valids without a handshake only when it is reset,
+    // and the synchronized control reset comes up to four cycles later.
+    assign write_handshake = write_accept & s_axi_awvalid & s_axi_wvalid;
+
     // Hold the write response until bready, which loads the register directly
     always_ff @(posedge ctrl_clk) begin
         if (ctrl_rst) begin
             write_response <= 1'b0;
         end else if (s_axi_bready | !write_response) begin
-            write_response <= write_accept;
+            write_response <= write_handshake;
         end
     end
 
@@ -198,24 +206,27 @@ module mds_regs #(
 
     assign s_axi_arready = read_accept;
 
+    // Answer a read only if arvalid is still high at the ready edge
+    assign read_handshake = read_accept & s_axi_arvalid;
+
     // Track the read from acceptance to the data transfer
     always_ff @(posedge ctrl_clk) begin
         if (ctrl_rst) begin
             read_busy <= 1'b0;
             read_due  <= 1'b0;
         end else begin
-            if (read_accept) begin
+            if (read_handshake) begin
                 read_busy <= 1'b1;
             end else if (read_response & s_axi_rready) begin
                 read_busy <= 1'b0;
             end
-            read_due <= read_accept;
+            read_due <= read_handshake;
         end
     end
 
     // Keep the group bits of the accepted address for the final select
     always_ff @(posedge ctrl_clk) begin
-        if (read_accept) begin
+        if (read_handshake) begin
             read_group <= read_address[11:6];
         end
     end
@@ -228,7 +239,7 @@ module mds_regs #(
         .clk         (ctrl_clk),
         .rst         (ctrl_rst),
         .scan_en     (scan_en),
-        .write       (write_accept && write_address == 10'h004),
+        .write       (write_handshake && write_address == 10'h004),
         .byte_enable (write_byte_enable),
         .write_data  (write_data),
         .value       (track_segments_setting),
@@ -242,7 +253,7 @@ module mds_regs #(
         .clk         (ctrl_clk),
         .rst         (ctrl_rst),
         .scan_en     (scan_en),
-        .write       (write_accept && write_address == 10'h005),
+        .write       (write_handshake && write_address == 10'h005),
         .byte_enable (write_byte_enable),
         .write_data  (write_data),
         .value       (eq_control_setting),
@@ -256,7 +267,7 @@ module mds_regs #(
         .clk         (ctrl_clk),
         .rst         (ctrl_rst),
         .scan_en     (scan_en),
-        .write       (write_accept && write_address == 10'h006),
+        .write       (write_handshake && write_address == 10'h006),
         .byte_enable (write_byte_enable),
         .write_data  (write_data),
         .value       (slicer_target_setting),
@@ -270,7 +281,7 @@ module mds_regs #(
         .clk         (ctrl_clk),
         .rst         (ctrl_rst),
         .scan_en     (scan_en),
-        .write       (write_accept && write_address == 10'h007),
+        .write       (write_handshake && write_address == 10'h007),
         .byte_enable (write_byte_enable),
         .write_data  (write_data),
         .value       (adapt_floor_setting),
@@ -284,7 +295,7 @@ module mds_regs #(
         .clk         (ctrl_clk),
         .rst         (ctrl_rst),
         .scan_en     (scan_en),
-        .write       (write_accept && write_address == 10'h008),
+        .write       (write_handshake && write_address == 10'h008),
         .byte_enable (write_byte_enable),
         .write_data  (write_data),
         .value       (tracker_control_setting),
@@ -298,7 +309,7 @@ module mds_regs #(
         .clk         (ctrl_clk),
         .rst         (ctrl_rst),
         .scan_en     (scan_en),
-        .write       (write_accept && write_address == 10'h009),
+        .write       (write_handshake && write_address == 10'h009),
         .byte_enable (write_byte_enable),
         .write_data  (write_data),
         .value       (asperity_setting),
@@ -312,7 +323,7 @@ module mds_regs #(
         .clk         (ctrl_clk),
         .rst         (ctrl_rst),
         .scan_en     (scan_en),
-        .write       (write_accept && write_address == 10'h00A),
+        .write       (write_handshake && write_address == 10'h00A),
         .byte_enable (write_byte_enable),
         .write_data  (write_data),
         .value       (dropout_setting),
@@ -328,7 +339,7 @@ module mds_regs #(
             .clk         (ctrl_clk),
             .rst         (ctrl_rst),
             .scan_en     (scan_en),
-            .write       (write_accept && write_address == 10'(16 + k)),
+            .write       (write_handshake && write_address == 10'(16 + k)),
             .byte_enable (write_byte_enable),
             .write_data  (write_data),
             .value       (weight_init_setting[k]),
@@ -447,7 +458,7 @@ module mds_regs #(
     end
 
     // Set pending commands from a COMMAND write with byte 0 enabled
-    assign command_set = (write_accept && write_address == 10'h001 && write_byte_enable[0]) ? write_data[2:0] : 3'b000;
+    assign command_set = (write_handshake && write_address == 10'h001 && write_byte_enable[0]) ? write_data[2:0] : 3'b000;
 
     // Clear a pending command once the core acknowledges it
     always_ff @(posedge ctrl_clk) begin
@@ -487,8 +498,11 @@ module mds_regs #(
         end
     end
 
+    // Count a stop or flush as back-end work from its write until it enters the equalizer
+    assign command_busy = |{command_pending[FLUSH:STOP], command_pulse[FLUSH:STOP]};
+
     // Show the reset values of the status registers while the core is in reset
-    assign status_bits = core_rst ? 4'b0001 : {streaming, backend_busy, track_open, 1'b0};
+    assign status_bits = core_rst ? 4'b0001 : {streaming, backend_busy | command_busy, track_open, 1'b0};
 
     for (genvar k = 0; k < 16; k++) begin : g_weight_field
         if (k < TAPS) begin : g_tap

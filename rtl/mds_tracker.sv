@@ -19,6 +19,7 @@ module mds_tracker (
     output logic        out_valid,
     output logic        out_stop,
     output logic        out_flush,
+    output logic        marker_busy,
     output logic [11:0] out_baseline,
     output logic [10:0] out_envelope,
     output logic [19:0] out_cylinder,
@@ -87,6 +88,8 @@ module mds_tracker (
             out_flush <= flush1;
         end
     end
+
+    assign marker_busy = stop1 | flush1 | out_stop | out_flush;
 
     // Gate each stage on its incoming valid bit
     mds_clock_gate u_baseline_gate (
