@@ -139,7 +139,31 @@ sram-scramble:
 	    $(if $(SRAM_SCRAMBLE_PATCH),--patch $(SRAM_SCRAMBLE_PATCH)) $(if $(SRAM_SCRAMBLE_KIT),--kit-models) \
 	    2>&1 | tee $(SRAM_SCRAMBLE_DIR)/sram_scramble.log
 
-ci: function early check-placed saturate reset-overlap gate-mutants sram-scramble
+# Directed AXI handshake and BACKEND_BUSY testbench
+# A write or read whose valids fall in a control reset before its handshake,
+# and STATUS read in every cycle after a STOP or FLUSH write. AXI_BUSY_RTL
+# names other RTL to run it on, such as that of release 1.4, on which it must fail.
+AXI_BUSY_RTL ?= rtl
+AXI_BUSY_DIR ?= $(BUILD)/axi_busy
+
+.PHONY: axi-busy
+axi-busy:
+	rm -rf $(AXI_BUSY_DIR)
+	mkdir -p $(AXI_BUSY_DIR)
+	@echo "axi-busy: building mds_axi_busy_tb on $(AXI_BUSY_RTL)"
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	    --top-module mds_axi_busy_tb -Mdir $(AXI_BUSY_DIR)/obj sim/*.sv $(AXI_BUSY_RTL)/*.sv \
+	    tb/mds_axi_busy_tb.sv \
+	    > $(AXI_BUSY_DIR)/build.log 2>&1 || { tail -20 $(AXI_BUSY_DIR)/build.log; echo "FAIL axi_busy none the testbench did not build"; exit 1; }
+	timeout 300 $(AXI_BUSY_DIR)/obj/Vmds_axi_busy_tb +verilator+rand+reset+2 +verilator+seed+1 \
+	    > $(AXI_BUSY_DIR)/axi_busy.log 2>&1; \
+	status=$$?; grep ': axi_busy: ' $(AXI_BUSY_DIR)/axi_busy.log | head -60; \
+	grep -q '^PASS axi_busy ' $(AXI_BUSY_DIR)/axi_busy.log && { grep '^PASS axi_busy ' $(AXI_BUSY_DIR)/axi_busy.log; exit 0; }; \
+	grep '^FAIL axi_busy ' $(AXI_BUSY_DIR)/axi_busy.log || \
+	    echo "FAIL axi_busy none the simulation ended without a verdict (status $$status)"; \
+	exit 1
+
+ci: function early check-placed saturate reset-overlap gate-mutants sram-scramble axi-busy
 
 # Sign off the routed block in both speed grades
 # The own checks run even when the sign-off command fails, so that one run
