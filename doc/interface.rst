@@ -102,42 +102,46 @@ from a register. Every input goes straight into a register, except
 ``rec_ready``, ``s_axi_bready`` and ``s_axi_rready``, which drive the load
 enable of their output registers.
 
-==================================  ====  ========  ====  =================================================
-Port                                Dir   Width     Edge  Description
-==================================  ====  ========  ====  =================================================
-core_clk, ctrl_clk, fmt_clk         in    1         S     clocks
-core_rst_n, ctrl_rst_n, fmt_rst_n   in    1         S     asynchronous active-low resets
-rc_sample0                          in    8         W     earlier sample of the pair, two's complement
-rc_sample1                          in    8         W     later sample of the pair
-rc_read_gate                        in    1         W     the pair is valid
-rc_cylinder                         in    20        W     cylinder tag of the pair
-rc_head                             in    4         W     head tag
-rc_segment                          in    15        W     segment index within the track
-fmt_in_data                         in    256       W     sector bus data (``fmt_clk``)
-fmt_in_parity                       in    32        W     sector bus parity
-fmt_in_valid                        in    1         W     sector bus valid
-fmt_out_data                        out   256       E     ``fmt_in_data`` two ``fmt_clk`` cycles later
-fmt_out_parity                      out   32        E     ``fmt_in_parity`` two cycles later
-fmt_out_valid                       out   1         E     ``fmt_in_valid`` two cycles later
-rec_data                            out   64        E     defect record
-rec_last                            out   1         E     last record of a list
-rec_valid                           out   1         E     record valid
-rec_ready                           in    1         E     buffer manager takes the record
-s_axi_awaddr, s_axi_araddr          in    12        S     byte address (``ctrl_clk``)
-s_axi_awvalid, s_axi_awready        in/o  1         S     write address handshake
+==================================  ====  ========  ====
+================================================= Port
+Dir   Width     Edge  Description ==================================  ====
+========  ====  ================================================= core_clk,
+ctrl_clk, fmt_clk         in    1         S     clocks core_rst_n,
+ctrl_rst_n, fmt_rst_n   in    1         S     asynchronous active-low resets
+rc_sample0                          in    8         W     earlier sample of
+the pair, two's complement rc_sample1                          in    8
+W     later sample of the pair rc_read_gate                        in    1
+W     the pair is valid rc_cylinder                         in    20
+W     cylinder tag of the pair rc_head                             in    4
+W     head tag rc_segment                          in    15        W
+segment index within the track fmt_in_data                         in    256
+W     sector bus data (``fmt_clk``) fmt_in_parity                       in
+32        W     sector bus parity fmt_in_valid                        in
+1         W     sector bus valid fmt_out_data                        out
+256       E     ``fmt_in_data`` two ``fmt_clk`` cycles later fmt_out_parity
+out   32        E     ``fmt_in_parity`` two cycles later fmt_out_valid
+out   1         E     ``fmt_in_valid`` two cycles later rec_data
+out   64        E     defect record rec_last                            out
+1         E     last record of a list rec_valid
+out   1         E     record valid rec_ready                           in
+1         E     buffer manager takes the record s_axi_awaddr, s_axi_araddr
+in    12        S     byte address (``ctrl_clk``) s_axi_awvalid,
+s_axi_awready        in/o  1         S     write address handshake
 s_axi_wdata                         in    32        S     write data
 s_axi_wstrb                         in    4         S     byte strobes
-s_axi_wvalid, s_axi_wready          in/o  1         S     write data handshake
-s_axi_bresp                         out   2         S     always OKAY (0)
-s_axi_bvalid, s_axi_bready          o/in  1         S     write response handshake
-s_axi_arvalid, s_axi_arready        in/o  1         S     read address handshake
-s_axi_rdata                         out   32        S     read data
-s_axi_rresp                         out   2         S     always OKAY (0)
-s_axi_rvalid, s_axi_rready          o/in  1         S     read data handshake
-scan_en                             in    1         S     scan shift enable, also the clock gates' test enable
-scan_in                             in    16        S     scan chain inputs
-scan_out                            out   16        S     scan chain outputs, low in the RTL until the chains are stitched
-==================================  ====  ========  ====  =================================================
+s_axi_wvalid, s_axi_wready          in/o  1         S     write data
+handshake s_axi_bresp                         out   2         S     always
+OKAY (0) s_axi_bvalid, s_axi_bready          o/in  1         S     write
+response handshake s_axi_arvalid, s_axi_arready        in/o  1         S
+read address handshake s_axi_rdata                         out   32        S
+read data s_axi_rresp                         out   2         S     always
+OKAY (0) s_axi_rvalid, s_axi_rready          o/in  1         S     read data
+handshake scan_en                             in    1         S     scan
+shift enable, also the clock gates' test enable scan_in
+in    16        S     scan chain inputs scan_out
+out   16        S     scan chain outputs, low in the RTL until the chains
+are stitched ==================================  ====  ========  ====
+=================================================
 
 Sample pipeline
 ---------------
@@ -235,16 +239,21 @@ segment closes:
   some pair of the segment;
 * flag = asperity or dropout.
 
+ASPERITY.COUNT applies as it stands when the segment closes, and DROPOUT.RUN,
+with its test for 0, as it stands at each pair.
+
 A segment that is open when the read gate falls stays open, and pairs that
 carry its tags later continue it. It is closed by the next pair with other
-tags, or by the stop command.
+tags, or by the stop command. After a stop, the next pair opens a new
+segment and starts a new track, whatever its tags.
 
 Bitmaps and tracks
 ~~~~~~~~~~~~~~~~~~
 
 Each track's flags are kept in one of four 256x128 bitmap SRAMs, bit s of
 the track holding the flag of segment s. Flags of segments at or beyond
-TRACK_SEGMENTS (N) are discarded. The bitmaps are used in ring order
+TRACK_SEGMENTS (N) are discarded, and such segments are still counted in
+ASPERITY_SEGMENTS and DROPOUT_SEGMENTS. The bitmaps are used in ring order
 (0, 1, 2, 3, 0 and so on). A track takes the next bitmap in the ring when
 its first segment closes. If that bitmap is not clean yet, the whole track
 is dropped, its segments are still counted by the classifier, and
@@ -316,9 +325,15 @@ manager sees a list without ``rec_last``. The next list begins with START.
 Command order
 ~~~~~~~~~~~~~
 
-The stop and flush commands enter the sample pipeline at the cycle in which
-the core takes them, after any pair taken in the same cycle, and reach the
-back end in stream order. As a result:
+Count ``core_clk`` rising edges from the edge that accepts the COMMAND
+write as edge 0. The core takes the command at edge 1, and a stop or flush
+then enters the sample pipeline behind the pair taken at edge 2. Pairs
+taken up to edge 2 therefore come before it and pairs taken from edge 3 on
+come after it, and it reaches the back end in stream order. A flush is
+taken only when no earlier flush is outstanding, so a flush written while a
+list is being sent stays pending in COMMAND until that stream ends, and a
+stop written meanwhile is carried out first. A write that sets STOP and
+FLUSH together is carried out as the stop, then the flush. As a result:
 
 * a flush written after a stop sends a list that contains every track that the
   stop closed, including both final dilations, however soon after the stop it
@@ -338,11 +353,14 @@ its kind is pending is merged with it.
 Throughput
 ~~~~~~~~~~
 
-Every pair taken reaches the classifier, so SAMPLE_COUNT, read after the
-pipeline has drained, is twice the number of cycles in which
-``rc_read_gate`` was high since the core reset. With ``rec_ready`` held high,
-the block drops no track when every track is at least 4 segments (1,024
-cycles of read gate) long, also with one flush between tracks.
+Every pair taken reaches the classifier, so SAMPLE_COUNT, read 9 or more
+``core_clk`` cycles after the last pair was taken (Registers), is twice the
+number of cycles in which ``rc_read_gate`` was high since the core reset.
+With ``rec_ready`` held high, the block drops no track when every segment is
+256 pairs (512 samples) long and every track has at least 4 segments, also
+with one flush between tracks. The four bitmaps are cleared together in the
+first 256 ``core_clk`` cycles after a core reset, and a track whose first
+segment closes before then is dropped.
 
 Sector bus
 ----------
@@ -360,20 +378,32 @@ The slave handles one write and one read at a time. It accepts a write when
 both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response
 is waiting, raising ``s_axi_awready`` and ``s_axi_wready`` together for one
 cycle. It accepts a read when ``s_axi_arvalid`` is high and no read data is
-waiting. The response follows in a later cycle, and its valid stays high
-until the matching ready. Every AXI input except the two ready signals is
-registered first, so a write is accepted two ``ctrl_clk`` cycles after
+waiting. A transfer is carried out only when its handshake completes, with
+``s_axi_awvalid`` and ``s_axi_wvalid`` (or ``s_axi_arvalid``) still high at
+the edge at which the ready is high. The response follows in a later cycle,
+and its valid stays high until the matching ready. The slave registers every
+AXI input except the two ready signals and raises its ready signals from
+those registers, so a write is accepted two ``ctrl_clk`` cycles after
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and answered one cycle
 after that, and a read is accepted two cycles after ``s_axi_arvalid`` and
 answered two cycles after its acceptance. A read returns the registers as
-they stood just before the edge that accepted it. Both responses are always OKAY. Addresses are byte
-addresses of 32-bit registers, and the low two bits are ignored.
+they stood just before the edge that accepted it. Both responses are always
+OKAY. Addresses are byte addresses of 32-bit registers, and the low two bits
+are ignored.
 
-A write and a read accepted in the same cycle are independent: when they
-meet on one register, the read returns the value before the write. Byte
-strobes select the bytes written in a setting register. Writes to a status
-register or to an unused address are ignored, and reads of an unused address
-return 0.
+A write changes its setting register at the edge that accepts it, so a read
+accepted at any later edge returns the new value. A write and a read
+accepted in the same cycle are independent, and when they meet on one
+register, the read returns the value before the write. Byte strobes select
+the bytes written in a setting register, and a COMMAND write acts only when
+``s_axi_wstrb[0]`` is set. Writes to a status register or to an unused
+address are ignored, and reads of an unused address return 0.
+
+The slave meets the reset rules of AXI4 from its internal reset, which
+follows ``ctrl_rst_n`` by up to four cycles (Clocks and resets). In the
+cycles between the fall of ``ctrl_rst_n`` and the internal reset it can
+still show a response, and it carries out only writes whose handshake has
+completed.
 
 Registers
 ---------
@@ -387,7 +417,8 @@ Offset  Name                Type  Reset        Fields
 ======  ==================  ====  ===========  ==================================================================
 0x000   ID                  RO    0x4D445331   block identifier
 0x004   COMMAND             W/R   0            write 1 to bit 0 STOP, bit 1 FLUSH, bit 2 LOAD_WEIGHTS;
-                                               reads the same bits as pending (not yet taken by the core)
+                                               reads the same bits as pending (not yet taken by the core);
+                                               a write acts only with ``s_axi_wstrb[0]`` set
 0x008   STATUS              RO    see text     bit 0 CORE_RESET, bit 1 TRACK_OPEN, bit 2 BACKEND_BUSY,
                                                bit 3 STREAMING
 0x010   TRACK_SEGMENTS      RW    0x8000       [15:0] N, segments per track, 1 to 32,768
@@ -409,7 +440,8 @@ Offset  Name                Type  Reset        Fields
 0x114   TRACK_DROPS         RO    0            tracks dropped for want of a clean bitmap, stops at 0xFFFFFFFF
 0x118   RUN_DROPS           RO    0            runs discarded past 128 in a track, stops at 0xFFFFFFFF
 0x11C   RECORD_DROPS        RO    0            records discarded past 256 in the list, stops at 0xFFFFFFFF
-0x120   LIST_LENGTH         RO    0            records in the list, 0 to 256
+0x120   LIST_LENGTH         RO    0            records in the list, 0 to 256, kept while the list is sent
+                                               and 0 once its last record has been transferred
 0x124   RECORDS_SENT        RO    0            records transferred on the stream, markers included
 ======  ==================  ====  ===========  ==================================================================
 
@@ -419,12 +451,20 @@ setting changed while pairs are in flight applies to some of them at one
 stage and not at another. Write settings with the read gate low and the
 pipeline drained (8 idle cycles) when results must be exact.
 
-Unused bits read 0. Counters are 32 bits. STATUS reads 0x1 while
-the core is in reset. TRACK_OPEN is set while the classifier holds an open
-segment, BACKEND_BUSY while a dilation, merge or stream is running or
-requested or a bitmap is being cleared, and STREAMING while a flush is
-sending. The WEIGHT registers change while pairs are taken, and are exact
-only with the pipeline drained.
+Unused bits read 0. Counters are 32 bits. SAMPLE_COUNT includes a pair in
+every read accepted at the ninth ``core_clk`` edge after the edge that takes
+the pair or later, and SEGMENT_COUNT, ASPERITY_SEGMENTS and
+DROPOUT_SEGMENTS include the segment that the pair closes from the tenth.
+
+STATUS reads 0x1 while the core is in reset. TRACK_OPEN is set while the
+classifier holds an open segment, and STREAMING while a flush is sending.
+BACKEND_BUSY is set while a dilation, merge or stream is running or
+requested or a bitmap is being cleared. A STOP or FLUSH write counts as a
+request from the edge that accepts it, so every STATUS read accepted after
+that edge shows BACKEND_BUSY while the command is pending in COMMAND, while
+it travels the sample pipeline, and until the dilations, merges and stream
+that it requests have ended. The WEIGHT registers change while pairs are
+taken, and are exact only with the pipeline drained.
 
 Values outside the stated ranges: TRACK_SEGMENTS of 0 discards every flag,
 and values above 32,768 act as 32,768.

@@ -127,6 +127,13 @@ Control
 ~~~~~~~
 
 ``mds_regs`` runs the AXI4-Lite slave and register file on ``ctrl_clk``.
+The ready signals come from the registered valids, and a write or read is
+carried out only when the live valids are still high at the ready edge
+(``write_handshake``, ``read_handshake``). A master drops its valids
+without a handshake only in its reset, and the synchronized control reset
+comes up to four cycles after the pin, so the ready register alone would
+carry out a write that the master had withdrawn. The live valids reach the
+write enables through two gates, well inside the 1.25 ns input budget.
 For each setting register it raises a one-cycle write strobe, and the core
 copy of that register loads while the strobe is high; while the core is in
 reset, every copy loads from the register file. A command is a level in the
@@ -138,7 +145,13 @@ cleared, so the control side sees it at its next edge whichever
 side takes a stop or load at once and a flush only when no earlier flush is
 still outstanding (``flush_done`` from ``mds_merge`` ends one), and never
 while the core is in reset. Status read-back goes through a core-side
-multiplexer whose register the control side reads. Because ``ctrl_clk``
+multiplexer whose register the control side reads. BACKEND_BUSY is the OR of
+the back end's busy states (``mds_bitmap``, ``mds_dilate`` and the stream of
+``mds_merge``), the stop and flush markers in the equalizer, tracker and
+classifier (each unit's ``marker_busy``, up to the bitmap's band-end and
+flush inputs), and a stop or flush pending in COMMAND or in its command
+pulse, so that a written command shows as busy from the edge that accepts
+it until its work has ended. Because ``ctrl_clk``
 rises on every second ``core_clk`` edge, these paths are timed as
 synchronous single-cycle paths of one ``core_clk`` period and need no
 synchronizer.
@@ -936,3 +949,20 @@ Each grade's configuration holds the workload power at TT to two thirds of
 release 1.3's design part on top of the macro estimates, at most 52.9 mW
 at 800 MHz and 55.0 mW at 900 MHz, beside its timing goals, and the
 900 MHz grade also holds setup at SS to at least +20 ps.
+
+Release 1.5
+-----------
+
+Release 1.5 mends two faults of release 1.4 at the AXI port and in STATUS,
+on the outline, pins, SRAMs, scan, resets, clocks, port budgets and goals of
+release 1.4, in both grades. A write is carried out only when its
+handshake completes, and a read is answered only when its handshake
+completes (Control), so a write whose valids fall in a control reset before
+the ready edge leaves the register file, the core copies and COMMAND as
+they were. BACKEND_BUSY now covers a stop or flush from its write until its
+work has ended (Control). No cycle at the ports moves otherwise.
+
+The change is small, but it touches the AXI input paths and the status
+multiplexer, so the release is a new layout run of the full flow from the
+RTL rather than an ECO on the 1.4 database. The flow and constraints are
+those of release 1.4.
