@@ -177,6 +177,9 @@ package mds_model_pkg;
       return int'(signed'(core_copy[WEIGHT_INIT_WORD + k][19:0]));
     endfunction
 
+    // Carry out one write whose handshake has completed
+    // A write withdrawn before its handshake, as a master does in its own
+    // reset, changes nothing and must not be passed to the model.
     function void write_register(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
       int index;
       bit [31:0] byte_mask;
@@ -215,6 +218,10 @@ package mds_model_pkg;
       if (index == ID_WORD) begin
         return BLOCK_ID;
       end
+      // BACKEND_BUSY and STREAMING follow cycle timing, which the model leaves out.
+      // BACKEND_BUSY is set in every read from a STOP or FLUSH write until its
+      // dilations, merges and stream have ended, so the model's value holds only
+      // with the back end idle.
       if (index == STATUS_WORD) begin
         return {30'b0, segment_open, 1'b0};
       end
