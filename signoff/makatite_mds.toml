@@ -8,11 +8,11 @@ related_clocks = [["core_clk", "ctrl_clk"]]
 
 # Release and speed grade to sign off
 # Releases 1.0.1 and 1.1 are signed off from commit 2c5f68a, release 1.2
-# from commit cca7584 and release 1.3 from commit 9603271. Both grades of
-# release 1.4 are signed off on one layout, the 900 MHz grade with
-# -D grade=900.
+# from commit cca7584, release 1.3 from commit 9603271 and release 1.4 from
+# commit 43900e4. Both grades of release 1.5 are signed off on one layout,
+# the 900 MHz grade with -D grade=900.
 [vars]
-release = "1.4"
+release = "1.5"
 grade = "800"
 
 # seven-layer views derived by make tech

@@ -1,4 +1,4 @@
-# Makatite-MDS release 1.4
+# Makatite-MDS release 1.5
 
 design = "design.json"
 
