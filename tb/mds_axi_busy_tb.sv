@@ -223,13 +223,6 @@ module mds_axi_busy_tb;
         end
     endfunction
 
-    function automatic void check_true(string label, bit condition);
-        checks++;
-        if (!condition) begin
-            fail(label);
-        end
-    endfunction
-
     // Give up on a hang with the checks made so far
     task automatic abandon(string reason);
         $display("%10.1f ns: axi_busy: %s: %s", $realtime, case_label, reason);
@@ -265,11 +258,6 @@ module mds_axi_busy_tb;
         end
     endfunction
 
-    // Time of a numbered core_clk rising edge
-    function automatic real edge_time(int unsigned number);
-        return (real'(number) - 0.5) * CORE_PERIOD_NS;
-    endfunction
-
     function automatic void end_case(string name, string summary);
         string verdict;
         verdict = "ok";
@@ -294,6 +282,11 @@ module mds_axi_busy_tb;
         end
         coming_edge = core_edges + 1;
     endtask
+
+    // Time of a numbered core_clk rising edge
+    function automatic real edge_time(int unsigned number);
+        return (real'(number) - 0.5) * CORE_PERIOD_NS;
+    endfunction
 
     task automatic ctrl_cycles(int cycles);
         int unsigned coming_edge;
@@ -331,20 +324,12 @@ module mds_axi_busy_tb;
     int unsigned read_open[$];
     int unsigned read_edges[$];
     bit [31:0]   read_values[$];
-    bit          awready_seen = 1'b0;
-    bit          bvalid_seen = 1'b0;
-    bit          arready_seen = 1'b0;
-    bit          rvalid_seen = 1'b0;
 
     always @(negedge core_clk) begin : axi_monitor
         int unsigned coming_edge;
         if (ctrl_clk === 1'b0) begin
             #(SAMPLE_DELAY_NS);
             coming_edge = core_edges + 1;
-            awready_seen = s_axi_awready === 1'b1;
-            bvalid_seen = s_axi_bvalid === 1'b1;
-            arready_seen = s_axi_arready === 1'b1;
-            rvalid_seen = s_axi_rvalid === 1'b1;
             if (judging) begin
                 if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
                     fail($sformatf("an AXI ready or valid output is unknown at %0.1f ns", edge_time(coming_edge)));
@@ -986,7 +971,6 @@ module mds_axi_busy_tb;
     task automatic flush_run(bit empty, int offset, int shift);
         int          first_read;
         int          end_read;
-        int unsigned coming_edge;
         int unsigned response;
         int unsigned last_edge;
         string       summary;
@@ -1076,7 +1060,6 @@ module mds_axi_busy_tb;
     task automatic second_flush_run(int offset, int shift);
         int          first_read;
         int          end_read;
-        int unsigned coming_edge;
         int unsigned response;
         int unsigned last_edge;
         string       summary;
