@@ -254,7 +254,7 @@ module mds_axi_busy_tb;
         if (failures == run_failures) begin
             note($sformatf("%s: ok, %s", label, summary));
         end else begin
-            note($sformatf("%s: FAIL in %0d checks, first: %s, %s", label, failures - run_failures, run_failure, summary));
+            note($sformatf("%s: FAIL, first of %0d: %s, %s", label, failures - run_failures, run_failure, summary));
         end
     endfunction
 
