@@ -593,7 +593,7 @@ tap cells.
      - 49,393
      - ``release-r13.rst``, ``paths-r13.txt``, ``paths-r13-900.txt``
    * - A1
-     - testbench of 9b2adbe on the RTL of 3b2b279 (release 1.4), ``make axi-busy AXI_BUSY_RTL=build/checks/cases/rtl-1.4/rtl`` (30 s)
+     - testbench of bc5eaa0 on the RTL of 3b2b279 (release 1.4), ``make axi-busy AXI_BUSY_RTL=build/checks/cases/rtl-1.4/rtl`` (30 s)
      - directed AXI withdrawal and BACKEND_BUSY testbench: ``FAIL axi_busy 9 of 10 cases failed``, cases A to E and all 32 runs of F1 to F3, as it must; only the control case passes
      - not run
      - not run
@@ -603,7 +603,7 @@ tap cells.
      - not run
      - ``axi-busy.rst``
    * - A2
-     - 9b2adbe (RTL of 2504a9a), ``make axi-busy`` (30 s)
+     - bc5eaa0 (RTL of 2504a9a), ``make axi-busy`` (30 s)
      - directed AXI withdrawal and BACKEND_BUSY testbench: ``PASS axi_busy 10/10 cases, 652 checks``; also with seeds 2, 3, 7 and 11
      - not run
      - not run
@@ -613,7 +613,7 @@ tap cells.
      - not run
      - ``axi-busy.rst``
    * - A3, A4
-     - testbench of 9b2adbe on ten copies of its RTL, each with one term taken out of BACKEND_BUSY (A3, 5 min), and on a copy whose merge starts no stream (A4)
+     - testbench of bc5eaa0 on ten copies of its RTL, each with one term taken out of BACKEND_BUSY (A3, 5 min), and on a copy whose merge starts no stream (A4)
      - A3: six copies fail; the four that pass change STATUS at no ``ctrl_clk`` edge; A4 ends on the record wait with ``FAIL axi_busy 0 of 47 checks failed before a hang``
      - not run
      - not run

@@ -109,7 +109,7 @@ Runs
 ----
 
 All runs used Verilator 5.046 with the target's options (``--x-initial
-unique``, seed 1) and the testbench of commit 9b2adbe. The build takes
+unique``, seed 1) and the testbench of commit bc5eaa0. The build takes
 about 29 s of each run and the simulation 0.5 s.
 
 ====  ==============================================================  =====  =====================================
@@ -120,7 +120,7 @@ A1    release 1.4, taken out of commit 3b2b279 with ``mkdir -p        30 s   ``F
       tar -x -C build/checks/cases/rtl-1.4``, then ``make
       axi-busy AXI_BUSY_RTL=build/checks/cases/rtl-1.4/rtl
       AXI_BUSY_DIR=build/axi_busy_14``
-A2    ``rtl/`` of 9b2adbe, the same as that of 2504a9a, ``make        30 s   ``PASS axi_busy 10/10 cases, 652
+A2    ``rtl/`` of bc5eaa0, the same as that of 2504a9a, ``make        30 s   ``PASS axi_busy 10/10 cases, 652
       axi-busy``                                                             checks``
 A3    ten copies of ``rtl/``, each with one term taken out of         5 min  ``FAIL`` for six, ``PASS`` for four
       BACKEND_BUSY (table below), ``AXI_BUSY_RTL`` set to the copy
