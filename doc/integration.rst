@@ -222,6 +222,9 @@ ctrl_rst_n    4 ``ctrl_clk`` cycles   ``s_axi_awready``, ``s_axi_wready``, ``s_a
                                       ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. The register
                                       file returns to its reset values and pending commands are
                                       dropped. The core keeps running on its own copy of the settings.
+                                      A write or read whose valids fall with the reset before its
+                                      handshake is not carried out. Reset the AXI master from the
+                                      same pin.
 fmt_rst_n     4 ``fmt_clk`` cycles    ``fmt_out_valid`` is low, and the bus data holds its last word.
 ============  ======================  ===============================================================
 

@@ -74,13 +74,20 @@ between, either outcome can occur, and each is one of the two outcomes
 described here, with every core copy reset or every copy kept.
 
 While the core is in reset the weights load from the core copies of
-WEIGHT_INIT, which load from the register file, so the weights follow the
-register file one cycle behind. A write to WEIGHT_INIT that lands in the
-last two ``core_clk`` cycles of a core reset can therefore reach the copy but
-not the weights. Issue LOAD_WEIGHTS after the reset to load such a value. A port accepts nothing while the logic behind it is in reset:
-pairs on the read channel are not taken, ``s_axi_awready``, ``s_axi_wready``
-and ``s_axi_arready`` are low, ``s_axi_bvalid``, ``s_axi_rvalid``,
-``rec_valid`` and ``fmt_out_valid`` are low.
+WEIGHT_INIT, which load from the register file. The copies follow the
+register file one cycle behind, and the weights follow the copies one cycle
+later. A write to WEIGHT_INIT that lands in the last two ``core_clk`` cycles
+of a core reset can therefore reach the copy but not the weights. Issue
+LOAD_WEIGHTS after the reset to load such a value.
+
+A port accepts nothing while the logic behind it is in reset. Pairs on the
+read channel are not taken, and ``rec_valid`` and ``fmt_out_valid`` are low.
+From the second ``ctrl_clk`` edge of the internal control reset,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low. At the first edge these outputs still show the
+registers of the cycle before, and a write or read whose handshake
+completes at that edge is discarded. It changes no register, core copy or
+COMMAND and gets no response, so reset the AXI master from ``ctrl_rst_n``.
 
 The core keeps its own copy of every setting. A register write updates the
 register and its core copy. A control reset returns the register file to its
@@ -100,48 +107,46 @@ Ports
 All ports are on the clock named in the table. Every output comes straight
 from a register. Every input goes straight into a register, except
 ``rec_ready``, ``s_axi_bready`` and ``s_axi_rready``, which drive the load
-enable of their output registers.
+enable of their output registers, and ``s_axi_awvalid``, ``s_axi_wvalid``
+and ``s_axi_arvalid``, which also qualify the handshake at the ready edge
+(AXI4-Lite slave).
 
-==================================  ====  ========  ====
-================================================= Port
-Dir   Width     Edge  Description ==================================  ====
-========  ====  ================================================= core_clk,
-ctrl_clk, fmt_clk         in    1         S     clocks core_rst_n,
-ctrl_rst_n, fmt_rst_n   in    1         S     asynchronous active-low resets
-rc_sample0                          in    8         W     earlier sample of
-the pair, two's complement rc_sample1                          in    8
-W     later sample of the pair rc_read_gate                        in    1
-W     the pair is valid rc_cylinder                         in    20
-W     cylinder tag of the pair rc_head                             in    4
-W     head tag rc_segment                          in    15        W
-segment index within the track fmt_in_data                         in    256
-W     sector bus data (``fmt_clk``) fmt_in_parity                       in
-32        W     sector bus parity fmt_in_valid                        in
-1         W     sector bus valid fmt_out_data                        out
-256       E     ``fmt_in_data`` two ``fmt_clk`` cycles later fmt_out_parity
-out   32        E     ``fmt_in_parity`` two cycles later fmt_out_valid
-out   1         E     ``fmt_in_valid`` two cycles later rec_data
-out   64        E     defect record rec_last                            out
-1         E     last record of a list rec_valid
-out   1         E     record valid rec_ready                           in
-1         E     buffer manager takes the record s_axi_awaddr, s_axi_araddr
-in    12        S     byte address (``ctrl_clk``) s_axi_awvalid,
-s_axi_awready        in/o  1         S     write address handshake
+==================================  ====  ========  ====  =================================================
+Port                                Dir   Width     Edge  Description
+==================================  ====  ========  ====  =================================================
+core_clk, ctrl_clk, fmt_clk         in    1         S     clocks
+core_rst_n, ctrl_rst_n, fmt_rst_n   in    1         S     asynchronous active-low resets
+rc_sample0                          in    8         W     earlier sample of the pair, two's complement
+rc_sample1                          in    8         W     later sample of the pair
+rc_read_gate                        in    1         W     the pair is valid
+rc_cylinder                         in    20        W     cylinder tag of the pair
+rc_head                             in    4         W     head tag
+rc_segment                          in    15        W     segment index within the track
+fmt_in_data                         in    256       W     sector bus data (``fmt_clk``)
+fmt_in_parity                       in    32        W     sector bus parity
+fmt_in_valid                        in    1         W     sector bus valid
+fmt_out_data                        out   256       E     ``fmt_in_data`` two ``fmt_clk`` cycles later
+fmt_out_parity                      out   32        E     ``fmt_in_parity`` two cycles later
+fmt_out_valid                       out   1         E     ``fmt_in_valid`` two cycles later
+rec_data                            out   64        E     defect record
+rec_last                            out   1         E     last record of a list
+rec_valid                           out   1         E     record valid
+rec_ready                           in    1         E     buffer manager takes the record
+s_axi_awaddr, s_axi_araddr          in    12        S     byte address (``ctrl_clk``)
+s_axi_awvalid, s_axi_awready        in/o  1         S     write address handshake
 s_axi_wdata                         in    32        S     write data
 s_axi_wstrb                         in    4         S     byte strobes
-s_axi_wvalid, s_axi_wready          in/o  1         S     write data
-handshake s_axi_bresp                         out   2         S     always
-OKAY (0) s_axi_bvalid, s_axi_bready          o/in  1         S     write
-response handshake s_axi_arvalid, s_axi_arready        in/o  1         S
-read address handshake s_axi_rdata                         out   32        S
-read data s_axi_rresp                         out   2         S     always
-OKAY (0) s_axi_rvalid, s_axi_rready          o/in  1         S     read data
-handshake scan_en                             in    1         S     scan
-shift enable, also the clock gates' test enable scan_in
-in    16        S     scan chain inputs scan_out
-out   16        S     scan chain outputs, low in the RTL until the chains
-are stitched ==================================  ====  ========  ====
-=================================================
+s_axi_wvalid, s_axi_wready          in/o  1         S     write data handshake
+s_axi_bresp                         out   2         S     always OKAY (0)
+s_axi_bvalid, s_axi_bready          o/in  1         S     write response handshake
+s_axi_arvalid, s_axi_arready        in/o  1         S     read address handshake
+s_axi_rdata                         out   32        S     read data
+s_axi_rresp                         out   2         S     always OKAY (0)
+s_axi_rvalid, s_axi_rready          o/in  1         S     read data handshake
+scan_en                             in    1         S     scan shift enable, also the clock gates' test enable
+scan_in                             in    16        S     scan chain inputs
+scan_out                            out   16        S     scan chain outputs, low in the RTL until the chains are stitched
+==================================  ====  ========  ====  =================================================
 
 Sample pipeline
 ---------------
@@ -253,7 +258,7 @@ Bitmaps and tracks
 Each track's flags are kept in one of four 256x128 bitmap SRAMs, bit s of
 the track holding the flag of segment s. Flags of segments at or beyond
 TRACK_SEGMENTS (N) are discarded, and such segments are still counted in
-ASPERITY_SEGMENTS and DROPOUT_SEGMENTS. The bitmaps are used in ring order
+SEGMENT_COUNT, ASPERITY_SEGMENTS and DROPOUT_SEGMENTS. The bitmaps are used in ring order
 (0, 1, 2, 3, 0 and so on). A track takes the next bitmap in the ring when
 its first segment closes. If that bitmap is not clean yet, the whole track
 is dropped, its segments are still counted by the classifier, and
@@ -327,13 +332,17 @@ Command order
 
 Count ``core_clk`` rising edges from the edge that accepts the COMMAND
 write as edge 0. The core takes the command at edge 1, and a stop or flush
-then enters the sample pipeline behind the pair taken at edge 2. Pairs
-taken up to edge 2 therefore come before it and pairs taken from edge 3 on
-come after it, and it reaches the back end in stream order. A flush is
-taken only when no earlier flush is outstanding, so a flush written while a
-list is being sent stays pending in COMMAND until that stream ends, and a
-stop written meanwhile is carried out first. A write that sets STOP and
-FLUSH together is carried out as the stop, then the flush. As a result:
+enters the sample pipeline behind the pair taken at the edge after the one
+that takes it, here edge 2. Pairs taken up to edge 2 therefore come before
+it and pairs taken from edge 3 on come after it, and it reaches the back end
+in stream order. A command written during a core reset is taken at the
+first edge after the reset ends. A flush is taken only when no earlier flush
+is outstanding, so a flush written while a list is being sent stays pending
+in COMMAND until that stream ends, and is taken at the third edge after the
+edge that transfers the stream's last record. A stop written meanwhile is
+carried out first. A write that sets STOP and FLUSH together is carried out
+as the stop, then the flush. The segment that a stop closes is counted, and
+TRACK_OPEN clears, in reads accepted from edge 12 on. As a result:
 
 * a flush written after a stop sends a list that contains every track that the
   stop closed, including both final dilations, however soon after the stop it
@@ -359,8 +368,9 @@ number of cycles in which ``rc_read_gate`` was high since the core reset.
 With ``rec_ready`` held high, the block drops no track when every segment is
 256 pairs (512 samples) long and every track has at least 4 segments, also
 with one flush between tracks. The four bitmaps are cleared together in the
-first 256 ``core_clk`` cycles after a core reset, and a track whose first
-segment closes before then is dropped.
+256 ``core_clk`` cycles after a core reset. A track is dropped when the pair
+that closes its first segment is taken at or before the 246th edge after the
+last edge of the internal core reset, and it is stored from the 247th.
 
 Sector bus
 ----------
@@ -374,25 +384,27 @@ word. A formatter reset clears the two valid bits and leaves the data.
 AXI4-Lite slave
 ---------------
 
-The slave handles one write and one read at a time. It accepts a write when
-both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response
-is waiting, raising ``s_axi_awready`` and ``s_axi_wready`` together for one
-cycle. It accepts a read when ``s_axi_arvalid`` is high and no read data is
-waiting. A transfer is carried out only when its handshake completes, with
-``s_axi_awvalid`` and ``s_axi_wvalid`` (or ``s_axi_arvalid``) still high at
-the edge at which the ready is high. The response follows in a later cycle,
-and its valid stays high until the matching ready. The slave registers every
-AXI input except the two ready signals and raises its ready signals from
-those registers, so a write is accepted two ``ctrl_clk`` cycles after
-``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and answered one cycle
-after that, and a read is accepted two cycles after ``s_axi_arvalid`` and
-answered two cycles after its acceptance. A read returns the registers as
+The slave handles one write and one read at a time. It raises
+``s_axi_awready`` and ``s_axi_wready`` together for one cycle when
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and no write response
+is waiting, and ``s_axi_arready`` for one cycle when ``s_axi_arvalid`` is
+high and no read data is waiting. A write or read is accepted at the edge at
+which its handshake completes, that is with ``s_axi_awvalid`` and
+``s_axi_wvalid`` (or ``s_axi_arvalid``) still high while the ready is high,
+and only an accepted transfer is carried out and answered. The response
+valid stays high until the matching ready. The slave registers every AXI
+input except the two ready signals and raises its ready signals from those
+registers, so with the slave idle a write is accepted two ``ctrl_clk``
+cycles after ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and
+answered one cycle after that, and a read is accepted two cycles after
+``s_axi_arvalid`` and answered two cycles after its acceptance. A read returns the registers as
 they stood just before the edge that accepted it. Both responses are always
 OKAY. Addresses are byte addresses of 32-bit registers, and the low two bits
 are ignored.
 
 A write changes its setting register at the edge that accepts it, so a read
-accepted at any later edge returns the new value. A write and a read
+accepted at any later edge returns the new value until the register is
+written again or reset. A write and a read
 accepted in the same cycle are independent, and when they meet on one
 register, the read returns the value before the write. Byte strobes select
 the bytes written in a setting register, and a COMMAND write acts only when
@@ -402,8 +414,9 @@ address are ignored, and reads of an unused address return 0.
 The slave meets the reset rules of AXI4 from its internal reset, which
 follows ``ctrl_rst_n`` by up to four cycles (Clocks and resets). In the
 cycles between the fall of ``ctrl_rst_n`` and the internal reset it can
-still show a response, and it carries out only writes whose handshake has
-completed.
+still raise or hold a response, and it carries out only writes whose
+handshake has completed. A master reset from ``ctrl_rst_n`` ignores such a
+response.
 
 Registers
 ---------
@@ -416,9 +429,9 @@ status registers read their reset values.
 Offset  Name                Type  Reset        Fields
 ======  ==================  ====  ===========  ==================================================================
 0x000   ID                  RO    0x4D445331   block identifier
-0x004   COMMAND             W/R   0            write 1 to bit 0 STOP, bit 1 FLUSH, bit 2 LOAD_WEIGHTS;
-                                               reads the same bits as pending (not yet taken by the core);
-                                               a write acts only with ``s_axi_wstrb[0]`` set
+0x004   COMMAND             W/R   0            write 1 to bit 0 STOP, bit 1 FLUSH, bit 2 LOAD_WEIGHTS,
+                                               with ``s_axi_wstrb[0]`` set. Reads the same bits as
+                                               pending (not yet taken by the core).
 0x008   STATUS              RO    see text     bit 0 CORE_RESET, bit 1 TRACK_OPEN, bit 2 BACKEND_BUSY,
                                                bit 3 STREAMING
 0x010   TRACK_SEGMENTS      RW    0x8000       [15:0] N, segments per track, 1 to 32,768
@@ -456,15 +469,23 @@ every read accepted at the ninth ``core_clk`` edge after the edge that takes
 the pair or later, and SEGMENT_COUNT, ASPERITY_SEGMENTS and
 DROPOUT_SEGMENTS include the segment that the pair closes from the tenth.
 
-STATUS reads 0x1 while the core is in reset. TRACK_OPEN is set while the
-classifier holds an open segment, and STREAMING while a flush is sending.
-BACKEND_BUSY is set while a dilation, merge or stream is running or
-requested or a bitmap is being cleared. A STOP or FLUSH write counts as a
-request from the edge that accepts it, so every STATUS read accepted after
-that edge shows BACKEND_BUSY while the command is pending in COMMAND, while
-it travels the sample pipeline, and until the dilations, merges and stream
-that it requests have ended. The WEIGHT registers change while pairs are
-taken, and are exact only with the pipeline drained.
+STATUS reads 0x1 while the core is in reset, also with a command pending in
+COMMAND, and a core reset ends the work of every command that the core has
+taken. Outside a core reset, TRACK_OPEN is set while the classifier holds an
+open segment, and STREAMING while a flush is sending. BACKEND_BUSY is set
+while a dilation, merge or stream is running or requested or a bitmap is
+being cleared. A COMMAND write with STOP or FLUSH set (and
+``s_axi_wstrb[0]``) is a request from the edge that accepts it. So every
+STATUS read accepted after that edge shows BACKEND_BUSY while the command is
+pending in COMMAND, while it travels the sample pipeline, and until the
+dilations, merges and stream that it requests have ended. A command pending
+when a core reset ends shows as BACKEND_BUSY from the first read after the
+reset. A stream ends with the transfer of its record with ``rec_last`` high,
+and with no other work running, a read accepted five or more ``core_clk``
+edges after that transfer shows BACKEND_BUSY and STREAMING clear. A bitmap
+that a dilation frees is cleared in the next 256 cycles, so BACKEND_BUSY
+stays set for that time after a stop's last dilation. The WEIGHT registers
+change while pairs are taken, and are exact only with the pipeline drained.
 
 Values outside the stated ranges: TRACK_SEGMENTS of 0 discards every flag,
 and values above 32,768 act as 32,768.
@@ -504,6 +525,6 @@ since the last core reset". A count taken as the difference of two reads
 stops growing once the counter is at the top, so test for 0xFFFFFFFF before
 you subtract. Only a core reset clears the drop counters (a control reset
 leaves them as they are), so reset the core between certification passes.
-Releases 1.2, 1.3 and 1.4 count exactly as release 1.1 does. ID reads the
-same in every release, so tell releases 1.1 and later from 1.0.1 by the
-chip's revision.
+Releases 1.2 to 1.5 count exactly as release 1.1 does. ID reads the same in
+every release, so tell releases 1.1 and later from 1.0.1 by the chip's
+revision.
