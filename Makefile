@@ -163,6 +163,31 @@ axi-busy:
 	    echo "FAIL axi_busy none the simulation ended without a verdict (status $$status)"; \
 	exit 1
 
+# Directed command and counter edge testbench
+# Each edge of Command order, Throughput and Registers in the interface
+# specification is read at the port one core_clk edge on each side.
+# EDGES_RTL names other RTL to run it on, such as a copy with a patch of
+# tests/cases/, on which it must fail.
+EDGES_RTL ?= rtl
+EDGES_DIR ?= $(BUILD)/edges
+
+.PHONY: edges
+edges:
+	rm -rf $(EDGES_DIR)
+	mkdir -p $(EDGES_DIR)
+	@echo "edges: building mds_edges_tb on $(EDGES_RTL)"
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	    --top-module mds_edges_tb -Mdir $(EDGES_DIR)/obj sim/*.sv $(EDGES_RTL)/*.sv \
+	    tb/mds_edges_tb.sv \
+	    > $(EDGES_DIR)/build.log 2>&1 || { tail -20 $(EDGES_DIR)/build.log; echo "FAIL edges none the testbench did not build"; exit 1; }
+	timeout 120 $(EDGES_DIR)/obj/Vmds_edges_tb +verilator+rand+reset+2 +verilator+seed+1 \
+	    > $(EDGES_DIR)/edges.log 2>&1; \
+	status=$$?; grep ': edges: ' $(EDGES_DIR)/edges.log | head -120; \
+	grep -q '^PASS edges ' $(EDGES_DIR)/edges.log && { grep '^PASS edges ' $(EDGES_DIR)/edges.log; exit 0; }; \
+	grep '^FAIL edges ' $(EDGES_DIR)/edges.log || \
+	    echo "FAIL edges none the simulation ended without a verdict (status $$status)"; \
+	exit 1
+
 ci: function early check-placed saturate reset-overlap gate-mutants sram-scramble axi-busy
 
 # Sign off the routed block in both speed grades
