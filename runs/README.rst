@@ -622,3 +622,23 @@ tap cells.
      - not run
      - not run
      - ``axi-busy.rst``
+   * - N1
+     - b0e80a3 (main's RTL at 4a59461, last changed in 2504a9a), ``make edges`` (21 s)
+     - directed edge testbench: FAIL, 1 of 88 checks; every stated edge holds except the bitmap clearing after a core reset, which drops a track closed at edge 247 and stores it from 248 (stated 246 and 247)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``edges.rst``
+   * - N2
+     - b0e80a3, ``make edges EDGES_RTL=`` a copy of ``rtl/`` with ``edges_command_late.patch`` (21 s)
+     - directed edge testbench: FAIL, 6 of 88 checks, as it must; the command order, stop count, stream end and held flush edges one edge late
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``edges.rst``

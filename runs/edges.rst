@@ -1,0 +1,117 @@
+Command and counter edges: runs N1 and N2
+=========================================
+
+The interface specification states several timings of the block as a count
+of ``core_clk`` rising edges from an event at the ports. ``make edges``
+builds ``tb/mds_edges_tb.sv`` with Verilator and checks each of them at the
+ports, at the stated edge and at the edge before it. A write or read counts
+at the ``ctrl_clk`` edge that accepts it, so two AXI acceptances are always
+an even number of edges apart. An odd offset is reached by taking the pair,
+or transferring the record, between two ``ctrl_clk`` edges. Every check
+steps its event over a few edges around the stated one, and prints the edge
+at which the outcome changes next to the expected edge.
+
+Both runs used commit b0e80a3. Its RTL is main's RTL at 4a59461, which was
+last changed in 2504a9a. Run N1 was ``make edges`` on ``rtl/``. Run N2 was
+``make edges EDGES_RTL=<copy>`` on a copy of ``rtl/`` patched with
+``tests/cases/edges_command_late.patch``, which delays the command pulse of
+``mds_regs`` by one ``core_clk`` cycle. Each run took 21 s, of which the
+Verilator build took 20 s and the simulation 0.1 s.
+
+Results
+-------
+
+========================================  ==========================  ==========================  ==========================
+Statement                                 Stated                      N1                          N2
+========================================  ==========================  ==========================  ==========================
+Command order: pair against a STOP write  before at 2, after at 3     before at 2, after at 3     before at 3, after at 4
+Registers: SAMPLE_COUNT has the pair      from 9, not at 8            from 9, not at 8            from 9, not at 8
+Registers: SEGMENT_COUNT has the segment  from 10, not at 9           from 10, not at 9           from 10, not at 9
+Command order: segment closed by a stop   from 12, not at 10          12 (count and TRACK_OPEN)   14 (count and TRACK_OPEN)
+Registers: end of a stream                clear from 5, STREAMING     clear from 5, STATUS 0xc    marker at an even offset,
+                                          at 1                        at 1                        clear from 6
+Throughput: bitmaps after a core reset    dropped to 246, stored      dropped to 247, stored      dropped to 247, stored
+                                          from 247                    from 248                    from 248
+Command order: flush held by a stream     taken at 3                  taken at 3                  taken at 4
+========================================  ==========================  ==========================  ==========================
+
+N1 failed on one check, the bitmap clearing after a core reset. Every other
+stated edge holds. The testbench printed:
+
+.. code-block:: text
+
+   edges: command order: last pair before the stop at edge 2 (expected 2), first after it at 3 (expected 3)
+   edges: SAMPLE_COUNT: first read with the pair at edge 9 (expected 9), last without it at edge 8 (expected 8)
+   edges: SEGMENT_COUNT: first read with the pair at edge 10 (expected 10), last without it at edge 9 (expected 9)
+   edges: stop count: counted from edge 12, TRACK_OPEN clear from edge 12 (expected 12 for both, not 10)
+   edges: stream end: STREAMING and BACKEND_BUSY clear from edge 5 (expected 5 or earlier, after 1)
+   edges: FAIL  bitmap clear: track closed at edge 247 dropped, expected stored
+   edges: bitmap clear: last dropped at edge 247 (expected 246), first stored at edge 248 (expected 247)
+   edges: held flush: last track end before it at edge 4, first after at 5, so taken at edge 3 (expected 3)
+   FAIL edges 1 of 88 checks failed, first: bitmap clear: track closed at edge 247 dropped, expected stored
+
+The specification says (Throughput) that a track is dropped when the pair
+that closes its first segment is taken at or before the 246th edge after the
+last edge of the internal core reset, and stored from the 247th. The RTL
+drops it at the 247th and stores it from the 248th, one edge later. The
+testbench derives the last reset edge from the pin. ``core_rst_n`` rises in
+the low half before edge R, and the two-register synchronizer's output falls
+after edge R + 1, so R + 1 is the last reset edge. The control reset is
+not asserted in these trials, so no overlap extends the core reset. The
+derivation was confirmed once in a copy of the testbench, not kept, that
+printed the synchronizer's output at each edge. In that copy the registers
+saw the reset at edge 650 and not at 651, and the pair at edge 897 (650 +
+247) still left the track dropped. Neither the RTL nor the statement was
+changed, so the check stays failing until one of them is corrected.
+
+N2 failed as it must. The command order, stop count, stream end and held
+flush checks moved one edge, the bitmap clearing failed as in N1, and the
+counter checks, which do not depend on a command, held:
+
+.. code-block:: text
+
+   edges: FAIL  command order: pair at edge 3 is before the stop, expected after
+   edges: FAIL  stop count: SEGMENT_COUNT at edge 12 misses the segment
+   edges: FAIL  stop count: TRACK_OPEN at edge 12 still set
+   edges: FAIL  stream end: marker 18 edges after a ctrl_clk edge, so no read reaches edge 1
+   edges: FAIL  bitmap clear: track closed at edge 247 dropped, expected stored
+   edges: FAIL  held flush: track end at edge 5 before the flush, expected after
+   FAIL edges 6 of 88 checks failed, first: command order: pair at edge 3 is before the stop, expected after
+
+How the checks read the edges
+-----------------------------
+
+The end of a stream is checked after a flush of the empty list with
+``rec_ready`` high. Its marker is transferred 17 edges after the FLUSH
+write's acceptance, an odd offset, so STATUS reads reach offsets 1, 3, 5, 7
+and 9 after the transfer and never an even one. Offset 1 (STATUS 0xc) bounds
+the figure from below, and offsets 5 to 9 (0x0) bound it from above. Offset
+3 read 0x4 (BACKEND_BUSY alone), which the specification does not state.
+
+The take edge of a flush held behind a stream is made visible in the second
+list. An empty list is held with ``rec_ready`` low while track 10 is scanned
+with one dropout segment and track 11 with one pair, and the second FLUSH is
+written. ``rec_ready`` is then raised, and the first pair of track 12, which
+ends track 11 and so requests the dilation of track 10, is taken at offsets
+1 to 7 from the marker's transfer. With the pair at offset 4 or earlier, the
+second list holds track 10's run (0x8000280000000100), and from offset 5
+it is the empty marker. A command enters the pipeline behind the pair taken
+at the edge after its take edge (Command order), so the flush is taken at
+edge 3. The same trials check that COMMAND reads FLUSH pending while the
+first list is held and 0 after the second list.
+
+Not covered
+-----------
+
+- Only the RTL ran, in Verilator, at 1.25 ns with one seed of random start
+  state. No netlist and no four-state simulator ran.
+- The samples are all zero. No stop or flush was written during a core
+  reset, and no write set STOP and FLUSH together. LOAD_WEIGHTS and a stop
+  written while a stream is held were not tried.
+- The end of a stream was measured on the empty list only.
+- The bitmap clearing was measured after a core reset alone of 8 cycles,
+  not at the 4-cycle minimum and not with an overlapping control reset.
+- The held flush was measured with an empty first list. Its take edge is
+  found through the pipeline entry rule, which the command order check
+  confirms for a STOP written with the block idle.
+- ``make edges`` is not part of ``make ci``.
