@@ -188,7 +188,7 @@ edges:
 	    echo "FAIL edges none the simulation ended without a verdict (status $$status)"; \
 	exit 1
 
-ci: function early check-placed saturate reset-overlap gate-mutants sram-scramble axi-busy
+ci: function early check-placed saturate reset-overlap gate-mutants sram-scramble axi-busy edges
 
 # Sign off the routed block in both speed grades
 # The own checks run even when the sign-off command fails, so that one run

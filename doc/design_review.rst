@@ -795,3 +795,143 @@ in the plan's account of where the gates sit.
        integration notes now say that a real macro may charge a disabled
        edge much less.
      - Records P1 and ``runs/power-b1-b3.rst``.
+
+Release 1.5 review
+------------------
+
+Release 1.5 mends two faults that release 1.4 showed at its ports, A-1 and
+A-2. One reader who had only the interface specification and the changed
+plan then worked cases through the handshake rule and BACKEND_BUSY: writes
+and reads withdrawn at each edge of a control reset, commands in and around
+a core reset, a held flush, STATUS read in every cycle from a write's
+response to the end of its work, and the documented edge counts against
+each other. Findings H-1 to H-11 are that reading's. It found no fault in
+the handshake rule or the edge counts, and its faults are in the wording of
+the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A-1
+     - A master drops ``s_axi_awvalid`` and ``s_axi_wvalid`` with a
+       control reset after the slave has registered them, before the
+       ready edge. Release 1.4 still carried the write out at the ready
+       edge (register file, core copy and COMMAND) and raised
+       ``s_axi_bvalid``. A WEIGHT_INIT[0] write then reached the weights
+       through LOAD_WEIGHTS, and a withdrawn FLUSH sent a list.
+     - serious
+     - Every write enable, the COMMAND bits and the write response take
+       ``write_handshake``, the ready register with both live valids, and
+       the read channel takes ``read_handshake`` (plan, Control).
+     - ``make axi-busy`` (in ``make ci``) cases A to E, which fail on
+       release 1.4 (``runs/axi-busy.rst``).
+   * - A-2
+     - A FLUSH written with the back end idle read STATUS 0x0 for five
+       ``ctrl_clk`` cycles, while the flush was pending and in the sample
+       pipeline. A STOP read TRACK_OPEN only, and a held second FLUSH read
+       0x0 between the lists.
+     - serious
+     - BACKEND_BUSY also takes a stop or flush pending in COMMAND or in
+       its command pulse, and the stop and flush markers of the equalizer,
+       tracker and classifier (plan, Control).
+     - ``make axi-busy`` cases F1 to F3, which fail on release 1.4.
+   * - H-1
+     - A FLUSH pending during a core reset: STATUS reads 0x1 there, while
+       the new BACKEND_BUSY sentence said that every read after the write
+       shows it. A core reset also ends a stop's dilations, so "until
+       they have ended" never came true.
+     - serious
+     - Wording. The specification (Registers) now says that STATUS reads
+       0x1 in a core reset with a command pending, that a core reset ends
+       the work of every taken command, and that a command pending at the
+       end of the reset shows as busy from the first read after it.
+     - Documented only. ``test=reset_core`` of the testbench reads 0x1 in
+       a core reset.
+   * - H-2
+     - Nothing said when BACKEND_BUSY must fall, and the bitmap clearing
+       after a stop's last dilation keeps it set for 256 more cycles.
+     - minor
+     - The specification gives the end of a stream (the transfer of its
+       last record), the fall of BACKEND_BUSY and STREAMING within five
+       ``core_clk`` edges after it with no other work, and the 256 cycles
+       of clearing.
+     - ``make axi-busy`` F1 and F3 check the fall. ``make edges`` checks
+       the five edges.
+   * - H-3
+     - A flush held behind a stream, and a command written in a core
+       reset, are taken at edges that the command order did not give.
+     - minor
+     - The specification (Command order) gives both take edges and counts
+       the pipeline entry from the take edge, and gives edge 12 for the
+       segment that a stop closes.
+     - ``make edges``.
+   * - H-4
+     - A response raised in the cycles between the fall of ``ctrl_rst_n``
+       and the internal reset is shown while the pin is low, against the
+       reset rule of AXI4.
+     - minor
+     - No change in the design. The specification says that the slave can
+       raise or hold a response in those cycles and that a master reset
+       from ``ctrl_rst_n`` ignores it. Release 1.4 behaves the same.
+     - Documented only.
+   * - H-5
+     - The ready registers still show their value at the first edge of the
+       internal control reset, so a write or read whose valids are still
+       high there completes its handshake at the port.
+     - minor
+     - No change in the design, since release 1.5 changes no other cycle
+       at the ports. Such a transfer is discarded with no response, which
+       the specification now says, and it says to reset the AXI master
+       from ``ctrl_rst_n``, after which its valids are low by then.
+     - Documented only. No test drives valids into the internal reset.
+   * - H-6
+     - The plan called the live valids' paths "well inside the 1.25 ns
+       budget", which is the budget outside the block, and the port list
+       still said that every AXI input goes straight into a register.
+     - minor
+     - The plan gives the loads of the live valids (only ``ctrl_clk``
+       registers and clock gates) and their routed slack, and the port
+       list names the three valids.
+     - Sign-off ``slack`` in both grades.
+   * - H-7
+     - The port table of the specification had been rewrapped as text.
+     - minor
+     - Restored.
+     - A docutils parse of the documents.
+   * - H-8
+     - "Accepts a write" meant both the raising of the ready and the
+       handshake, so a withdrawn write read as accepted.
+     - wording
+     - A transfer is accepted at the edge at which its handshake
+       completes, and the ready rule is stated apart.
+     - Documented only.
+   * - H-9
+     - A read "at any later edge" returns the new value only until the
+       next write or reset; a FLUSH with ``s_axi_wstrb[0]`` clear is no
+       request; segments at or beyond N are also counted in
+       SEGMENT_COUNT; the COMMAND row strung facts with semicolons.
+     - wording
+     - Each sentence was corrected.
+     - Documented only.
+   * - H-10
+     - The weights follow the register file two cycles behind in a core
+       reset, not one.
+     - wording
+     - The copies follow one cycle behind and the weights one cycle
+       later, which gives the two cycles of the WEIGHT_INIT rule.
+     - ``test=reset_core`` of the testbench, whose writes are accepted
+       in each cycle from inside a core reset to just after it.
+   * - H-11
+     - "A track whose first segment closes" in the first 256 cycles did not
+       say when the close reaches the bitmaps, nor from which reset edge
+       to count.
+     - wording
+     - The specification gives the 247th and 248th ``core_clk`` edges
+       after the last edge of the internal core reset.
+     - ``make edges``.

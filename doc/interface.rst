@@ -369,8 +369,8 @@ With ``rec_ready`` held high, the block drops no track when every segment is
 256 pairs (512 samples) long and every track has at least 4 segments, also
 with one flush between tracks. The four bitmaps are cleared together in the
 256 ``core_clk`` cycles after a core reset. A track is dropped when the pair
-that closes its first segment is taken at or before the 246th edge after the
-last edge of the internal core reset, and it is stored from the 247th.
+that closes its first segment is taken at or before the 247th edge after the
+last edge of the internal core reset, and it is stored from the 248th.
 
 Sector bus
 ----------

@@ -642,3 +642,13 @@ tap cells.
      - not run
      - not run
      - ``edges.rst``
+   * - N3
+     - N1's testbench with the clearing edges of the corrected specification (247 dropped, 248 stored), ``make edges`` (21 s)
+     - directed edge testbench: ``PASS edges 87 checks, six statements``; in ``make ci`` from here on
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``edges.rst``

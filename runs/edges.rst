@@ -61,8 +61,20 @@ not asserted in these trials, so no overlap extends the core reset. The
 derivation was confirmed once in a copy of the testbench, not kept, that
 printed the synchronizer's output at each edge. In that copy the registers
 saw the reset at edge 650 and not at 651, and the pair at edge 897 (650 +
-247) still left the track dropped. Neither the RTL nor the statement was
-changed, so the check stays failing until one of them is corrected.
+247) still left the track dropped.
+
+The stated figure was wrong, not the RTL. It had been read off an earlier
+probe simulation whose pair labels were one edge ahead of the edge that
+took the pair, and the 256 cycles of clearing after the reset, with the
+nine edges from a pair to the bitmaps, agree with the RTL's 247 and 248.
+The specification now gives the 247th and 248th edges, and the check
+expects them. Run N3 was ``make edges`` on the same RTL with that one
+constant changed:
+
+.. code-block:: text
+
+   edges: measured: dropped to 247, stored from 248
+   PASS edges 87 checks, six statements
 
 N2 failed as it must. The command order, stop count, stream end and held
 flush checks moved one edge, the bitmap clearing failed as in N1, and the
@@ -114,4 +126,4 @@ Not covered
 - The held flush was measured with an empty first list. Its take edge is
   found through the pipeline entry rule, which the command order check
   confirms for a STOP written with the block idle.
-- ``make edges`` is not part of ``make ci``.
+- ``make edges`` runs in ``make ci`` from run N3 on.

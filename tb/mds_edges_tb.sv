@@ -39,7 +39,7 @@ module mds_edges_tb;
     localparam int STOP_UNCOUNTED_EDGE = 10;
     localparam int STREAM_CLEAR_EDGE = 5;
     localparam int STREAM_SET_EDGE = 1;
-    localparam int LAST_DROPPED_EDGE = 246;
+    localparam int LAST_DROPPED_EDGE = 247;
     localparam int HELD_FLUSH_TAKE_EDGE = 3;
 
     // Clocks and resets
