@@ -132,8 +132,13 @@ carried out only when the live valids are still high at the ready edge
 (``write_handshake``, ``read_handshake``). A master drops its valids
 without a handshake only in its reset, and the synchronized control reset
 comes up to four cycles after the pin, so the ready register alone would
-carry out a write that the master had withdrawn. The live valids reach the
-write enables through two gates, well inside the 1.25 ns input budget.
+carry out a write that the master had withdrawn. The live valids reach only
+``ctrl_clk`` registers and clock gates (the setting gates, COMMAND, the
+write response and the read tracking), 44 endpoints from each write valid
+and 9 from ``s_axi_arvalid``. With 1.25 ns of the period outside the block,
+their worst setup slack at SS is +266.9 ps at 900 MHz and +544.9 ps at
+800 MHz, into a WEIGHT_INIT gate enable, and their worst hold slack at FF
+is +19.5 ps (build B4, ``scripts/axi_valid_paths.tcl``).
 For each setting register it raises a one-cycle write strobe, and the core
 copy of that register loads while the strobe is high; while the core is in
 reset, every copy loads from the register file. A command is a level in the
