@@ -9,11 +9,11 @@ feed its supply at its core ring, clock it from three pins and route around
 it. What it does at its ports and registers is in the interface
 specification, and how it is built is in the implementation plan.
 
-The measured figures in this note come from the release run R13 of release
-1.4 and stand in the tables marked with it. Release 1.4 passes every
+The measured figures in this note come from the release run R15 of release
+1.5 and stand in the tables marked with it. Release 1.5 passes every
 sign-off check in both speed grades. A clean build of the release sources
-gives the same layout and views byte for byte (run R14), so the figures
-hold for any such build. The block also
+gives the same layout and views byte for byte (build B4 and run R15), so
+the figures hold for any such build. The block also
 carries 413 spare gates for a later metal-only ECO. Their inputs are tied
 low inside the block and their outputs are free, so they do not change
 anything at the ports.
@@ -175,12 +175,12 @@ the paths between the two domains, and a hold failure cannot be cured by
 slowing the clock.
 
 ==========  =========================  =========================  ====================
-Run R13     Insertion delay (ps),      Pin transition (ps),       Widest port register
+Run R15     Insertion delay (ps),      Pin transition (ps),       Widest port register
             SS / TT / FF               SS / TT / FF               offset (ps), SS
 ==========  =========================  =========================  ====================
-core_clk    358.2 / 258.9 / 204.0      125.8 / 80.9 / 57.2        33.6
-ctrl_clk    398.4 / 291.5 / 229.3      19.9 / 12.9 / 9.2          6.5
-fmt_clk     343.2 / 259.8 / 212.2      27.4 / 18.1 / 13.6         71.6
+core_clk    359.6 / 259.8 / 204.7      125.9 / 80.9 / 57.3        49.7
+ctrl_clk    397.1 / 290.6 / 228.4      18.9 / 12.2 / 8.8          3.7
+fmt_clk     330.9 / 249.0 / 202.4      27.0 / 17.9 / 13.4         57.5
 ==========  =========================  =========================  ====================
 
 The insertion delay is the mean clock arrival at the block's registers after
@@ -191,8 +191,8 @@ corner and in both grades (55.6 ps on ``core_clk`` at 900 MHz). Every port
 budget counts from the mean, not from the pin. Balance
 the chip's tree so that the registers that exchange data with the block's
 ports are clocked that much after the block's clock pin. Note that inside
-the block ``ctrl_clk`` reaches its registers about 40 ps after ``core_clk``
-at SS (run R13). The block's own timing covers that, and the 30 ps limit
+the block ``ctrl_clk`` reaches its registers about 38 ps after ``core_clk``
+at SS (run R15). The block's own timing covers that, and the 30 ps limit
 above applies to the pins only.
 
 The block was timed with a ``BUFx2_ASAP7_75t_R`` driving every input pin,
@@ -330,24 +330,24 @@ Figures
 -------
 
 =========================  ==========================================================  ==================================
-Figure                     Run R13                                                     Source
+Figure                     Run R15                                                     Source
 =========================  ==========================================================  ==================================
-setup slack, 800 MHz       +196.0 ps (func, SS), +1,185.4 ps (shift, SS)               sign-off ``slack``
-setup slack, 900 MHz       +57.0 ps (func, SS), +1,046.4 ps (shift, SS)                sign-off ``slack``,
+setup slack, 800 MHz       +193.4 ps (func, SS), +1,179.4 ps (shift, SS)               sign-off ``slack``
+setup slack, 900 MHz       +54.4 ps (func, SS), +1,040.4 ps (shift, SS)                sign-off ``slack``,
                                                                                        ``makatite_mds-900``
-hold slack                 +8.7 ps (FF), +13.3 ps (TT), +10.9 ps (SS), both modes      sign-off ``slack``
+hold slack                 +10.1 ps (FF), +16.4 ps (TT), +20.1 ps (SS), both modes     sign-off ``slack``
                            and both grades
-clock slew at registers    34.53 ps worst at TT, against 60 ps                         sign-off ``clocks``
-static IR drop             1.73% on VDD (12.1 mV) and 1.50% on VSS at 800 MHz;         sign-off ``ir``, 70 points a
-                           1.74% and 1.53% at 900 MHz, estimates                       rail on the ring
-power                      47.07 mW at 800 MHz and 48.36 mW at 900 MHz, estimates,     sign-off ``power``,
+clock slew at registers    43.72 ps worst at TT, against 60 ps                         sign-off ``clocks``
+static IR drop             1.72% on VDD (12.1 mV) and 1.47% on VSS at 800 MHz;         sign-off ``ir``, 70 points a
+                           1.74% and 1.50% at 900 MHz, estimates                       rail on the ring
+power                      47.00 mW at 800 MHz and 48.28 mW at 900 MHz, estimates,     sign-off ``power``,
                            of which 36.33 and 36.39 mW in the SRAMs, 35.0 mW of them   ``test=workload``, func, TT
                            the specification's macro estimates
 scan chains                16 with 6,834 registers (580 on ``fmt_clk``, 528 on         ``makatite_mds_scan_chains.txt``,
                            ``ctrl_clk``, 14 of 409 on ``core_clk``).                   ``scripts/scan_shift_sim.py``
                            14 chains invert, and every chain shifts.                   (16 of 16)
 Liberty views              within tolerance of flat timing at SS, TT and FF, largest   ``make check-views``
-                           difference 10.8 ps
+                           difference 11.5 ps
 =========================  ==========================================================  ==================================
 
 The slacks cover every path of the block, and those through an SRAM carry
@@ -355,25 +355,39 @@ the 10% derate and are estimates. The power comes from the testbench's
 sustained workload with activity from a simulation without cell delays, so
 it leaves out glitch power. Hold inside a block can read a few picoseconds
 worse in flat chip timing than in the block alone, so the block keeps
-8.7 ps at FF (run R13), against a goal of 6 ps. Time the chip flat with the
+10.1 ps at FF (run R15), against a goal of 6 ps. Time the chip flat with the
 block's netlist and SPEF at the fast corner before you rely on the Liberty
 view's hold figures.
 
 Releases
 --------
 
-Release 1.4 is the current release. At its ports and registers it is
+Release 1.5 is the current release. At its ports and registers it is
+release 1.4, counted in clock cycles, in both speed grades, on the same
+outline, pins and pin order, except in two points. A write or read is
+carried out only when its handshake completes, so a transfer whose valids
+fall with a control reset before the ready edge changes nothing and gets no
+response. BACKEND_BUSY is set from the edge that accepts a STOP or FLUSH
+write until the work that it requests has ended, where release 1.4 showed
+it only once the command had passed the sample pipeline (interface
+specification, Registers). Firmware that polls STATUS after a FLUSH for
+BACKEND_BUSY and STREAMING to clear therefore waits for the whole list. It
+is a new layout, so take all of its views from ``views/``: the clock
+insertion delays, pin transitions and port register offsets in the table of
+Clocks are those of release 1.5. Release 1.5 is signed off in both grades by
+the release run R15. Release 1.4 is built from commit 43900e4, which keeps
+its views.
+
+Release 1.4 is the previous release. At its ports and registers it is
 exactly release 1.3, counted in clock cycles, in both speed grades, on the
 same outline, pins and pin order. Each SRAM is now clocked through a clock
 gate of its own, which lowers the workload power to 47.07 mW at 800 MHz and
 48.36 mW at 900 MHz, estimates that rest on the fakeram Liberty (see
-SRAMs). It is a new layout, so take all of its views from ``views/``: the
-clock insertion delays and pin transitions in the table of Clocks are those
-of release 1.4. Release 1.4 is signed off in both grades by the release
-runs R13 and R14. Release 1.3 is built from commit 9603271, which keeps its
-views.
+SRAMs). It was a new layout with views of its own at commit 43900e4,
+signed off in both grades by the release runs R13 and R14. Release 1.3 is
+built from commit 9603271, which keeps its views.
 
-Release 1.3 is the previous release. At its ports and registers it is
+Release 1.3 is an earlier release. At its ports and registers it is
 exactly release 1.2, counted in clock cycles, and it comes in two speed
 grades from one layout: 800 MHz and 900 MHz on ``core_clk``. Choose the
 grade by the SDC that you time the block with. It was a new layout of the

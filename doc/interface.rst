@@ -258,13 +258,13 @@ Bitmaps and tracks
 Each track's flags are kept in one of four 256x128 bitmap SRAMs, bit s of
 the track holding the flag of segment s. Flags of segments at or beyond
 TRACK_SEGMENTS (N) are discarded, and such segments are still counted in
-SEGMENT_COUNT, ASPERITY_SEGMENTS and DROPOUT_SEGMENTS. The bitmaps are used in ring order
-(0, 1, 2, 3, 0 and so on). A track takes the next bitmap in the ring when
-its first segment closes. If that bitmap is not clean yet, the whole track
-is dropped, its segments are still counted by the classifier, and
-TRACK_DROPS is incremented. A bitmap is clean after the last dilation that
-reads it has finished and it has been cleared, which takes 256 cycles. All
-four are cleared after a core reset.
+SEGMENT_COUNT, ASPERITY_SEGMENTS and DROPOUT_SEGMENTS. The bitmaps are used
+in ring order (0, 1, 2, 3, 0 and so on). A track takes the next bitmap in
+the ring when its first segment closes. If that bitmap is not clean yet, the
+whole track is dropped, its segments are still counted by the classifier,
+and TRACK_DROPS is incremented. A bitmap is clean after the last dilation
+that reads it has finished and it has been cleared, which takes 256 cycles.
+All four are cleared after a core reset.
 
 A band is the sequence of tracks from a core reset or a stop to the next
 stop. Two tracks are neighbours when they are stored one after the other in
@@ -397,19 +397,19 @@ input except the two ready signals and raises its ready signals from those
 registers, so with the slave idle a write is accepted two ``ctrl_clk``
 cycles after ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and
 answered one cycle after that, and a read is accepted two cycles after
-``s_axi_arvalid`` and answered two cycles after its acceptance. A read returns the registers as
-they stood just before the edge that accepted it. Both responses are always
-OKAY. Addresses are byte addresses of 32-bit registers, and the low two bits
-are ignored.
+``s_axi_arvalid`` and answered two cycles after its acceptance. A read
+returns the registers as they stood just before the edge that accepted it.
+Both responses are always OKAY. Addresses are byte addresses of 32-bit
+registers, and the low two bits are ignored.
 
 A write changes its setting register at the edge that accepts it, so a read
 accepted at any later edge returns the new value until the register is
-written again or reset. A write and a read
-accepted in the same cycle are independent, and when they meet on one
-register, the read returns the value before the write. Byte strobes select
-the bytes written in a setting register, and a COMMAND write acts only when
-``s_axi_wstrb[0]`` is set. Writes to a status register or to an unused
-address are ignored, and reads of an unused address return 0.
+written again or reset. A write and a read accepted in the same cycle are
+independent, and when they meet on one register, the read returns the value
+before the write. Byte strobes select the bytes written in a setting
+register, and a COMMAND write acts only when ``s_axi_wstrb[0]`` is set.
+Writes to a status register or to an unused address are ignored, and reads
+of an unused address return 0.
 
 The slave meets the reset rules of AXI4 from its internal reset, which
 follows ``ctrl_rst_n`` by up to four cycles (Clocks and resets). In the

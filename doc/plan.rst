@@ -970,4 +970,6 @@ work has ended (Control). No cycle at the ports moves otherwise.
 The change is small, but it touches the AXI input paths and the status
 multiplexer, so the release is a new layout run of the full flow from the
 RTL rather than an ECO on the 1.4 database. The flow and constraints are
-those of release 1.4.
+those of release 1.4. Build B4 and the release run R15 keep setup at SS of
++193.4 ps at 800 MHz and +54.4 ps at 900 MHz, hold of +10.1 ps at FF, and
+workload power of 47.00 and 48.28 mW, within the goals of release 1.4.

@@ -652,3 +652,23 @@ tap cells.
      - not run
      - not run
      - ``edges.rst``
+   * - B4
+     - 4039d15 (RTL of release 1.5), clean clone, ``make signoff THREADS=8`` (79 min); views made again at ad2b70b and ``--record`` in each grade
+     - sign-off of both grades: FAIL on ``rebuilt`` alone against release 1.4's views; with its views released, SIGNOFF PASS, 29 passed each; every project check passes; routed repair at its first attempt
+     - +193.4 at 800 MHz, +54.4 at 900 MHz (sign-off, SS); flow at 900 MHz: -82.3 placed, +40.6 after the tree, +36.6 global route, +53.9 routed repair
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 49,016; power 47.00 mW at 800 MHz and 48.28 mW at 900 MHz
+     - ``release-r15.rst``
+   * - R15
+     - feed845, clean clone, ``make signoff THREADS=8``, from start to end without a stop (71 min) (release run of 1.5)
+     - sign-off of both grades: SIGNOFF PASS, 30 passed each, ``rebuilt`` 9 of 9, goals met; every project check passes; routed repair at its first attempt; products equal to B4's, 33 of 33
+     - +193.4 at 800 MHz, +54.4 at 900 MHz (sign-off, SS)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 49,016
+     - ``release-r15.rst``, ``paths-r15.txt``, ``paths-r15-900.txt``

@@ -13,9 +13,9 @@ it over AXI4-Lite. The block is closed flat as `makatite_mds` on a
 seven-metal ASAP7 stack (M8 and M9 removed) at the SS corner, and one
 layout is signed off in both speed grades.
 
-![Routed block of release 1.4 by unit, build B3 and release runs R13 and R14](runs/floorplan.png)
+![Routed block of release 1.5 by unit, build B4 and release run R15](runs/floorplan.png)
 
-The picture shows the routed block of release 1.4 by unit: the four bitmap
+The picture shows the routed block of release 1.5 by unit: the four bitmap
 SRAMs (B0 to B3) along the north edge with channels c0 and c1, the list
 SRAMs (L0, L1) and the staging SRAM (S) at the north-east, the sector bus
 register columns at the west and east edges with the repeater column in
@@ -23,21 +23,21 @@ c0, and the spare-cell clusters in black. `runs/routed.png` shows every
 wire of the same layout. Both are drawn by `make signoff`
 (`flow/pictures.mk`).
 
-**Release 1.4 is signed off in both speed grades, 800 MHz and 900 MHz,
-on one layout, with its workload power goals in force.** The release runs
-R13 and R14 were `make signoff` with 8 threads on two clean clones of
-commit 43900e4, side by side, with empty build folders and an empty HOME,
-each from start to end without a stop (89 minutes). Both ended with
-`SIGNOFF PASS makatite_mds: 30 passed` and `SIGNOFF PASS
-makatite_mds-900: 30 passed`, `rebuilt` 9 of 9 among them, and every
-project check passing, and they gave the same products, 33 of 33 byte for
-byte, equal also to build B3's, from which 43900e4 took its views
-(`runs/release-r13.rst`). The workload power at TT is 47.07 mW at 800 MHz
-and 48.36 mW at 900 MHz (goals at most 52.9 and 55.0 mW), down from 61.9
-and 65.0 mW in release 1.3. The figures below are R13's. Commits after
-43900e4 change only the README, `doc/`, `runs/` and
-`scripts/power_breakdown.py`, none of which the build reads. The test command passed from a clean clone with an empty HOME
-(`.ci/run` on commit 8087258: 7 passed, 0 failed).
+**Release 1.5 is signed off in both speed grades, 800 MHz and 900 MHz,
+on one layout, with the goals of release 1.4 in force.** The release run
+R15 was `make signoff` with 8 threads on a clean clone of commit feed845,
+with an empty build folder and an empty HOME, from start to end without a
+stop (71 minutes). It ended with `SIGNOFF PASS makatite_mds: 30 passed` and
+`SIGNOFF PASS makatite_mds-900: 30 passed`, `rebuilt` 9 of 9 among them,
+and every project check passing, and its products equal build B4's, from
+which feed845 took its views, 33 of 33 byte for byte
+(`runs/release-r15.rst`). The workload power at TT is 47.00 mW at 800 MHz
+and 48.28 mW at 900 MHz (goals at most 52.9 and 55.0 mW), and setup at SS
+is +193.4 ps and +54.4 ps (goals at least +36.5 and +20 ps). The figures
+below are R15's. Commits after feed845 change only the README, `doc/` and
+`runs/`, none of which the build reads. The test command passed from a
+clean clone with an empty HOME (`.ci/run` on commit feed845: 9 passed,
+0 failed).
 
 ## Releases
 
@@ -49,6 +49,7 @@ and 65.0 mW in release 1.3. The figures below are R13's. Commits after
 | 1.2 | a base release with the 1.1 function in the RTL, hold and setup margin for chip timing, and a spare mix learned from the 1.1 ECO | cca7584, whose flow is that of f74c41c (`make signoff`) | R9 and R10 on cca7584: SIGNOFF PASS (R6 and R7 on 894fbda had failed clock slew at TT) |
 | 1.3 | a 900 MHz grade beside the 800 MHz grade on the same outline and pins, signed off on one layout | 9603271, whose flow is that of 24ab89a (`make signoff`) | R11 and R12 on 9603271 |
 | 1.4 | lower workload power in both grades, with a clock gate in front of each SRAM, on the same outline, pins and clocks | 43900e4, whose flow is that of 060c3ab (`make signoff`) | R13 and R14 on 43900e4 |
+| 1.5 | AXI transfers carried out only when their handshake completes, and BACKEND_BUSY from a STOP or FLUSH write until its work ends, on the outline, pins, clocks and goals of 1.4 | feed845, whose flow is that of 060c3ab (`make signoff`) | R15 on feed845 |
 
 To rebuild release 1.0.1 or 1.1, check out commit 2c5f68a in a clone of
 its own, with an empty `build/`, and run `make signoff THREADS=8`. It
@@ -57,8 +58,83 @@ and R5 show that it gives the same products each time. The views of 1.0.1
 are in `views/` and those of 1.1 in `views/1.1/` at that commit. To
 rebuild release 1.2, do the same with commit cca7584, whose `make signoff
 THREADS=8` builds and signs off 1.2 alone (runs R9 and R10), and to rebuild
-release 1.3, with commit 9603271 (runs R11 and R12), which signs off both of
-its grades. This checkout builds release 1.4.
+release 1.3, with commit 9603271 (runs R11 and R12), and to rebuild
+release 1.4, with commit 43900e4 (runs R13 and R14). Both sign off their two
+grades. This checkout builds release 1.5.
+
+## Release 1.5
+
+Release 1.5 mends two faults that release 1.4 showed at its control port,
+on the outline, pins, SRAMs, scan, resets, clocks, port budgets and goals
+of release 1.4, in both grades. Every other cycle at the ports is as in
+release 1.4.
+
+- **Withdrawn AXI transfers.** The slave raises its ready signals from
+  valids registered a cycle earlier, and release 1.4 carried a write out at
+  the ready edge whether or not the valids were still high there. A master
+  that dropped its valids in a control reset, as AXI4 requires, still had
+  the write carried out: the register file, the core copy and COMMAND took
+  it, and `s_axi_bvalid` rose while `ctrl_rst_n` was low. A withdrawn
+  WEIGHT_INIT[0] write reached the weights through LOAD_WEIGHTS, and a
+  withdrawn FLUSH sent a list. Every write enable, the COMMAND bits and the
+  write response now take the ready register together with the live
+  `s_axi_awvalid` and `s_axi_wvalid`, and the read channel takes the live
+  `s_axi_arvalid` (plan, Control).
+- **BACKEND_BUSY.** STATUS showed only work that had reached the bitmap
+  task queue, so it read 0 for about five `ctrl_clk` cycles after a FLUSH
+  or STOP write, while the command was pending or in the sample pipeline,
+  and between two lists when a second FLUSH waited behind the first.
+  BACKEND_BUSY now also covers a stop or flush pending in COMMAND, its
+  command pulse, and its markers in the equalizer, tracker and classifier.
+
+`make axi-busy` (`tb/mds_axi_busy_tb.sv`, in `make ci`) drives both faults:
+five transfers withdrawn in a control reset beside a control transfer, and
+STATUS read back to back after FLUSH and STOP writes at four write offsets
+and both `core_clk` phases. On release 1.4's RTL it fails 9 of its 10 cases,
+every fault case (run A1), and on release 1.5's it passes 10 of 10 with 652
+checks (run A2, `runs/axi-busy.rst`). Of ten copies of the RTL with one
+term taken out of BACKEND_BUSY, six fail it, and the four that pass change
+STATUS at no `ctrl_clk` edge at which a read can sample it (run A3).
+
+The interface specification now states the points that a verifier had to
+guess: the edge at which the core takes a command, also a flush held behind
+a stream and a command written in a core reset; the edges from which the
+status counters include a pair and a segment; when BACKEND_BUSY and
+STREAMING fall after a stream; the bitmap clearing after a core reset; the
+byte strobe of COMMAND; the AXI4 reset rules of the slave; and how the
+classifier's settings and a stop act on a segment. `make edges`
+(`tb/mds_edges_tb.sv`, in `make ci`) checks each stated edge at the ports
+and at the edge before it (runs N1 to N3, `runs/edges.rst`). Its first run
+found the stated clearing boundary one edge early, and the specification
+was corrected to what the RTL does.
+
+The design review of the change (A-1, A-2 and H-1 to H-11 in
+`doc/design_review.rst`) found no fault in the handshake rule or the edge
+counts. Its findings corrected the documents, among them STATUS in a core
+reset with a command pending, the fall of BACKEND_BUSY, and the first edge
+of the internal control reset, at which the ready registers still show
+their old value, so that a transfer completing there is discarded with no
+response (see "Known limits").
+
+The change is small, but it touches the AXI input paths and the status
+multiplexer, so release 1.5 is a new layout from the RTL by the flow of
+release 1.4, not an ECO on the 1.4 database. Build B4 made it, and the
+live valids now end the worst `ctrl_clk` paths, into the WEIGHT_INIT clock
+gate enables, with +266.9 ps at SS at 900 MHz (`scripts/axi_valid_paths.tcl`).
+
+| Figure | 1.4 (R13), 800 MHz | 1.5 (R15), 800 MHz | 1.4 (R13), 900 MHz | 1.5 (R15), 900 MHz |
+|---|---|---|---|---|
+| Workload power at TT (estimate) | 47.07 mW | 47.00 mW (goal at most 52.9) | 48.36 mW | 48.28 mW (goal at most 55.0) |
+| Setup at SS, func | +196.0 ps | +193.4 ps | +57.0 ps | +54.4 ps (goal at least +20) |
+| Setup at TT / FF, func | +370.5 / +462.5 ps | +368.0 / +460.4 ps | +231.5 / +323.5 ps | +229.0 / +321.4 ps |
+| Worst setup path, func, SS | `rec_ready` to `rec_data_reg[9]` | `core_reset_extended` to `u_tracker.baseline[3]` | the same as at 800 MHz | the same as at 800 MHz |
+| Hold at FF / TT / SS, both modes | +8.7 / +13.3 / +10.9 ps | +10.1 / +16.4 / +20.1 ps | the same | the same |
+| Clock slew at register pins, TT | 34.53 ps | 43.72 ps, at `u_core_reset.stage2_n/CLK` | the same | the same |
+| Clock skew, insertion delay | 138.8 ps, 398.4 ps | 119.8 ps, 397.1 ps | the same | the same |
+| Widest `core_clk` port register offset, SS | 33.6 ps (limit 62.5) | 49.7 ps (limit 62.5) | 33.6 ps (limit 55.6) | 49.7 ps (limit 55.6) |
+| Static IR drop, VDD / VSS (estimate) | 1.73% / 1.50% | 1.72% / 1.47% | 1.74% / 1.53% | 1.74% / 1.50% |
+| SLVT share of the cells | 0.5% | 0.4% | the same | the same |
+| Placed cells (synthesized) | 49,393 (39,654) | 49,016 (39,597) | the same | the same |
 
 ## Release 1.4
 
@@ -305,42 +381,44 @@ The 1.2 columns are the failed release run R6 and the signed-off R9.
 ## Targets and results
 
 Run names refer to `runs/README.rst`. The figures are those of release run
-R13 (a clean clone of commit 43900e4), and R14 gave the same. Where a row
-gives one figure, it holds in both grades, since both are signed off on one
-layout. Figures of paths into or out of the SRAMs, and the power and IR
-drop, are estimates, since the SRAMs have a typical-only Liberty view,
-which the SDC derates by 10%.
+R15 (a clean clone of commit feed845). Where a row gives one figure, it
+holds in both grades, since both are signed off on one layout. Figures of
+paths into or out of the SRAMs, and the power and IR drop, are estimates,
+since the SRAMs have a typical-only Liberty view, which the SDC derates by
+10%.
 
 | Target | Specification | 800 MHz grade | 900 MHz grade | Source |
 |---|---|---|---|---|
-| Core clock | 800 or 900 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +196.0 ps at SS (func), +1,185.4 ps (shift) | setup +57.0 ps at SS (func, goal at least +20), +1,046.4 ps (shift) | R13, sign-off `slack`, `goals` |
-| Control and formatter clocks | 400 or 450 MHz, and 600 MHz | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | R13, sign-off `slack` |
-| Clock periods | 1.25 or 1.111 ns on `core_clk` | 1.25 ns | 1.111 ns (goal at most 1.111), `ctrl_clk` 2.222 ns | R13, sign-off `goals` |
-| Hold | met at SS, TT and FF in both modes; +6 ps goal | +8.7 ps at FF, +13.3 ps at TT, +10.9 ps at SS | the same | R13, sign-off `slack`, `goals` |
-| Setup goal of the 800 MHz grade | no worse than +36.5 ps (release 1.0.1) | +196.0 ps | | R13, sign-off `goals` |
-| Port budgets | the specification's absolute times in both grades | `rc_*` 560 ps, `rec_*` 500 ps, `s_axi_*` 1.25 ns, `fmt_*` 670 ps | the same | R13, sign-off `sdc` |
-| Throughput | 2.0 samples a cycle | 2.0 | 2.0 (workload at 1.111 ns) | R13, sign-off `bench`, `power` |
-| Size | about 48,000 placed cells, TAPS 8 to 16 | 49,393 placed at TAPS = 9, 436 of them spare gates and their tie cells (39,654 at synthesis) | the same | R13, sign-off `placement`, `size` |
-| Outline and pins | 3:2 at 48% starting utilization, fixed at RTL freeze; pins as in 1.0.1 | die 211.680 x 142.560 um (30,177.1 um2), core 203.040 x 133.920 um; 52.5% routed; 268 pins equal to the 1.0.1 list and the 578 bus pins placed by rule | the same | R13, sign-off `goals`, `scripts/utilization.tcl`; `scripts/check_placed.tcl` in `make ci` |
-| Sector bus | two register stages, 320 ps slew limit | one repeater a wire; far-end slew 154.9 ps worst, 85.2 ps median at SS, none over 256 ps | the same | R13, `scripts/bus_wire_report.tcl` |
-| Slew, capacitance, fanout | Liberty limits | no pin over its slew, capacitance or fanout limit | the same | R13, sign-off `electrical` |
-| Clock slew | 60 ps at the register pins at TT | 34.53 ps, at `rec_data_reg[7]/CLK` | the same | R13, sign-off `clocks` |
-| Port registers | within 5% of the period of the mean clock arrival | 33.6 ps on `core_clk` (limit 62.5), 71.6 ps on `fmt_clk` (limit 83.3) | 33.6 ps on `core_clk` (limit 55.6) | R13, sign-off `clocks` |
-| Static IR drop | at most 3% a rail, fed at the ring only | estimate: 1.73% on VDD (12.1 mV), 1.50% on VSS | estimate: 1.74% on VDD (12.2 mV), 1.53% on VSS | R13, sign-off `ir` |
-| Power | at most 52.9 mW (800 MHz) and 55.0 mW (900 MHz) in the workload at TT | estimate: 47.07 mW, 36.33 mW of it in the SRAMs (35.0 mW of estimates) | estimate: 48.36 mW, 36.39 mW of it in the SRAMs | R13, sign-off `power`, `goals` |
-| Vt mix | SLVT at most 32% | 0.5% SLVT | the same | R13, `scripts/vt_mix.tcl` |
-| Grid track share | at most 35% of M6 and of M7 | 28.9% | the same | R13, `scripts/grid_share.tcl` |
-| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations; 0 DRC markers in the judged rules; LVS passes, with metal and vias traced to the cell pins, since the kit has no LVS deck | the same | R13, sign-off `routing`, `drc`, `lvs` |
-| GDS | no shape above M7 | M7 the highest layer | the same | R13, `scripts/gds_layers.py` |
-| Scan | full scan, chains within a domain, at most 800 flops | 16 chains, 6,834 flops, at most 580 a chain, every chain shifts | the same | R13, `scripts/scan_shift_sim.py` |
-| Reset behaviour | no control output unknown after reset | 11 of 11 outputs known | the same | R13, `scripts/reset_x_sim.py` |
-| Function | bench, coverage 90%, mutants | 12 runs pass; 97.8% of lines, 97.9% of branches; mutants 100% and 95% | the same | R13, sign-off |
+| Core clock | 800 or 900 MHz at SS, 38/8 ps uncertainty, 5% OCV | setup +193.4 ps at SS (func), +1,179.4 ps (shift) | setup +54.4 ps at SS (func, goal at least +20), +1,040.4 ps (shift) | R15, sign-off `slack`, `goals` |
+| Control and formatter clocks | 400 or 450 MHz, and 600 MHz | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | R15, sign-off `slack` |
+| Clock periods | 1.25 or 1.111 ns on `core_clk` | 1.25 ns | 1.111 ns (goal at most 1.111), `ctrl_clk` 2.222 ns | R15, sign-off `goals` |
+| Hold | met at SS, TT and FF in both modes; +6 ps goal | +10.1 ps at FF, +16.4 ps at TT, +20.1 ps at SS | the same | R15, sign-off `slack`, `goals` |
+| Setup goal of the 800 MHz grade | no worse than +36.5 ps (release 1.0.1) | +193.4 ps | | R15, sign-off `goals` |
+| Port budgets | the specification's absolute times in both grades | `rc_*` 560 ps, `rec_*` 500 ps, `s_axi_*` 1.25 ns, `fmt_*` 670 ps | the same | R15, sign-off `sdc` |
+| Throughput | 2.0 samples a cycle | 2.0 | 2.0 (workload at 1.111 ns) | R15, sign-off `bench`, `power` |
+| Size | about 48,000 placed cells, TAPS 8 to 16 | 49,016 placed at TAPS = 9, 436 of them spare gates and their tie cells (39,597 at synthesis) | the same | R15, sign-off `placement`, `size` |
+| Outline and pins | 3:2 at 48% starting utilization, fixed at RTL freeze; pins as in 1.0.1 | die 211.680 x 142.560 um (30,177.1 um2), core 203.040 x 133.920 um; 52.4% routed; 268 pins equal to the 1.0.1 list and the 578 bus pins placed by rule | the same | R15, sign-off `goals`, `scripts/utilization.tcl`; `scripts/check_placed.tcl` in `make ci` |
+| Sector bus | two register stages, 320 ps slew limit | one repeater a wire; far-end slew 142.1 ps worst, 88.2 ps median at SS, none over 256 ps | the same | B4, `scripts/bus_wire_report.tcl` |
+| Slew, capacitance, fanout | Liberty limits | no pin over its slew, capacitance or fanout limit | the same | R15, sign-off `electrical` |
+| Clock slew | 60 ps at the register pins at TT | 43.72 ps, at `u_core_reset.stage2_n/CLK` | the same | R15, sign-off `clocks` |
+| Port registers | within 5% of the period of the mean clock arrival | 49.7 ps on `core_clk` (limit 62.5), 57.5 ps on `fmt_clk` (limit 83.3) | 49.7 ps on `core_clk` (limit 55.6) | R15, sign-off `clocks` |
+| Static IR drop | at most 3% a rail, fed at the ring only | estimate: 1.72% on VDD (12.1 mV), 1.47% on VSS | estimate: 1.74% on VDD (12.2 mV), 1.50% on VSS | R15, sign-off `ir` |
+| Power | at most 52.9 mW (800 MHz) and 55.0 mW (900 MHz) in the workload at TT | estimate: 47.00 mW, 36.33 mW of it in the SRAMs (35.0 mW of estimates) | estimate: 48.28 mW, 36.39 mW of it in the SRAMs | R15, sign-off `power`, `goals` |
+| Vt mix | SLVT at most 32% | 0.4% SLVT | the same | R15, `scripts/vt_mix.tcl` |
+| Grid track share | at most 35% of M6 and of M7 | 28.9% | the same | R15, `scripts/grid_share.tcl` |
+| Routing, DRC, LVS | clean on M2 to M7, no marker beyond a stock block's | 0 router violations; 0 DRC markers in the judged rules; LVS passes, with metal and vias traced to the cell pins, since the kit has no LVS deck | the same | R15, sign-off `routing`, `drc`, `lvs` |
+| GDS | no shape above M7 | M7 the highest layer | the same | R15, `scripts/gds_layers.py` |
+| Scan | full scan, chains within a domain, at most 800 flops | 16 chains, 6,834 flops, at most 580 a chain, every chain shifts | the same | R15, `scripts/scan_shift_sim.py` |
+| Reset behaviour | no control output unknown after reset | 11 of 11 outputs known | the same | R15, `scripts/reset_x_sim.py` |
+| Function | bench, coverage 90%, mutants | 12 runs pass; 97.8% of lines, 97.9% of branches; mutants 100% and 95% | the same | R15, sign-off |
 | Saturating drop counters | stop at 0xFFFFFFFF, as in 1.1 | 56 of 56 checks of the saturation testbench | the same | `make saturate` in `make ci` |
 | SRAM clock gates | a gate closed too often must fail a test | 24 closing mutants killed, 9 opening ones survive; both testbenches pass with read data spoiled after its cycle | the same | `make gate-mutants`, `make sram-scramble` in `make ci` |
-| Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | the same | R13, sign-off |
-| Hand-off views | committed views equal the rebuilt ones | 9 of 9; Liberty within 10.8 ps (3 ps or 5%) of flat timing | the same views, with its own SDC | R13, sign-off `rebuilt`, `scripts/check_views.py` |
-| Repeatable build | a clean build reproduces the committed views | R13 and R14 equal in every database, DEF, GDS, picture and view, and equal to B3's | the same | R13, R14, `scripts/build_checksums.sh` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | R13, R14 |
+| AXI handshake and BACKEND_BUSY | only handshaken transfers carried out; BACKEND_BUSY from a STOP or FLUSH write to the end of its work | 10 of 10 cases, 652 checks; release 1.4 fails 9 | the same RTL | `make axi-busy` in `make ci` (runs A1, A2) |
+| Stated edges | command, counter, stream end, clearing and held flush edges of the interface specification | 87 checks, six statements, each at its edge and the edge before | the same RTL | `make edges` in `make ci` (run N3) |
+| Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | the same | R15, sign-off |
+| Hand-off views | committed views equal the rebuilt ones | 9 of 9; Liberty within 11.5 ps (3 ps or 5%) of flat timing | the same views, with its own SDC | R15, sign-off `rebuilt`, `scripts/check_views.py` |
+| Repeatable build | a clean build reproduces the committed views | REPEAT_CELL | the same | R15, `scripts/build_checksums.sh` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | R15 |
 
 The locked `cells` setting of 96,000 is the planned size of the sign-off
 size check, which allows up to 1.5 times that many synthesized cells; the
@@ -350,8 +428,9 @@ specification's size is about 48,000 placed cells.
 
 Closed: the specification, reference model, RTL and testbenches; the
 bench, coverage and mutant checks, the saturation testbench, the reset
-overlap sweep, the SRAM clock gate mutants and the read-data spoiling run,
-which CI runs; synthesis, the fixed floorplan with the pins of 1.0.1 and one
+overlap sweep, the SRAM clock gate mutants, the read-data spoiling run, the
+AXI withdrawal and BACKEND_BUSY testbench and the edge testbench, which CI
+runs; synthesis, the fixed floorplan with the pins of 1.0.1 and one
 repeater on each sector-bus wire, power grid, scan, placement with spare
 cells, clock trees with a buffer for outlying registers, routing, the
 routed repair, fill, GDS, the pictures and the hand-off views, all built by
@@ -363,10 +442,12 @@ the project's own checks (scan shift through all 16 chains, four-state
 reset run, Vt mix, grid share, utilization, IR feed points on the ring, no
 GDS shape above M7, the views).
 
-Open: nothing of release 1.4's sign-off, in either grade. Antenna checks
+Open: nothing of release 1.5's sign-off, in either grade. Antenna checks
 are not applicable, since the kit has no antenna rules. One control mutant
-survives, none of sign-off's mutants falls in the saturation logic, and the
-register tree's root delay chain did not shrink (see "Known limits").
+survives, none of sign-off's mutants falls in the saturation logic, the
+register tree's root delay chain did not shrink, and a transfer that
+completes its handshake at the first edge of the internal control reset is
+discarded without a response (see "Known limits").
 
 ## Known limits
 
@@ -374,7 +455,7 @@ register tree's root delay chain did not shrink (see "Known limits").
   empty layout. SRAM-path timing, the power and the IR drop are estimates,
   and the GDS must be merged with the SRAMs' own layouts.
 - The Liberty models carry no OCV, and each output has one clock-to-output
-  table. The largest difference from flat timing is 10.8 ps in run R13
+  table. The largest difference from flat timing is 11.5 ps in run R15
   (within the check's 3 ps or 5%), where release 1.2 stood at 24.7 ps.
 - One control mutant survives the sign-off testbench (95% of control
   mutants are caught, against the 70% bar): `request_enable` in
@@ -400,8 +481,8 @@ register tree's root delay chain did not shrink (see "Known limits").
   detailed route with 5 threads, the stage stopped on that pin with the
   old check and routed at its first attempt with the new one (runs E5 and
   E6, `runs/eco-e3.rst`), and builds B2 and B3 and the release runs R13
-  and R14 of release 1.4 routed at
-  the first attempt with 8 threads. The router can still make such a wire
+  and R14 of release 1.4, and build B4 and the release run R15 of release
+  1.5, routed at the first attempt with 8 threads. The router can still make such a wire
   by itself, so the retry stays.
 - The power saved from release 1.3 comes mostly from the SRAMs' clock
   pins, and that part rests on the kit's fakeram Liberty, which charges
@@ -414,9 +495,31 @@ register tree's root delay chain did not shrink (see "Known limits").
   registers (trial C1), took one cell off and unbalanced 27 gated branches
   by over 30 ps, so it was not kept (plan, Release 1.4).
 - The outlier rule gives a register a buffer only beyond 60 um from its
-  clock driver. After the clock tree step of release 1.4 the farthest
-  register stands 51.9 um away (`fmt_out_valid`, build B3), and the worst
-  clock pin slew at TT is 34.53 ps (run R13).
+  clock driver. The worst clock pin slew at TT is 43.72 ps in release 1.5,
+  at the core reset synchronizer's second stage, which the flow moves to
+  the free tree beside the clock gates (run R15), against 34.53 ps in
+  release 1.4 (run R13).
+- The AXI slave's ready and response outputs come from registers, so at
+  the first `ctrl_clk` edge of its internal reset they still show the
+  cycle before. A write or read whose valids are still high at that edge
+  completes its handshake at the port and is discarded with no response,
+  and a response raised in the cycles between the fall of `ctrl_rst_n` and
+  the internal reset shows while the pin is low. A master reset from
+  `ctrl_rst_n` has dropped its valids by then and ignores such a response
+  (interface specification, Clocks and resets and AXI4-Lite slave). Release
+  1.5 changes no cycle at the ports beyond its two mends, so these stay as
+  in release 1.4, and no test drives valids into the internal reset
+  (findings H-4 and H-5).
+- Four terms of BACKEND_BUSY (the COMMAND bits, the command pulse, the
+  equalizer's first marker stage and the classifier's band-end term) can
+  each be taken out without a change at any `ctrl_clk` edge at which a
+  STATUS read samples the bit, so no test at the ports can require them
+  (run A3). They stay, since each covers a state that the interface
+  specification names.
+- The edges that `make edges` checks were measured on the RTL in
+  Verilator only, with the control reset released well ahead of the core
+  reset for the bitmap clearing boundary and the empty list for the end of
+  a stream (`runs/edges.rst`).
 - The second stage of the core reset synchronizer is clocked with the clock
   gates, about 90 ps ahead of its first stage at SS. In the 900 MHz grade
   the path between the two stages has +830.4 ps of setup slack (build U1),
@@ -445,12 +548,12 @@ register tree's root delay chain did not shrink (see "Known limits").
 | `rtl/` | the block, one module per file, with SRAM (each with its clock gate), clock gate and reset synchronizer wrappers |
 | `sim/` | simulation models of the kit's SRAMs and clock gate |
 | `model/` | the untimed, bit-exact reference model |
-| `tb/` | the self-checking top-level testbench (twelve runs, locked), the saturation testbench, the reset overlap sweep and the full-length bitmap testbench |
+| `tb/` | the self-checking top-level testbench (twelve runs, locked), the saturation testbench, the reset overlap sweep, the full-length bitmap testbench, the AXI withdrawal and BACKEND_BUSY testbench and the edge testbench |
 | `constraints/` | the SDC for the func and shift modes of both speed grades |
 | `flow/` | the technology set-up script, synthesis and the OpenROAD stages, driven by make |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configuration of release 1.4, its two grades with their power goals, and the locked limits |
-| `views/` | the committed hand-off views of release 1.4, with an SDC for each grade (generated, see `flow/views.mk`) |
+| `signoff/` | the sign-off configuration of release 1.5, its two grades with their power goals, and the locked limits |
+| `views/` | the committed hand-off views of release 1.5, with an SDC for each grade (generated, see `flow/views.mk`) |
 | `eco/` | the metal-only ECO steps, for a later change on a routed database |
 | `doc/` | interface specification, plan, design review, integration notes |
 | `runs/` | the run table, a record of each run that decided something, worst paths |
@@ -472,8 +575,9 @@ into `build/tech/` at build time.
 This runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the RTL, the saturation testbench, the reset overlap sweep, the
 SRAM clock gate mutants (against the testbench and the full-length bitmap
-testbench) and both testbenches with SRAM models that spoil read data after
-its cycle, and beside them takes the
+testbench), both testbenches with SRAM models that spoil read data after
+its cycle, the AXI withdrawal and BACKEND_BUSY testbench and the edge
+testbench, and beside them takes the
 block through synthesis, floorplan, scan insertion and placement, runs
 `signoff run --early` on the placed database, and holds the placed design
 to the fixed outline, the floorplan, the bus repeaters, the spare cells and
@@ -492,12 +596,14 @@ reset overlap sweep, with `make reset-overlap-icarus` for a four-state run
 of two cases), `make bitmap-reach` (tracks of 32,768 segments in every
 bitmap), `make gate-mutants` (the SRAM clock gate mutants), `make
 sram-scramble` (both testbenches with SRAM read data spoiled after its
-cycle, `tests/README.rst`), and `make signoff`,
+cycle, `tests/README.rst`), `make axi-busy` (withdrawn AXI transfers and
+BACKEND_BUSY), `make edges` (the stated edges of the interface
+specification), and `make signoff`,
 which builds everything from the checkout to GDS, the pictures and the
 hand-off views in `build/views/`, then runs the sign-off command for each
 speed grade, in both modes, and the project's own checks. To compare two builds, run
 `scripts/build_checksums.sh` on each build folder and diff the lists. The
 ECO targets (`make eco-signoff` and the steps before it) are described in
-`tests/README.rst`. Release run R13 took 89 minutes at 8 threads beside
-R14 from an empty build folder to the last verdict, 24 of them in detailed
-routing and 16 in the routed repair (one attempt).
+`tests/README.rst`. Release run R15 took 71 minutes at 8 threads from an
+empty build folder to the last verdict, 19 of them in detailed routing and
+13 in the routed repair (one attempt).
