@@ -97,12 +97,17 @@ term taken out of BACKEND_BUSY, six fail it, and the four that pass change
 STATUS at no `ctrl_clk` edge at which a read can sample it (run A3).
 
 The interface specification now states the points that a verifier had to
-guess: the edge at which the core takes a command, also a flush held behind
-a stream and a command written in a core reset; the edges from which the
-status counters include a pair and a segment; when BACKEND_BUSY and
-STREAMING fall after a stream; the bitmap clearing after a core reset; the
-byte strobe of COMMAND; the AXI4 reset rules of the slave; and how the
-classifier's settings and a stop act on a segment. `make edges`
+guess:
+
+- the edge at which the core takes a command, also a flush held behind a
+  stream and a command written in a core reset;
+- the edges from which the status counters include a pair and a segment;
+- when BACKEND_BUSY and STREAMING fall after a stream;
+- the bitmap clearing after a core reset;
+- the byte strobe of COMMAND and the AXI4 reset rules of the slave;
+- how the classifier's settings and a stop act on a segment.
+
+`make edges`
 (`tb/mds_edges_tb.sv`, in `make ci`) checks each stated edge at the ports
 and at the edge before it (runs N1 to N3, `runs/edges.rst`). Its first run
 found the stated clearing boundary one edge early, and the specification
@@ -118,7 +123,8 @@ response (see "Known limits").
 
 The change is small, but it touches the AXI input paths and the status
 multiplexer, so release 1.5 is a new layout from the RTL by the flow of
-release 1.4, not an ECO on the 1.4 database. Build B4 made it, and the
+release 1.4, not an ECO on the 1.4 database. Build B4 made it, R15
+repeated it byte for byte, and the
 live valids now end the worst `ctrl_clk` paths, into the WEIGHT_INIT clock
 gate enables, with +266.9 ps at SS at 900 MHz (`scripts/axi_valid_paths.tcl`).
 
