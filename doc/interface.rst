@@ -454,7 +454,8 @@ Offset  Name                Type  Reset        Fields
 0x118   RUN_DROPS           RO    0            runs discarded past 128 in a track, stops at 0xFFFFFFFF
 0x11C   RECORD_DROPS        RO    0            records discarded past 256 in the list, stops at 0xFFFFFFFF
 0x120   LIST_LENGTH         RO    0            records in the list, 0 to 256, kept while the list is sent
-                                               and 0 once its last record has been transferred
+                                               and 0 in reads accepted from the second ``core_clk`` edge
+                                               after the transfer of its last record
 0x124   RECORDS_SENT        RO    0            records transferred on the stream, markers included
 ======  ==================  ====  ===========  ==================================================================
 
@@ -468,6 +469,9 @@ Unused bits read 0. Counters are 32 bits. SAMPLE_COUNT includes a pair in
 every read accepted at the ninth ``core_clk`` edge after the edge that takes
 the pair or later, and SEGMENT_COUNT, ASPERITY_SEGMENTS and
 DROPOUT_SEGMENTS include the segment that the pair closes from the tenth.
+TRACK_COUNT and TRACK_DROPS include a track from the eleventh edge after the
+edge that takes the pair closing its first segment, and from edge 13 when a
+stop closes it (edges counted as in Command order).
 
 STATUS reads 0x1 while the core is in reset, also with a command pending in
 COMMAND, and a core reset ends the work of every command that the core has

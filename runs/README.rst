@@ -672,3 +672,13 @@ tap cells.
      - 0
      - 49,016
      - ``release-r15.rst``, ``paths-r15.txt``, ``paths-r15-900.txt``
+   * - N4
+     - bdd26f9 (RTL of release 1.5), a copy of ``tb/mds_edges_tb.sv`` with four reading loops in place of its checks, not kept (11 s)
+     - directed reads, no verdict: TRACK_COUNT and TRACK_DROPS include a track from the 11th edge after the pair that closes its first segment, and between edges 12 and 14 after a STOP write; LIST_LENGTH reads 0 from the 2nd edge after a list's last record
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``edges.rst``

@@ -1,12 +1,12 @@
-Command and counter edges: runs N1 and N2
-=========================================
+Command and counter edges: runs N1 to N4
+========================================
 
 The interface specification states several timings of the block as a count
 of ``core_clk`` rising edges from an event at the ports. ``make edges``
-builds ``tb/mds_edges_tb.sv`` with Verilator and checks each of them at the
-ports, at the stated edge and at the edge before it. A write or read counts
-at the ``ctrl_clk`` edge that accepts it, so two AXI acceptances are always
-an even number of edges apart. An odd offset is reached by taking the pair,
+builds ``tb/mds_edges_tb.sv`` with Verilator and checks those of the
+Results table at the ports, at the stated edge and at the edge before it. A
+write or read counts at the ``ctrl_clk`` edge that accepts it, so two AXI
+acceptances are always an even number of edges apart. An odd offset is reached by taking the pair,
 or transferring the record, between two ``ctrl_clk`` edges. Every check
 steps its event over a few edges around the stated one, and prints the edge
 at which the outcome changes next to the expected edge.
@@ -112,6 +112,36 @@ at the edge after its take edge (Command order), so the flush is taken at
 edge 3. The same trials check that COMMAND reads FLUSH pending while the
 first list is held and 0 after the second list.
 
+Track counters and LIST_LENGTH: run N4
+--------------------------------------
+
+The interface specification also gives the edges at which TRACK_COUNT and
+TRACK_DROPS include a track and at which LIST_LENGTH reads 0 after a
+stream. ``make edges`` does not check them. Run N4 read them once, on the
+RTL of commit bdd26f9 (last changed in 2504a9a), in Verilator, with a copy
+of ``tb/mds_edges_tb.sv`` whose checks were replaced by four
+reading loops. That copy is not kept in the repository, and it judged
+nothing: the figures below are its printed reads. The build took 10 s and
+the simulation under 1 s.
+
+==========================================  ===================================  =================
+Trial                                       Reads                                Stated
+==========================================  ===================================  =================
+TRACK_COUNT, a pair at edge p closes a new  old count at p + 8 to p + 10, new    from the eleventh
+track's first segment                       count at p + 11 to p + 14            edge
+TRACK_DROPS, the same 100 edges after a     0 at p + 8 to p + 10, 1 at p + 11    from the eleventh
+core reset, so that the track is dropped    to p + 14                            edge
+TRACK_COUNT, a STOP accepted at edge 0      old count at 8, 10 and 12, new at    from edge 13
+closes a one-pair track                     14, 16 and 18 (even edges only)
+LIST_LENGTH, lists of 1 and 4 records held  the length at 0 and 1 edges after    0 from the second
+with ``rec_ready`` low, then released       the last record's transfer, 0 at 2,  edge
+                                            3 and 4
+==========================================  ===================================  =================
+
+A read accepted at an odd edge after a STOP write's acceptance cannot be
+made, so N4 bounds the stop figure between 12 and 14 and did not measure
+edge 13 itself.
+
 Not covered
 -----------
 
@@ -127,3 +157,5 @@ Not covered
   found through the pipeline entry rule, which the command order check
   confirms for a STOP written with the block idle.
 - ``make edges`` runs in ``make ci`` from run N3 on.
+- The TRACK_COUNT, TRACK_DROPS and LIST_LENGTH edges are not checked by
+  ``make edges``; run N4 read them once with a testbench that is not kept.

@@ -64,83 +64,42 @@ grades. This checkout builds release 1.5.
 
 ## Release 1.5
 
-Release 1.5 mends two faults that release 1.4 showed at its control port,
-on the outline, pins, SRAMs, scan, resets, clocks, port budgets and goals
-of release 1.4, in both grades. Every other cycle at the ports is as in
-release 1.4.
+Release 1.5 changes two behaviours at the control port, on the outline,
+pins, SRAMs, scan, resets, clocks, port budgets and goals of release 1.4,
+in both grades. Every other cycle at the ports is as in release 1.4.
 
-- **Withdrawn AXI transfers.** The slave raises its ready signals from
-  valids registered a cycle earlier, and release 1.4 carried a write out at
-  the ready edge whether or not the valids were still high there. A master
-  that dropped its valids in a control reset, as AXI4 requires, still had
-  the write carried out: the register file, the core copy and COMMAND took
-  it, and `s_axi_bvalid` rose while `ctrl_rst_n` was low. A withdrawn
-  WEIGHT_INIT[0] write reached the weights through LOAD_WEIGHTS, and a
-  withdrawn FLUSH sent a list. Every write enable, the COMMAND bits and the
-  write response now take the ready register together with the live
-  `s_axi_awvalid` and `s_axi_wvalid`, and the read channel takes the live
-  `s_axi_arvalid` (plan, Control).
-- **BACKEND_BUSY.** STATUS showed only work that had reached the bitmap
-  task queue, so it read 0 for about five `ctrl_clk` cycles after a FLUSH
-  or STOP write, while the command was pending or in the sample pipeline,
-  and between two lists when a second FLUSH waited behind the first.
-  BACKEND_BUSY now also covers a stop or flush pending in COMMAND, its
-  command pulse, and its markers in the equalizer, tracker and classifier.
+- **AXI handshake.** A write or read is carried out only at an edge at
+  which its handshake completes. Every setting write, the core copy,
+  COMMAND and the write response take the ready register together with
+  the live `s_axi_awvalid` and `s_axi_wvalid`, and the read channel takes
+  the live `s_axi_arvalid`, so a transfer whose valids fall before its
+  ready edge, as AXI4 requires in a control reset, changes nothing and
+  gets no response (interface specification, AXI4-Lite slave; plan,
+  Control).
+- **BACKEND_BUSY.** STATUS shows BACKEND_BUSY from the edge that accepts a
+  STOP or FLUSH write until the dilations, merges and stream that it
+  requests have ended, also while the command is pending in COMMAND, in
+  its command pulse and in the markers of the equalizer, tracker and
+  classifier (interface specification, Registers).
 
-`make axi-busy` (`tb/mds_axi_busy_tb.sv`, in `make ci`) drives both faults:
-five transfers withdrawn in a control reset beside a control transfer, and
-STATUS read back to back after FLUSH and STOP writes at four write offsets
-and both `core_clk` phases. On release 1.4's RTL it fails 9 of its 10 cases,
-every fault case (run A1), and on release 1.5's it passes 10 of 10 with 652
-checks (run A2, `runs/axi-busy.rst`). Of ten copies of the RTL with one
-term taken out of BACKEND_BUSY, six fail it, and the four that pass change
-STATUS at no `ctrl_clk` edge at which a read can sample it (run A3).
+The interface specification also states the edge at which the core takes
+a command, a flush held behind a stream and a command written in a core
+reset; the edges from which the status counters include a pair, a segment
+and a track; when BACKEND_BUSY, STREAMING and LIST_LENGTH change after a
+stream; the bitmap clearing after a core reset; the byte strobe of COMMAND
+and the AXI4 reset rules of the slave; and how the classifier's settings
+and a stop act on a segment.
 
-The interface specification now states the points that a verifier had to
-guess:
+The layout is new, made from the RTL by the flow of release 1.4 (build
+B4), not an ECO on the 1.4 database, since the change reaches the AXI
+input paths and the status multiplexer. The live valids end the worst
+`ctrl_clk` paths, into the WEIGHT_INIT clock gate enables, with +266.9 ps
+of setup at SS at 900 MHz in build B4 (`scripts/axi_valid_paths.tcl`).
 
-- the edge at which the core takes a command, also a flush held behind a
-  stream and a command written in a core reset;
-- the edges from which the status counters include a pair and a segment;
-- when BACKEND_BUSY and STREAMING fall after a stream;
-- the bitmap clearing after a core reset;
-- the byte strobe of COMMAND and the AXI4 reset rules of the slave;
-- how the classifier's settings and a stop act on a segment.
-
-`make edges`
-(`tb/mds_edges_tb.sv`, in `make ci`) checks each stated edge at the ports
-and at the edge before it (runs N1 to N3, `runs/edges.rst`). Its first run
-found the stated clearing boundary one edge early, and the specification
-was corrected to what the RTL does.
-
-The design review of the change (A-1, A-2 and H-1 to H-11 in
-`doc/design_review.rst`) found no fault in the handshake rule or the edge
-counts. Its findings corrected the documents, among them STATUS in a core
-reset with a command pending, the fall of BACKEND_BUSY, and the first edge
-of the internal control reset, at which the ready registers still show
-their old value, so that a transfer completing there is discarded with no
-response (see "Known limits").
-
-The change is small, but it touches the AXI input paths and the status
-multiplexer, so release 1.5 is a new layout from the RTL by the flow of
-release 1.4, not an ECO on the 1.4 database. Build B4 made it, R15
-repeated it byte for byte, and the
-live valids now end the worst `ctrl_clk` paths, into the WEIGHT_INIT clock
-gate enables, with +266.9 ps at SS at 900 MHz (`scripts/axi_valid_paths.tcl`).
-
-| Figure | 1.4 (R13), 800 MHz | 1.5 (R15), 800 MHz | 1.4 (R13), 900 MHz | 1.5 (R15), 900 MHz |
-|---|---|---|---|---|
-| Workload power at TT (estimate) | 47.07 mW | 47.00 mW (goal at most 52.9) | 48.36 mW | 48.28 mW (goal at most 55.0) |
-| Setup at SS, func | +196.0 ps | +193.4 ps | +57.0 ps | +54.4 ps (goal at least +20) |
-| Setup at TT / FF, func | +370.5 / +462.5 ps | +368.0 / +460.4 ps | +231.5 / +323.5 ps | +229.0 / +321.4 ps |
-| Worst setup path, func, SS | `rec_ready` to `rec_data_reg[9]` | `core_reset_extended` to `u_tracker.baseline[3]` | the same as at 800 MHz | the same as at 800 MHz |
-| Hold at FF / TT / SS, both modes | +8.7 / +13.3 / +10.9 ps | +10.1 / +16.4 / +20.1 ps | the same | the same |
-| Clock slew at register pins, TT | 34.53 ps | 43.72 ps, at `u_core_reset.stage2_n/CLK` | the same | the same |
-| Clock skew, insertion delay | 138.8 ps, 398.4 ps | 119.8 ps, 397.1 ps | the same | the same |
-| Widest `core_clk` port register offset, SS | 33.6 ps (limit 62.5) | 49.7 ps (limit 62.5) | 33.6 ps (limit 55.6) | 49.7 ps (limit 55.6) |
-| Static IR drop, VDD / VSS (estimate) | 1.73% / 1.50% | 1.72% / 1.47% | 1.74% / 1.53% | 1.74% / 1.50% |
-| SLVT share of the cells | 0.5% | 0.4% | the same | the same |
-| Placed cells (synthesized) | 49,393 (39,654) | 49,016 (39,597) | the same | the same |
+Run records: `runs/axi-busy.rst` (`make axi-busy`, the handshake and
+BACKEND_BUSY), `runs/edges.rst` (`make edges` and run N4, the stated
+edges) and `runs/release-r15.rst` (the release run). The design review of
+the change is in rows A-1, A-2 and H-1 to H-11 of `doc/design_review.rst`.
 
 ## Release 1.4
 
@@ -420,10 +379,10 @@ since the SRAMs have a typical-only Liberty view, which the SDC derates by
 | Saturating drop counters | stop at 0xFFFFFFFF, as in 1.1 | 56 of 56 checks of the saturation testbench | the same | `make saturate` in `make ci` |
 | SRAM clock gates | a gate closed too often must fail a test | 24 closing mutants killed, 9 opening ones survive; both testbenches pass with read data spoiled after its cycle | the same | `make gate-mutants`, `make sram-scramble` in `make ci` |
 | AXI handshake and BACKEND_BUSY | only handshaken transfers carried out; BACKEND_BUSY from a STOP or FLUSH write to the end of its work | 10 of 10 cases, 652 checks; release 1.4 fails 9 | the same RTL | `make axi-busy` in `make ci` (runs A1, A2) |
-| Stated edges | command, counter, stream end, clearing and held flush edges of the interface specification | 87 checks, six statements, each at its edge and the edge before | the same RTL | `make edges` in `make ci` (run N3) |
+| Stated edges | command, SAMPLE_COUNT and SEGMENT_COUNT, stream end, clearing and held flush edges of the interface specification | 87 checks, six statements, each at its edge and the edge before | the same RTL | `make edges` in `make ci` (run N3) |
 | Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | the same | R15, sign-off |
 | Hand-off views | committed views equal the rebuilt ones | 9 of 9; Liberty within 11.5 ps (3 ps or 5%) of flat timing | the same views, with its own SDC | R15, sign-off `rebuilt`, `scripts/check_views.py` |
-| Repeatable build | a clean build reproduces the committed views | REPEAT_CELL | the same | R15, `scripts/build_checksums.sh` |
+| Repeatable build | a clean build reproduces the committed views | R15's products equal build B4's, 33 of 33 files | the same | R15, `scripts/build_checksums.sh` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | R15 |
 
 The locked `cells` setting of 96,000 is the planned size of the sign-off
@@ -526,6 +485,11 @@ discarded without a response (see "Known limits").
   Verilator only, with the control reset released well ahead of the core
   reset for the bitmap clearing boundary and the empty list for the end of
   a stream (`runs/edges.rst`).
+- `make edges` does not check the TRACK_COUNT and TRACK_DROPS edges or the
+  LIST_LENGTH edge after a stream that the interface specification states.
+  They were read once on the RTL in Verilator with a testbench that is not
+  kept, which bounds the stop figure between edges 12 and 14 (run N4,
+  `runs/edges.rst`).
 - The second stage of the core reset synchronizer is clocked with the clock
   gates, about 90 ps ahead of its first stage at SS. In the 900 MHz grade
   the path between the two stages has +830.4 ps of setup slack (build U1),
@@ -603,7 +567,8 @@ of two cases), `make bitmap-reach` (tracks of 32,768 segments in every
 bitmap), `make gate-mutants` (the SRAM clock gate mutants), `make
 sram-scramble` (both testbenches with SRAM read data spoiled after its
 cycle, `tests/README.rst`), `make axi-busy` (withdrawn AXI transfers and
-BACKEND_BUSY), `make edges` (the stated edges of the interface
+BACKEND_BUSY), `make edges` (the command, SAMPLE_COUNT,
+SEGMENT_COUNT, stream end, clearing and held flush edges of the interface
 specification), and `make signoff`,
 which builds everything from the checkout to GDS, the pictures and the
 hand-off views in `build/views/`, then runs the sign-off command for each
