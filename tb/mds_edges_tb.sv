@@ -15,6 +15,7 @@ module mds_edges_tb;
     localparam bit [11:0] COMMAND = 12'h004;
     localparam bit [11:0] STATUS = 12'h008;
     localparam bit [11:0] TRACK_SEGMENTS = 12'h010;
+    localparam bit [11:0] DROPOUT = 12'h028;
     localparam bit [11:0] SAMPLE_COUNT = 12'h100;
     localparam bit [11:0] SEGMENT_COUNT = 12'h104;
     localparam bit [11:0] TRACK_COUNT = 12'h110;
@@ -30,6 +31,12 @@ module mds_edges_tb;
     // Records of the held-flush trial
     localparam bit [63:0] EMPTY_MARKER = 64'hC000_0000_0000_0000;
     localparam bit [63:0] FLAGGED_RUN = 64'h8000_2800_0000_0100;
+
+    // DROPOUT at reset (RUN 32, LEVEL 8), and with RUN 1, which flags every
+    // segment of zero samples from its first pair
+    localparam bit [31:0] DROPOUT_RESET = 32'h0020_0008;
+    localparam bit [31:0] DROPOUT_RUN_ONE = 32'h0001_0008;
+    localparam bit [63:0] START_FLAG = 64'h8000_0000_0000_0000;
 
     // Edges stated by the interface specification
     localparam int LAST_PAIR_BEFORE_STOP = 2;
@@ -760,6 +767,89 @@ module mds_edges_tb;
     endtask
 
     //------------------------------------------------------------------
+    // Stop taken with a pair that closes a segment
+    //------------------------------------------------------------------
+
+    // Record of a run, with the fields of the record format
+    function automatic bit [63:0] run_record(bit [19:0] cylinder, bit [3:0] head, int segment, int length);
+        return {2'b00, cylinder, head, 15'(segment), 16'(length), 7'b0};
+    endfunction
+
+    // Open segments 0 and 1 of a track, then take the first pair of segment 5
+    // at each edge from the STOP write's accept edge up to the last edge
+    // before the stop (Command order). The pair closes segment 1 and opens
+    // segment 5, which the stop closes. At the last of these edges the pair
+    // and the stop travel in one slot of the sample pipeline, so that slot
+    // closes two segments. DROPOUT.RUN 1 flags every segment of zero samples,
+    // so the band's list holds two runs: segments 0 and 1 dilated (0 to 2)
+    // and segment 5 dilated (4 to 6).
+    task automatic check_stop_closing_pair();
+        int        last_reset;
+        int        passed_offsets = 0;
+        bit [31:0] base;
+        bit [31:0] count;
+        bit [31:0] status;
+        check_label = "stop with a closing pair";
+        note("stop with a closing pair: segments 0 and 1 open, first pair of segment 5 at each edge up to the stop");
+        core_reset(last_reset);
+        settle_after(last_reset + LAST_DROPPED_EDGE + 16, "stop with a closing pair");
+        write_register(DROPOUT, DROPOUT_RUN_ONE);
+        for (int offset = 0; offset <= LAST_PAIR_BEFORE_STOP; offset++) begin
+            int        stop_edge;
+            int        lists_before;
+            int        records_before;
+            bit [19:0] cylinder;
+            bit [63:0] expected[$];
+            bit [63:0] got[$];
+            bit        same;
+            cylinder = 20'd80 + 20'(offset);
+            wait_idle("stop with a closing pair");
+            read_register(SEGMENT_COUNT, base);
+            stop_edge = ctrl_edge_from(core_edge + 24);
+            fork
+                write_at(COMMAND, STOP_COMMAND, stop_edge);
+                begin
+                    pair_at(stop_edge - 12, cylinder, 4'd5, 0);
+                    pair_at(stop_edge - 8, cylinder, 4'd5, 1);
+                    pair_at(stop_edge + offset, cylinder, 4'd5, 5);
+                end
+            join
+            wait_idle("stop with a closing pair");
+            read_register(SEGMENT_COUNT, count);
+            read_register(STATUS, status);
+            judge(count == base + 3 && !status[TRACK_OPEN],
+                  $sformatf("pair at edge %0d: SEGMENT_COUNT +%0d with STATUS 0x%0h, expected +3 with TRACK_OPEN clear",
+                            offset, count - base, status));
+
+            // Send the band's list
+            lists_before = lists_ended;
+            records_before = record_data.size();
+            write_register(COMMAND, FLUSH_COMMAND);
+            wait_lists(lists_before + 1, "stop with a closing pair");
+            for (int index = records_before; index < record_data.size(); index++) begin
+                got.push_back(record_data[index]);
+            end
+            expected.push_back(START_FLAG | run_record(cylinder, 4'd5, 0, 3));
+            expected.push_back(run_record(cylinder, 4'd5, 4, 3));
+            same = got.size() == expected.size();
+            foreach (got[index]) begin
+                if (same && got[index] != expected[index]) same = 1'b0;
+            end
+            judge(same, $sformatf("pair at edge %0d: list of %0d records, first 0x%h, last 0x%h, expected 0x%h then 0x%h",
+                                  offset, got.size(), (got.size() > 0) ? got[0] : 64'd0,
+                                  (got.size() > 0) ? got[got.size() - 1] : 64'd0, expected[0], expected[1]));
+            note($sformatf("  pair at edge %0d: SEGMENT_COUNT +%0d, list of %0d records%s", offset, count - base,
+                           got.size(), same ? ", runs 0 to 2 and 4 to 6" : ""));
+            if (same) passed_offsets++;
+        end
+        write_register(DROPOUT, DROPOUT_RESET);
+        note($sformatf("stop with a closing pair: both runs listed for %0d of %0d pair edges (0 to %0d)", passed_offsets,
+                       LAST_PAIR_BEFORE_STOP + 1, LAST_PAIR_BEFORE_STOP));
+        measured.push_back($sformatf("both segments closed for pairs at 0 to %0d: %0d of %0d", LAST_PAIR_BEFORE_STOP,
+                                     passed_offsets, LAST_PAIR_BEFORE_STOP + 1));
+    endtask
+
+    //------------------------------------------------------------------
     // Main
     //------------------------------------------------------------------
 
@@ -789,13 +879,14 @@ module mds_edges_tb;
         check_stream_end();
         check_bitmap_clear();
         check_held_flush();
+        check_stop_closing_pair();
 
         check_label = "verdict";
         foreach (measured[index]) begin
             note($sformatf("measured: %s", measured[index]));
         end
         if (failures == 0) begin
-            $display("PASS edges %0d checks, six statements", checks);
+            $display("PASS edges %0d checks, %0d statements", checks, measured.size());
         end else begin
             $display("FAIL edges %0d of %0d checks failed, first: %s", failures, checks, first_failure);
         end
