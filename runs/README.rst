@@ -682,3 +682,33 @@ tap cells.
      - not run
      - not run
      - ``edges.rst``
+   * - N5
+     - 5b24bfd (RTL of release 1.5), ``make edges`` with the stop with a closing pair check (29 s)
+     - directed edge testbench: ``PASS edges 93 checks, 8 statements``; a stop taken with the first pair of a new segment at edges 0, 1 and 2 lists both runs; in ``make ci`` from here on
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``edges.rst``
+   * - N6
+     - 5b24bfd, ``make edges EDGES_RTL=`` a copy of ``rtl/`` with ``edges_stop_spare_stale.patch`` (28 s)
+     - directed edge testbench: FAIL, 1 of 93 checks, as it must; with the pair at edge 2 the list lacks the run of segment 5
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``edges.rst``
+   * - N7
+     - 5b24bfd, ``make edges EDGES_RTL=`` a copy of ``rtl/`` with ``edges_command_late.patch`` (28 s)
+     - directed edge testbench: FAIL, 5 of 93 checks, as it must; the command order, stop count, stream end and held flush edges one edge late
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``edges.rst``

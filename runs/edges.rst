@@ -1,4 +1,4 @@
-Command and counter edges: runs N1 to N4
+Command and counter edges: runs N1 to N7
 ========================================
 
 The interface specification states several timings of the block as a count
@@ -142,6 +142,62 @@ A read accepted at an odd edge after a STOP write's acceptance cannot be
 made, so N4 bounds the stop figure between 12 and 14 and did not measure
 edge 13 itself.
 
+Stop taken with a pair that closes a segment: runs N5 to N7
+-----------------------------------------------------------
+
+The interface specification (Classifier) closes a segment at the next pair
+with other tags or at the stop command, and (Command order) puts the pairs
+taken up to edge 2 after a STOP write's acceptance before the stop. A pair
+with new tags taken at edge 2 therefore closes the open segment, opens its
+own, and the stop closes that one. The pair and the stop then reach the
+classifier in one slot of the sample pipeline, which closes two segments;
+the classifier hands the stop's event on one cycle later from its spare
+event register.
+
+The check "stop with a closing pair" opens segments 0 and 1 of a track with
+one pair each, and takes the first pair of segment 5 at edge 0, 1 and 2
+after the STOP write's acceptance, one trial each, on cylinders 80, 81 and
+82, head 5. It runs after a core reset and takes no pair before the 263rd
+edge after the reset's last edge, so that every bitmap is clean. It sets
+DROPOUT.RUN 1, which flags every segment of zero samples from its first
+pair, and sets DROPOUT back to its reset value after the trials. In each trial it waits until COMMAND and STATUS read
+0, requires SEGMENT_COUNT to have grown by 3 with TRACK_OPEN clear, writes
+FLUSH and requires the list to be two records: START with segment 0 and
+length 3 (segments 0 and 1 dilated), then segment 4 and length 3 (segment 5
+dilated).
+
+All three runs used commit 5b24bfd, whose RTL is that of release 1.5. Run
+N5 was ``make edges`` on ``rtl/``, run N6 ``make edges EDGES_RTL=<copy>``
+on a copy of ``rtl/`` patched with ``tests/cases/edges_stop_spare_stale.patch``,
+which inverts the load condition of the classifier's spare event register,
+and run N7 the same with ``tests/cases/edges_command_late.patch``. Each took
+28 to 29 s, nearly all of it the Verilator build.
+
+===============  =======================================================  =========================================
+Run              Printed                                                  Outcome
+===============  =======================================================  =========================================
+N5, ``rtl/``     ``PASS edges 93 checks, 8 statements``                   both runs listed for the pairs at 0, 1
+                                                                          and 2
+N6, spare kept   ``FAIL edges 1 of 93 checks failed, first: stop with a   at edge 2 the list is one record, the
+                 closing pair: pair at edge 2: list of 1 records, first   run of segment 5 is missing; edges 0 and
+                 0x8001494000000180, last 0x8001494000000180, expected    1 pass, and so does every other check
+                 0x8001494000000180 then 0x0001494002000180``
+N7, late pulse   ``FAIL edges 5 of 93 checks failed, first: command       N2's failures but the bitmap clearing
+                 order: pair at edge 3 is before the stop, expected       (fixed in N3); the new check passes, since
+                 after``                                                  its pairs at 0 to 2 still precede the stop
+===============  =======================================================  =========================================
+
+In N6 the stop's event leaves the spare register with the tags that the
+register took at the event before, the closing of segment 0 by the first
+pair of segment 1, so the bitmap sets the flag of segment 1 a second time
+and never that of segment 5. SEGMENT_COUNT still grows by 3, since the
+event itself is handed on. With the pair at edge 0 or 1, the pair and the
+stop fall in different slots and the spare register is not used, which is
+why those trials pass on that RTL. The testbench of ``make function``
+writes every stop after its planned pairs have been taken, with the read
+gate low, and the command order check opens no segment before its pair, so
+neither takes a pair that closes a segment in the stop's own slot.
+
 Not covered
 -----------
 
@@ -159,3 +215,7 @@ Not covered
 - ``make edges`` runs in ``make ci`` from run N3 on.
 - The TRACK_COUNT, TRACK_DROPS and LIST_LENGTH edges are not checked by
   ``make edges``; run N4 read them once with a testbench that is not kept.
+- The stop with a closing pair is checked with one-pair segments of zero
+  samples, flagged by DROPOUT.RUN alone, and through the list alone: the
+  spare event's asperity flag, its cylinder and head when the stop's
+  segment starts a new track, and DROPOUT_SEGMENTS are not compared.

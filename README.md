@@ -34,8 +34,9 @@ which feed845 took its views, 33 of 33 byte for byte
 (`runs/release-r15.rst`). The workload power at TT is 47.00 mW at 800 MHz
 and 48.28 mW at 900 MHz (goals at most 52.9 and 55.0 mW), and setup at SS
 is +193.4 ps and +54.4 ps (goals at least +36.5 and +20 ps). The figures
-below are R15's. Commits after feed845 change only the README, `doc/` and
-`runs/`, none of which the build reads. The test command passed from a
+below are R15's. Commits after feed845 change only the README, `doc/`,
+`runs/`, `tests/` and the edges testbench `tb/mds_edges_tb.sv`, none of
+which the build or the sign-off command reads. The test command passed from a
 clean clone with an empty HOME (`.ci/run` on commit feed845: 9 passed,
 0 failed).
 
@@ -98,8 +99,9 @@ of setup at SS at 900 MHz in build B4 (`scripts/axi_valid_paths.tcl`).
 
 Run records: `runs/axi-busy.rst` (`make axi-busy`, the handshake and
 BACKEND_BUSY), `runs/edges.rst` (`make edges` and run N4, the stated
-edges) and `runs/release-r15.rst` (the release run). The design review of
-the change is in rows A-1, A-2 and H-1 to H-11 of `doc/design_review.rst`.
+edges and a stop taken with a pair that closes a segment) and
+`runs/release-r15.rst` (the release run). The design review of the change
+is in rows A-1, A-2 and H-1 to H-11 of `doc/design_review.rst`.
 
 ## Release 1.4
 
@@ -379,7 +381,7 @@ since the SRAMs have a typical-only Liberty view, which the SDC derates by
 | Saturating drop counters | stop at 0xFFFFFFFF, as in 1.1 | 56 of 56 checks of the saturation testbench | the same | `make saturate` in `make ci` |
 | SRAM clock gates | a gate closed too often must fail a test | 24 closing mutants killed, 9 opening ones survive; both testbenches pass with read data spoiled after its cycle | the same | `make gate-mutants`, `make sram-scramble` in `make ci` |
 | AXI handshake and BACKEND_BUSY | only handshaken transfers carried out; BACKEND_BUSY from a STOP or FLUSH write to the end of its work | 10 of 10 cases, 652 checks; release 1.4 fails 9 | the same RTL | `make axi-busy` in `make ci` (runs A1, A2) |
-| Stated edges | command, SAMPLE_COUNT and SEGMENT_COUNT, stream end, clearing and held flush edges of the interface specification | 87 checks, six statements, each at its edge and the edge before | the same RTL | `make edges` in `make ci` (run N3) |
+| Stated edges | command, SAMPLE_COUNT and SEGMENT_COUNT, stream end, clearing and held flush edges of the interface specification, and a stop taken with a pair that closes a segment | 93 checks, 8 statements, each edge at the stated edge and the edge before | the same RTL | `make edges` in `make ci` (run N5) |
 | Equivalence | netlists against the RTL | equiv, rtl and gatesim pass | the same | R15, sign-off |
 | Hand-off views | committed views equal the rebuilt ones | 9 of 9; Liberty within 11.5 ps (3 ps or 5%) of flat timing | the same views, with its own SDC | R15, sign-off `rebuilt`, `scripts/check_views.py` |
 | Repeatable build | a clean build reproduces the committed views | R15's products equal build B4's, 33 of 33 files | the same | R15, `scripts/build_checksums.sh` |
@@ -490,6 +492,11 @@ discarded without a response (see "Known limits").
   They were read once on the RTL in Verilator with a testbench that is not
   kept, which bounds the stop figure between edges 12 and 14 (run N4,
   `runs/edges.rst`).
+- `make edges` checks a stop taken with a pair that closes a segment
+  through the band's list alone, with one-pair segments flagged by
+  DROPOUT.RUN: the stop's asperity flag, its tags when its segment starts a
+  new track, and DROPOUT_SEGMENTS are not compared (runs N5 and N6,
+  `runs/edges.rst`).
 - The second stage of the core reset synchronizer is clocked with the clock
   gates, about 90 ps ahead of its first stage at SS. In the 900 MHz grade
   the path between the two stages has +830.4 ps of setup slack (build U1),
@@ -569,7 +576,8 @@ sram-scramble` (both testbenches with SRAM read data spoiled after its
 cycle, `tests/README.rst`), `make axi-busy` (withdrawn AXI transfers and
 BACKEND_BUSY), `make edges` (the command, SAMPLE_COUNT,
 SEGMENT_COUNT, stream end, clearing and held flush edges of the interface
-specification), and `make signoff`,
+specification, and a stop taken with a pair that closes a segment), and
+`make signoff`,
 which builds everything from the checkout to GDS, the pictures and the
 hand-off views in `build/views/`, then runs the sign-off command for each
 speed grade, in both modes, and the project's own checks. To compare two builds, run
