@@ -37,8 +37,8 @@ is +193.4 ps and +54.4 ps (goals at least +36.5 and +20 ps). The figures
 below are R15's. Commits after feed845 change only the README, `doc/`,
 `runs/`, `tests/` and the edges testbench `tb/mds_edges_tb.sv`, none of
 which the build or the sign-off command reads. The test command passed from a
-clean clone with an empty HOME (`.ci/run` on commit feed845: 9 passed,
-0 failed).
+clean clone with an empty HOME (`.ci/run` on commit 5dc752e: 9 passed,
+0 failed, `make edges` among them with 93 checks).
 
 ## Releases
 
